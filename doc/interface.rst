@@ -1,0 +1,521 @@
+==================================
+Shiner-MBX Interface Specification
+==================================
+
+Shiner-MBX receives messages for the 32 cores of a cluster on eight ingress links and keeps
+one receive queue for each core. Every queue rings its core's doorbell interrupt, and the core
+pops its messages over one of eight dequeue lanes. A message is held against a credit of its
+sender, and the credit goes back to the sender on its credit-return link when the message is
+popped. You set credit limits, doorbell thresholds and interrupt enables over an AXI4-Lite
+slave. This document describes what you see at the pins of ``mbx_top`` and of the slice
+``mbx_slice``, in enough detail to verify the block from it.
+
+Every functional port is on ``clk`` except the AXI4-Lite slave, which is on ``axi_clk``. A
+valid/ready pair transfers at a rising edge at which both are high. Cycle counts are ``clk``
+cycles. The edge that completes a handshake at the pins is edge 0. An output with a latency of
+*n* cycles changes just after edge *n*, so a testbench that samples at rising edges first sees
+the new value at edge *n* + 1. Data outputs are defined only while their valid is high.
+
+
+Message word
+============
+
+An ingress link carries one 128-bit word a cycle.
+
+.. table:: Ingress message word
+
+   ========= ============== ==============================================================
+   Bits      Field          Use
+   ========= ============== ==============================================================
+   [95:0]    payload        Returned unchanged at the pop.
+   [111:96]  sequence tag   Returned unchanged at the pop. The block does not interpret it.
+   [116:112] sender         Selects the credit counter and the credit-return link.
+   [118:117] priority       Selects the doorbell level (0 to 3).
+   [119]     last           Returned unchanged at the pop.
+   [124:120] destination    Core number *c*, which selects the queue.
+   [127:125] reserved       Must be driven low. The block does not read these bits.
+   ========= ============== ==============================================================
+
+The queue stores bits [119:0] as one 128-bit code word of an extended Hamming (128,120) SEC-DED
+code. The destination is implied by the queue and is not stored. The code word is systematic.
+
+.. table:: Stored code word
+
+   ========= =================================================================================
+   Bits      Content
+   ========= =================================================================================
+   [119:0]   Message bits [119:0].
+   [126:120] Check bits. Check bit *k* (code bit 120 + *k*) is the XOR of every message bit *i*
+             whose column *h(i)* has bit *k* set. The columns *h(0)*, *h(1)* and so on are the
+             7-bit values with at least two bits set, in increasing order (3, 5, 6, 7, 9 ...).
+   [127]     Even parity over code bits [126:0].
+   ========= =================================================================================
+
+A code word with one flipped bit (at any of the 128 positions) is corrected. A code word with
+two flipped bits is reported as uncorrectable.
+
+
+Queues, slices and lanes
+========================
+
+Core *c* (0 to 31) owns queue *c*. The queue lives in slice *c*\[4:3] as local queue
+*c*\[2:0], and it is popped on lane *c*\[4:2] as lane-local queue *c*\[1:0]. Lane *L* of the top
+is lane *j* = *L*\[0] of slice *k* = *L*\[2:1], and slice lane *j* serves local queues 4\ *j* to
+4\ *j* + 3.
+
+Port 0 of every slice takes links 0 to 3 and port 1 takes links 4 to 7. Messages from one
+link to one queue are stored and popped in the order in which they crossed the link. The
+order of messages from different links to one queue is free, except for the one rule given in
+`Where requests meet`_.
+
+Each queue has 128 main slots and 16 overflow entries, so it holds at most 144 messages.
+
+
+Ports of mbx_top
+================
+
+.. table:: mbx_top ports
+
+   ======================= ===== ====== ========= ===================================================
+   Port                    Dir   Width  Clock     Description
+   ======================= ===== ====== ========= ===================================================
+   ``clk``                 in    1                Core clock, 943 ps. In scan shift it carries the
+                                                  10 ns shift clock.
+   ``axi_clk``             in    1                AXI clock, 1,886 ps, rising with every other
+                                                  rising edge of ``clk``.
+   ``rst_n``               in    1      async     Core-domain reset, active low.
+   ``axi_rst_n``           in    1      async     AXI-domain reset, active low.
+   ``test_mode``           in    1                High in scan shift. Low in functional operation.
+   ``scan_en``             in    1                Scan enable. Low in functional operation.
+   ``scan_in``             in    8      clk       Scan chain inputs.
+   ``scan_out``            out   8      clk       Scan chain outputs.
+   ``ig_valid``            in    8      clk       Link *k* offers a message.
+   ``ig_ready``            out   8      clk       Link *k* can accept a message.
+   ``ig_data``             in    1024   clk       Link *k* at [128\ *k*\ +127:128\ *k*].
+   ``pop_valid``           in    8      clk       Lane *L* requests a pop.
+   ``pop_ready``           out   8      clk       Lane *L* can accept a pop.
+   ``pop_queue``           in    16     clk       Lane *L* at [2\ *L*\ +1:2\ *L*], lane-local queue.
+   ``dq_valid``            out   8      clk       Lane *L* returns the answer to one pop.
+   ``dq_data``             out   1024   clk       Lane *L* at [128\ *L*\ +127:128\ *L*],
+                                                  see `Dequeue word`_.
+   ``cr_valid``            out   32     clk       One credit returns to sender *s* (a one-cycle
+                                                  pulse per credit).
+   ``cr_queue``            out   160    clk       Link *s* at [5\ *s*\ +4:5\ *s*], the queue (core
+                                                  number) that the credit belongs to.
+   ``irq``                 out   32     clk       Interrupt of core *c*, a level.
+   ``s_axi_awvalid``       in    1      axi_clk   Write address valid.
+   ``s_axi_awready``       out   1      axi_clk   Write address ready.
+   ``s_axi_awaddr``        in    12     axi_clk   Write byte address.
+   ``s_axi_wvalid``        in    1      axi_clk   Write data valid.
+   ``s_axi_wready``        out   1      axi_clk   Write data ready.
+   ``s_axi_wdata``         in    32     axi_clk   Write data.
+   ``s_axi_wstrb``         in    4      axi_clk   Byte strobes. Only full-word writes are
+                                                  performed.
+   ``s_axi_bvalid``        out   1      axi_clk   Write response valid.
+   ``s_axi_bready``        in    1      axi_clk   Write response ready.
+   ``s_axi_bresp``         out   2      axi_clk   Always OKAY (0).
+   ``s_axi_arvalid``       in    1      axi_clk   Read address valid.
+   ``s_axi_arready``       out   1      axi_clk   Read address ready.
+   ``s_axi_araddr``        in    12     axi_clk   Read byte address.
+   ``s_axi_rvalid``        out   1      axi_clk   Read data valid.
+   ``s_axi_rready``        in    1      axi_clk   Read data ready.
+   ``s_axi_rdata``         out   32     axi_clk   Read data.
+   ``s_axi_rresp``         out   2      axi_clk   Always OKAY (0).
+   ======================= ===== ====== ========= ===================================================
+
+``ig_valid`` must stay high with ``ig_data`` stable until the transfer, and so must
+``pop_valid`` with ``pop_queue``. The AXI4-Lite slave has no protection signals.
+
+The dequeue lanes have no backpressure. Every pop accepted on a lane gets exactly one
+``dq_valid`` beat on that lane, and the beats come in the order of the pops. The credit-return
+links have no backpressure either, and each link carries at most one credit a cycle.
+
+
+Dequeue word
+============
+
+.. table:: Dequeue word (one lane)
+
+   ========= ================ ============================================================
+   Bits      Field            Content
+   ========= ================ ============================================================
+   [119:0]   message          Corrected message bits [119:0]. Zero when the pop found the
+                              queue empty. The raw stored bits for an uncorrectable word.
+   [120]     empty            The queue was empty.
+   [121]     corrected        A single-bit error was corrected.
+   [122]     uncorrectable    A double-bit error was detected.
+   [124:123] queue            Lane-local queue of the pop.
+   [127:125] remaining        Messages left in the queue after this pop (main and overflow),
+                              saturated at 7. Zero for an empty answer.
+   ========= ================ ============================================================
+
+A pop never reports a queue empty while the queue holds a message. When the head of a queue is
+a main slot reserved for a message that is still being read back from the overflow store, the
+pop waits for that message, and the pops behind it on the lane wait too.
+
+
+Admission and credits
+=====================
+
+A message is admitted to its queue while its sender's count for that queue is below the
+queue's ACTIVE limit. Admission raises the count by one. A message that finds its count at or
+above the limit is discarded. DISCARDS in the queue's STATUS then counts up and CREDIT_ERR is
+set. A limit of 0 admits nothing. The reset limit of 4 lets all 32 senders fill the 128 main
+slots of a queue.
+
+When a correctable message is popped, its count is lowered by one and one credit returns to
+its sender. The credit appears as a ``cr_valid`` pulse on the sender's link with the queue
+number on ``cr_queue``. Credits from different lanes for one link are merged, and their order
+on the link is free. Credits from one lane for one link keep the order of the pops.
+
+A pop whose counter is already zero (because software released that credit earlier) lowers
+nothing and returns no credit. The credits returned to a sender therefore never exceed its
+count.
+
+Writing a sender number to RELEASE lowers that sender's count for the queue by one and returns
+one credit on the sender's link. A release that finds the count at zero is ignored and returns
+nothing. The SENDER_COUNT registers let you find a credit that was never returned.
+
+
+Doorbell
+========
+
+Each queue has four levels, one for each priority. Level *l* keeps a pending count (8 bits,
+saturating at 255), which rises when a message of priority *l* is admitted and falls when a
+popped word turns out to have priority *l*. An uncorrectable word lowers no count.
+
+Level *l* is asserted when all of the following hold:
+
+- LEVEL_EN bit *l* is set,
+- *l* is at least PRIO_MASK,
+- the count of level *l* is not zero,
+- the count of level *l* is at least THRESH level *l*.
+
+``irq[c]`` is high while any level of queue *c* is asserted, or while ERR_IE is set and
+CREDIT_ERR or ECC_ERR is set.
+
+The pending counts of a queue are cleared in a cycle in which the queue is empty, no pop of
+the queue still waits for its word's priority, and no message is admitted to the queue. Note
+that a count falls only once the popped word's priority is known, so ``irq`` stays high for a
+short tail after the ``dq_valid`` beat of the last message (see `Latency`_). An interrupt
+handler should stop popping when the remaining count in ``dq_data`` is zero, not when ``irq``
+falls.
+
+
+Registers
+=========
+
+The AXI4-Lite slave decodes a 12-bit byte address with 32-bit data. Queue *c* owns the 64
+bytes starting at 0x040 × *c*. Address bit 11 clear selects queue space, with *c* =
+addr[10:6] and the register at addr[5:2]. Global registers start at 0x800. Address bits [1:0] are ignored. A write
+with all four byte strobes set writes all 32 bits of its register, and a write with any strobe
+low is ignored and still gets an OKAY response.
+
+Unmapped addresses read 0 and ignore writes. Fields not listed read 0. Write-only registers
+read 0. Every response is OKAY. Reads have no side effects.
+
+.. table:: Register map
+
+   =============== ================ ====== ==================
+   Offset          Name             Access Reset
+   =============== ================ ====== ==================
+   0x00            CREDIT           rw     0x0000_0044
+   0x04            THRESH           rw     0x0101_0101
+   0x08            CTRL             rw     0x0000_0000
+   0x0C            STATUS           mixed  0x0000_0000
+   0x10            RELEASE          wo     reads 0
+   0x14            FLUSH            wo     reads 0
+   0x18            INJECT           rw     0x0000_0000
+   0x1C            LEVEL_COUNT      ro     0x0000_0000
+   0x20            SENDER_COUNT0    ro     0x0000_0000
+   0x24            SENDER_COUNT1    ro     0x0000_0000
+   0x28            SENDER_COUNT2    ro     0x0000_0000
+   0x2C            SENDER_COUNT3    ro     0x0000_0000
+   0x800 (global)  IRQ_STATUS       ro     0x0000_0000
+   0x804 (global)  ID               ro     0x4D42_5801
+   =============== ================ ====== ==================
+
+The offsets up to 0x2C are within the queue's 64 bytes.
+
+.. table:: Register fields
+
+   ============= ========== ============= ====== ================================================
+   Register      Bits       Field         Access Description
+   ============= ========== ============= ====== ================================================
+   CREDIT        [3:0]      LIMIT         rw     Requested credit limit (reset 4).
+   CREDIT        [7:4]      ACTIVE        ro     Limit that admission uses (reset 4).
+   CREDIT        [8]        PENDING       ro     LIMIT is below ACTIVE and waits for every
+                                                 counter of the queue to be zero.
+   THRESH        [8l+7:8l]  THRESHOLD l   rw     Threshold of level *l* (reset 1 each).
+   CTRL          [3:0]      LEVEL_EN      rw     Enable of each level.
+   CTRL          [5:4]      PRIO_MASK     rw     Lowest level that can interrupt.
+   CTRL          [8]        ERR_IE        rw     Error interrupt enable.
+   STATUS        [0]        CREDIT_ERR    w1c    A message was discarded. Writing 1 also clears
+                                                 DISCARDS.
+   STATUS        [1]        ECC_ERR       w1c    An uncorrectable word was popped.
+   STATUS        [2]        FLUSH_BUSY    ro     A flush is in progress.
+   STATUS        [15:8]     DISCARDS      ro     Discarded messages, saturating at 255.
+   STATUS        [23:16]    OCCUPANCY     ro     Messages held, main and overflow.
+   RELEASE       [4:0]      SENDER        wo     Release one credit of this sender.
+   FLUSH         [0]        START         wo     Writing 1 starts a flush. Writing 0 does nothing.
+   INJECT        [6:0]      BIT_A         rw     Code-word bit to flip.
+   INJECT        [7]        EN_A          rw     Flip BIT_A in the next word written for the
+                                                 queue. Cleared when used.
+   INJECT        [14:8]     BIT_B         rw     Second code-word bit to flip.
+   INJECT        [15]       EN_B          rw     Flip BIT_B in the next word written for the
+                                                 queue. Cleared when used.
+   LEVEL_COUNT   [8l+7:8l]  COUNT l       ro     Pending count of level *l*.
+   SENDER_COUNTn [4i+3:4i]  COUNT 8n+i    ro     Outstanding count of sender 8\ *n* + *i*.
+   IRQ_STATUS    [31:0]     IRQ           ro     ``irq[31:0]`` as driven at the pins.
+   ID            [31:0]     ID            ro     Block identifier 0x4D425801.
+   ============= ========== ============= ====== ================================================
+
+A raised LIMIT becomes ACTIVE for admissions from the cycle after the write reaches the slice.
+A LIMIT below ACTIVE leaves PENDING set until every counter of the queue is zero, and ACTIVE then
+takes the LIMIT value. Writing a LIMIT at or above ACTIVE while PENDING is set cancels the
+pending change.
+
+The "next word written for the queue" of INJECT is the next admitted message of that queue,
+whether it goes to the main store or to the overflow store. Bit numbers refer to the stored
+code word. When EN_A and EN_B are both set with equal bit numbers, the two flips cancel.
+
+The slave handles one access at a time. When a read and a write are both waiting, the order in
+which they are served is free. A register write takes effect in the slice before its write
+response is issued.
+
+
+Latency
+=======
+
+The figures below hold without contention: the link, its virtual output queue and the slice
+port are idle, the queue is not spilling, no other pop competes in the slice, and no other
+credit competes for the credit-return link.
+
+.. table:: Latency without contention
+
+   =========================================== ========== ======================================
+   Path                                        Cycles     Condition
+   =========================================== ========== ======================================
+   ``ig`` handshake to ``irq`` high            6 (max 8)  ``irq`` was low, and the message brings
+                                                          its level's count to the threshold. The
+                                                          level is enabled and not masked.
+   ``pop`` handshake to ``dq_valid``           5 (max 7)  The message was visible to the pop.
+   ``pop`` handshake to ``cr_valid``           max 12     A correctable message.
+   Last message's ``dq_valid`` to ``irq`` low  max 2      No new message for the queue.
+   ``s_axi_bvalid`` of RELEASE to ``cr_valid`` max 12     The count was not zero. The credit may
+                                                          also come before ``s_axi_bvalid``.
+   AXI address handshake to response           max 16     Counted in ``axi_clk`` cycles. The core
+                                                          domain is out of reset.
+   =========================================== ========== ======================================
+
+The first two rows are the bounds of the requirements. Messages that spill to the overflow
+store are contention and have no latency bound.
+
+A message is visible to a pop from the cycle after the edge that admits it. Without
+contention, a pop of an empty queue whose handshake comes at least 3 cycles after the message's
+ingress handshake returns the message, and a pop whose handshake comes 2 cycles after it or
+earlier returns empty. The word returned is never an older occupant of the slot.
+
+
+Overflow
+========
+
+A message spills to the queue's overflow entries while the queue's main store is full or while
+the queue has overflow entries that have not yet been requested for draining. Entries drain
+back in order. An entry is freed when its drain is requested, and the drain reserves the next
+main slot at that moment, so a message admitted later takes a later slot and the queue keeps
+its order. When a spill finds no free overflow entry, admission holds the slice port. The port
+then waits with its message, which blocks the links behind it, and nothing is discarded.
+
+A queue leaves spill mode once its main store has room and its last overflow entry has been
+requested for draining. Admissions then go straight to the main store again.
+
+
+Uncorrectable words
+===================
+
+A popped word with an uncorrectable error consumes its slot and is returned with the
+uncorrectable flag and its raw message bits. It lowers no credit count and no doorbell count,
+because its sender and priority fields cannot be trusted, and it sets ECC_ERR. You recover its
+credit with RELEASE (find the sender through the SENDER_COUNT registers). A corrected word is
+handled like any other word and carries the corrected flag.
+
+
+Flush
+=====
+
+Writing 1 to FLUSH starts internal pops of the queue that discard the data. They drain the
+overflow entries too, and they lower credit and doorbell counts and return credits exactly like
+external pops. An uncorrectable word met by a flush sets ECC_ERR and returns no credit.
+
+While FLUSH_BUSY is set, admission to the queue is held (the slice port waits and nothing is
+discarded), and an external pop of the queue waits until the queue is empty and then returns
+empty. FLUSH_BUSY clears when the queue holds nothing, drains in flight included. Writing FLUSH
+while FLUSH_BUSY is set has no further effect.
+
+
+Changing the credit limit
+=========================
+
+A raised limit applies at once. A lowered limit waits, as described under `Registers`_, because
+a sender that still holds credits under the old limit would otherwise have good messages
+discarded. Lowering the limit under traffic without the following procedure can still discard
+messages, since senders keep their old balance after the new limit applies. To lower the limit
+safely:
+
+1. Stop every sender of the queue.
+2. Let the queue drain and wait until all credits have returned.
+3. Write the new LIMIT and wait until PENDING reads 0.
+4. Set every sender's credit balance for the queue to the new limit.
+5. Restart the senders.
+
+
+Where requests meet
+===================
+
+.. list-table:: Requests on one address or resource
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Both slice ports admit to one queue or one counter in one cycle
+     - Port 0 (links 0 to 3) is decided first and port 1 (links 4 to 7) sees its effect on occupancy, slot and count. Port 0's message is stored first.
+   * - Messages from links of one half (0 to 3, or 4 to 7) to one slice
+     - Round-robin arbitration. The order is free.
+   * - A pop and an admission on one slot
+     - The pop sees the admission from the cycle after the admitting edge, and it returns the new word, never the slot's older content.
+   * - A spill and a drain on one queue
+     - Served in order on the slice's overflow channel, so a drain never overtakes an earlier spill. Whether an entry freed by a drain request can take a spill in that same cycle is free. It changes only when a held port resumes, never the order.
+   * - An AXI write of 1 to a STATUS w1c bit and a hardware set of that bit in one cycle
+     - The bit stays set.
+   * - CREDIT_ERR clear and a discard in one cycle
+     - CREDIT_ERR stays set and DISCARDS becomes 1.
+   * - An INJECT write and the use of INJECT in one cycle
+     - The word takes the old setting. The register then holds the written value.
+   * - Other register writes and hardware updates
+     - Hardware-state fields are read-only, so they never collide with a write.
+   * - A credit release and a pop on one counter in one cycle
+     - Both apply. The release is ignored if the count after the pop's decrement is zero.
+   * - A LIMIT write and admissions in flight
+     - Messages that reach admission before the write lands use the old ACTIVE limit, later ones the new. Which messages in flight fall on either side is free.
+   * - A FLUSH write and messages in flight
+     - Messages admitted before the write lands are flushed. Later ones wait and are admitted after the flush. Which messages in flight fall on either side is free.
+   * - Clearing the doorbell counts and an admission to the queue in one cycle
+     - The counts are not cleared in that cycle, so the new message's count survives.
+   * - Credits of several lanes for one link
+     - One credit a cycle. The order between lanes is free.
+   * - An AXI read and write waiting together
+     - Served one at a time. The order is free.
+
+
+Resets
+======
+
+Both resets are asynchronous and active low at the pins. Each is synchronized in its own domain
+and acts there as a synchronous reset. Both clocks must run while either reset is low. No port
+accepts a transfer while the logic behind it is in reset. When both resets are low together,
+each acts as below, and they may end in either order.
+
+.. table:: Effect of each reset alone
+
+   ============= ===================================================================================
+   Reset         Effect
+   ============= ===================================================================================
+   ``rst_n``     Resets the core domain. Every queue is emptied and every credit and doorbell count
+                 is cleared without returning credits, so the senders must restore their own
+                 balances. Registers return to their reset values. ``ig_ready``, ``pop_ready``,
+                 ``dq_valid``, ``cr_valid`` and ``irq`` are low. Pops accepted before the reset may
+                 get no ``dq_valid`` beat. The AXI slave holds ``s_axi_awready``,
+                 ``s_axi_wready`` and ``s_axi_arready`` low. An AXI access in flight when the core
+                 domain enters reset still completes with an OKAY response, and a read returns 0.
+   ``axi_rst_n`` Resets the AXI domain. The slave issues no response and holds every ready low. A
+                 core-side register access in flight is abandoned. Whether a write in flight took
+                 effect is free, but no register access takes place after the reset ends that the
+                 master did not issue after it. Message traffic, pops, credits and interrupts carry
+                 on untouched.
+   ============= ===================================================================================
+
+.. table:: Minimum reset lengths
+
+   ============= =============================== ===================================================
+   Reset         Minimum low time                Ready outputs after the reset ends
+   ============= =============================== ===================================================
+   ``rst_n``     8 ``clk`` cycles                ``ig_ready`` and ``pop_ready`` rise within 12
+                                                 ``clk`` cycles of the rising edge of ``rst_n``.
+   ``axi_rst_n`` 4 ``axi_clk`` cycles            The AXI readies rise within 12 ``clk`` cycles of
+                                                 the later of the two resets' rising edges.
+   ============= =============================== ===================================================
+
+These lengths are the starting values. They are derived from the planned reset path and have
+not yet been confirmed against the top-level RTL, which may raise them. The derivation is as
+follows. The pin is sampled by a two-stage synchronizer, which can lose up to one cycle of the
+pulse. Every later stage of the reset path (the top's registered copy for the slices and the
+slice boundary register) delays the start and the end of the reset alike and shortens nothing.
+The core domain needs its internal reset for at least two ``clk`` cycles, so that at least one
+``axi_clk`` edge sees it and the AXI slave can finish an access in flight. The AXI domain needs
+one ``axi_clk`` cycle of internal reset, after which the core side sees it at the next ``clk``
+edge. Three ``clk`` cycles and two ``axi_clk`` cycles would therefore do, and the starting
+values leave margin for reset stages that the top-level RTL adds.
+
+
+Ports of mbx_slice
+==================
+
+The slice is hardened once and placed four times with no parameter overridden (``SKID_DEPTH``
+keeps its default of 4). Every input and output is registered at the slice boundary. All ports
+are on ``clk``.
+
+.. table:: mbx_slice ports
+
+   ================= ===== ====== ===============================================================
+   Port              Dir   Width  Description
+   ================= ===== ====== ===============================================================
+   ``clk``           in    1      Core clock.
+   ``rst_n``         in    1      Synchronous reset, active low, registered in the top.
+   ``scan_en``       in    1      Scan enable.
+   ``scan_in``       in    2      Scan chain inputs. Top chain 2\ *k*\ +\ *j* runs through chain
+                                  *j* of slice *k*.
+   ``scan_out``      out   2      Scan chain outputs, tied low in the RTL until chains are
+                                  stitched.
+   ``in_valid``      in    2      Port *p* offers a message.
+   ``in_ready``      out   2      Port *p* can accept a message (registered).
+   ``in_data``       in    256    Port *p* at [128\ *p*\ +127:128\ *p*], the raw ingress word.
+   ``pop_valid``     in    2      Lane *j* requests a pop.
+   ``pop_ready``     out   2      Lane *j* can accept a pop.
+   ``pop_queue``     in    4      Lane *j* at [2\ *j*\ +1:2\ *j*], lane-local queue.
+   ``dq_valid``      out   2      Lane *j* answers one pop.
+   ``dq_data``       out   256    Lane *j* at [128\ *j*\ +127:128\ *j*], the dequeue word.
+   ``cr_valid``      out   2      Lane *j* credit stream offers a credit.
+   ``cr_ready``      in    2      The top takes lane *j*'s credit.
+   ``cr_sender``     out   10     Lane *j* at [5\ *j*\ +4:5\ *j*], the sender to credit.
+   ``cr_queue``      out   6      Lane *j* at [3\ *j*\ +2:3\ *j*], the local queue.
+   ``irq``           out   8      Interrupt of local queue *i*.
+   ``ov_req_valid``  out   1      Overflow request offered.
+   ``ov_req_ready``  in    1      The overflow store takes the request.
+   ``ov_req_drain``  out   1      1 for a drain read, 0 for a spill write.
+   ``ov_req_queue``  out   3      Local queue.
+   ``ov_req_entry``  out   4      Overflow entry of the queue.
+   ``ov_req_slot``   out   7      Main slot that a drain has reserved.
+   ``ov_req_data``   out   128    Code word of a spill.
+   ``ov_rsp_valid``  in    1      Drained word returned.
+   ``ov_rsp_ready``  out   1      The slice takes the drained word.
+   ``ov_rsp_queue``  in    3      Local queue, echoed from the request.
+   ``ov_rsp_slot``   in    7      Reserved main slot, echoed from the request.
+   ``ov_rsp_data``   in    128    Code word read from the overflow store.
+   ``cfg_valid``     in    1      One-cycle register request.
+   ``cfg_write``     in    1      1 for a write.
+   ``cfg_addr``      in    7      {local queue[2:0], register[3:0]}, register = AXI addr[5:2].
+   ``cfg_wdata``     in    32     Write data.
+   ``cfg_rvalid``    out   1      One-cycle completion, for every read and write.
+   ``cfg_rdata``     out   32     Read data, in the completion cycle of a read.
+   ================= ===== ====== ===============================================================
+
+Slice *k*'s ``irq[i]`` drives the top's ``irq[8k+i]``, and its ``cr_queue`` local queue *q*
+becomes the global queue 8\ *k* + *q* on the top's ``cr_queue``. The top issues at most one
+``cfg`` request to a slice at a time and waits for its ``cfg_rvalid``. Completions come in
+request order.
+
+The overflow store serves each slice's requests in order. It writes and reads macro *k*\[1] at
+row {*k*\[0], queue[2:0], entry[3:0]} and answers every drain with one ``ov_rsp_valid`` beat that
+echoes the queue and the reserved slot. A spill gets no response.

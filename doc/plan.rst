@@ -1,0 +1,468 @@
+======================
+Shiner-MBX Design Plan
+======================
+
+Shiner-MBX is the mailbox and doorbell fabric of one 32-core cluster, built in ASAP7 for
+1.06 GHz at the slow corner. It is hardened in two levels. The slice ``mbx_slice`` keeps the
+receive queues of eight cores with their credit counters and doorbells, and it serves pops on
+two dequeue lanes. It is hardened once and placed four times. The top ``mbx_top`` holds the
+ingress buffers, the crossbar to the slices, the shared overflow store, the credit-return
+merger, the AXI4-Lite slave and the output stages next to the pins.
+
+What you see at the pins and registers, and every number that verification checks, is given in
+the *Shiner-MBX Interface Specification*. The sizes in this plan are planning estimates until
+the first synthesis and placement replace them.
+
+
+Units
+=====
+
+Data flows from the south edge, where the eight links enter, up into the slices, and out of
+the slices to the lane pins on the west and east edges and to the credit-return and interrupt
+pins on the north edge.
+
+.. table:: Units of mbx_top
+
+   ===================== ==================================================================== ========================
+   Unit                  Contents                                                             Place
+   ===================== ==================================================================== ========================
+   Ingress buffer        Three entries for each link, registered ``ig_ready``.                Within 20 um of the
+                                                                                              link's pins.
+   Virtual output queues One entry for each link and slice (32 in all) with the full flag in  Ingress strip.
+                         a register. Any buffer entry may move into its free queue, the
+                         oldest first.
+   Crossbar              A four-way round-robin allocator on each slice port. Port 0 of every Ingress strip.
+                         slice takes links 0 to 3 and port 1 takes links 4 to 7.
+   Transport             A two-entry elastic stage on each of the eight slice ports.          Along the route.
+   Overflow store        Two ``mbx_sram_256x128``, 16 entries for each queue (macro 0 holds   Hub.
+                         queues 0 to 15). One ordered request channel from each slice and one
+                         response channel back.
+   Credit-return merger  A round-robin arbiter for each of the 32 links over the eight lane   Hub.
+                         credit streams.
+   AXI4-Lite slave       On ``axi_clk``, with a register bus to the slices on ``clk``.        Hub, at the notch
+                                                                                              corner.
+   Output stages         A two-entry stage on every pop request, and a register on every      Next to their pins.
+                         dequeue lane, interrupt and credit-return link.
+   Reset                 One synchronizer for each domain and a registered ``rst_n`` for each Hub.
+                         slice.
+   ===================== ==================================================================== ========================
+
+.. table:: Units of mbx_slice
+
+   ================= =========================================================================================
+   Unit              Contents
+   ================= =========================================================================================
+   Input skid        ``SKID_DEPTH`` entries on each port (planned 4, accepted 2 to 6), registered ready.
+   Admission         For both port heads in one cycle: the credit check, the choice of main store, spill or
+                     hold, slot allocation, and the updates of the credit counters, the occupancy and the
+                     doorbell counts. Port 1 sees port 0's effect.
+   Credit counters   One 4-bit count for each local queue and sender (256 counters).
+   Write buffers     Three entries for each bank. Reads have priority at a bank, and writes use the free
+                     cycles.
+   Banks             Four ``mbx_sram_256x128``. Slot *i* of local queue *q* is in bank (*i* + *q*) mod 4 at
+                     row 32\ *q* + *i*/4, so a busy queue spreads over every bank. Each queue has 128 main
+                     slots.
+   Pop path          Two lanes of four queues, each with a two-entry pop input, ECC correction and a two-entry
+                     credit stream.
+   Doorbell          Four levels for each queue, with counts, thresholds, enables and a priority mask.
+   Registers         The queue registers, reached over the ``cfg`` bus.
+   Overflow control  The pointers of each queue's 16 overflow entries. Spills and drain requests leave on one
+                     ordered channel.
+   ================= =========================================================================================
+
+Every stage that must pass one word a cycle behind a registered ready holds at least two
+entries, because a one-entry stage with a registered ready passes one word every second cycle.
+The virtual output queues are the exception. Each carries about 0.19 words a cycle under
+uniform traffic, and the three-entry ingress buffer covers its refill bubble.
+
+Admission must finish in one cycle for both ports, because a decision spread over two cycles
+would let two messages through on one credit. A full 256-way counter read, compare and update
+takes about 1,200 ps in RVT at the slow corner, against 943 ps. The counters of the next skid
+entries are therefore read a cycle ahead, and the admission cycle forwards the updates of the
+cycle before. SLVT on this logic is the fallback, within the 35% limit.
+
+A read compares its bank and row with the bank's buffered writes and takes the newest match,
+so a pop never returns a stale word while the new message still sits in a write buffer.
+
+
+Pipeline and latency
+====================
+
+Edge 0 is the edge that completes the handshake at the pins. The tables give the unit that
+each edge loads.
+
+.. table:: Ingress to interrupt
+
+   ==== ================================================
+   Edge Loads
+   ==== ================================================
+   0    Ingress buffer
+   1    Virtual output queue
+   2    Transport stage
+   3    Slice input skid (slice boundary)
+   4    Admission (counters, occupancy, doorbell counts)
+   5    Slice interrupt register (slice boundary)
+   6    Top interrupt register, next to the pin
+   ==== ================================================
+
+.. table:: Pop to dequeue data
+
+   ==== ================================================
+   Edge Loads
+   ==== ================================================
+   0    Top pop stage
+   1    Slice pop input (slice boundary)
+   2    Bank address, with the slot chosen
+   3    Read data after the bank mux
+   4    Corrected lane register, priority and sender known
+   5    Top lane register, next to the pin
+   ==== ================================================
+
+.. table:: Pop to credit return
+
+   ==== ================================================
+   Edge Loads
+   ==== ================================================
+   4    Corrected lane register, sender known
+   5    Credit counter and credit stream
+   6    Slice credit register (slice boundary)
+   7    Merger register in the hub
+   8    Top credit-return register, next to the pin
+   ==== ================================================
+
+.. table:: Latency budgets
+
+   ========================= ======= ===== =====
+   Path                      Planned Bound Spare
+   ========================= ======= ===== =====
+   Ingress to interrupt      6       8     2
+   Pop to dequeue data       5       7     2
+   Pop to credit return      8       12    4
+   ========================= ======= ===== =====
+
+The spare cycles are kept for the interface ECO. The doorbell count falls at pop edge 5, the
+slice interrupt register follows at edge 6 and the pin at edge 7, while the data leaves at edge
+5. This is the two-cycle tail of ``irq`` after the last message. The pop chooses its slot in the
+cycle before edge 2 and sees an occupancy that admission wrote at an earlier edge, which gives
+the three-cycle visibility rule of the interface specification.
+
+The bank read uses the fakeram model, which has one typical view (218 ps from clock to data,
+50 ps setup and hold). The read stage and the correction stage each fit well within a cycle on
+that model, but the figure is an estimate until a characterized view exists.
+
+
+Throughput
+==========
+
+Uniform traffic at 0.75 messages a link a cycle brings 6 messages a cycle to four slices, which
+is 1.5 a slice and 0.75 a slice port. Pops at the same rate load each lane with 0.75 a cycle.
+The four single-port banks of a slice then see 1.5 writes and 1.5 reads a cycle, 0.75 of their
+capacity, and the three-entry write buffers absorb the cycles in which a read takes a bank.
+
+With registered ready and registered full flags, a virtual output queue freed by a grant is
+refilled one cycle later. A saturation estimate of the crossbar gave 1.47 messages a slice a
+cycle with two-entry ingress buffers and 1.66 with three, against 1.5 needed, and the credit
+merger reached 0.89 credits a lane a cycle against 0.75. These are model estimates. The
+testbench's workload run measures the rates that count.
+
+
+Ordering, credits and overflow
+==============================
+
+A sender's messages to one queue always cross one link, one virtual output queue and one slice
+port, so they stay in order. Messages to one slice keep their order inside the ingress buffer,
+which is all the queues need. Admission stores port 0's message first when both ports reach
+one queue in one cycle.
+
+A queue spills while its main store is full or while it has overflow entries not yet requested
+for draining. An overflow entry is freed when its drain is requested, and the drain reserves
+the next main slot at that moment, so later messages take later slots and the order holds. A
+pop whose head is a reserved slot waits for the drained word. When a spill finds no free entry,
+admission holds the port and blocks the links behind it, which is the stated cost of raising
+the credit limit beyond 4. With the default limit, 32 senders times 4 credits fill exactly the
+128 main slots, and 32 queues times 16 entries fill both overflow macros.
+
+The spill and drain requests of one slice share one ordered channel, so a drain never
+overtakes the spill of the entry that it reads. The overflow store writes and reads macro
+*k*\[1] at row {*k*\[0], queue, entry} for slice *k*.
+
+Two Murphi models check this protocol before the admission and overflow RTL is written, and
+``make model`` runs them. The message model has two senders, two queues, two main slots, one
+overflow slot and a limit of 2, and it includes a spill that arrives while the overflow is full
+and a drain is in flight. The pipeline model follows the admission pipeline cycle by cycle
+with both ports, the look-ahead counter read and its forwarding, and the write buffers with
+read forwarding. Both check order, loss, duplication, the credit bound and deadlock. They have
+not been run yet.
+
+
+Clocks, resets and modes
+========================
+
+.. table:: Clocks
+
+   ============ ================ ========== ======= ============================================
+   Clock        Source           Period     Mode    Note
+   ============ ================ ========== ======= ============================================
+   ``clk``      port ``clk``     943.4 ps   func    SDC period 943 ps.
+   ``axi_clk``  port ``axi_clk`` 1,886.8 ps func    Divided from the core clock outside the block,
+                                                    rising with every other rising edge of
+                                                    ``clk`` at the pins.
+   ``scan_clk`` port ``clk``     10 ns      shift
+   ============ ================ ========== ======= ============================================
+
+The SDC defines ``axi_clk`` as synchronous to ``clk`` with that phase, so paths between the
+two clocks are timed and not synchronized, and the AXI master shares ``axi_clk``. Those paths
+carry the allowed pin skew between the two clocks as extra setup and hold uncertainty (see the
+*Shiner-MBX Integration Notes*, section Clocks). Each tree is built from its own port, and the
+AXI tree is balanced to the core tree at the registers that cross between them. In shift mode
+``test_mode`` makes the ``mbx_clock_mux`` select ``clk`` for the AXI tree, so every chain
+shifts on one clock.
+
+Both resets are asynchronous at the pins and pass through an ``mbx_sync`` in their own domain.
+Every functional flop uses a synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset. Each slice receives a registered copy of the core reset from the hub, and
+the slice registers it again at its boundary. Both clocks run during reset, and every clock
+gate's enable is forced on while its domain is in reset so that gated registers see the reset.
+The effect of each reset and the minimum lengths are given in the interface specification.
+
+The modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and ``scan_en`` are low.
+
+
+Scan
+====
+
+The top has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_en`` and
+``test_mode``. Each slice has two chains, declared as ports in its RTL, and top chain 2\ *k* +
+*j* runs through chain *j* of slice *k*. In the RTL the slice ties its ``scan_out`` low and the
+top passes the slice chain outputs to its own ``scan_out``. The chains are stitched after
+placement by script. Clock gates are ASAP7 ICG cells behind ``mbx_clock_gate``, with the test
+enable on ``scan_en``.
+
+With about 5,500 flops a slice and 10,600 at the top, the eight chains hold about 4,100 flops
+each (a slice chain of about 2,750 and about 1,330 top flops), and one load takes about 41 us
+at 10 ns. The ASAP7 scan flop has only an inverted output, so a chain may invert its data, and
+the scan shift test allows for that. No chain ends on the first stage of a synchronizer.
+
+
+Floorplan
+=========
+
+The die is an L: a 590 x 320 um box with the router's quarter (x above 295 um and y above
+160 um) removed. Three slices stand in a row on the south half and the fourth stands above the
+west slice, with 12 um channels between neighbours.
+
+.. table:: Placement (coordinates in um)
+
+   ======================= ==================== =========== ==============================================
+   Object                  Area                 Orientation Reason
+   ======================= ==================== =========== ==============================================
+   Ingress strip           0,0 to 590,35                    Link pins, ingress buffers, virtual output
+                                                            queues, crossbar halves.
+   Slice 0                 10,35 to 190,130     R0          Lanes 0 and 1 on the west edge.
+   Slice 1                 10,142 to 190,237    MX          Lanes 2 and 3 on the west edge. Its other ports
+                                                            face the north margin.
+   Slice 2                 202,35 to 382,130    MY          Lanes 4 and 5 reach the east edge through the
+                                                            channel to slice 3 and the margin under the
+                                                            notch.
+   Slice 3                 394,35 to 574,130    MY          Lanes 6 and 7 on the east edge.
+   Hub                     190,130 to 295,320               Overflow store, credit merger, AXI slave at the
+                                                            notch corner, ECO band along the notch's
+                                                            vertical edge.
+   North margin            0,237 to 190,320                 Slice 1's port routing, credit-return and
+                                                            interrupt pins.
+   Margin under the notch  295,130 to 590,160               Slice 2's lanes now, lanes 4 to 7 after the
+                                                            ECO, the AXI and clock nets into the hub.
+   ======================= ==================== =========== ==============================================
+
+In its own frame a slice has its lanes and pops on the west edge and every other port on the
+south edge. Its four banks stand along the north edge in two rows of two, each placed R90. The
+fakeram pins all lie on one edge of the macro in M4, and R90 turns that edge to the south, so
+the upper row's pins face the channel between the rows and the lower row's pins face the logic.
+
+.. table:: Pin edges
+
+   ============================ ========================== ====== ===== ==========================
+   Edge                         Ports                      Layers Pins  Share of the edge's tracks
+   ============================ ========================== ====== ===== ==========================
+   South, 590 um                Ingress links, link 0 west M5     1,040 8%
+   West, 320 um                 Lanes 0 to 3 and pops      M4, M6 532   5%
+   East below the notch, 160 um Lanes 4 to 7 and pops      M4, M6 532   9%
+   North, 295 um                Credit returns, interrupts M5     224   4%
+   Notch, horizontal, 295 um    AXI4-Lite, clocks, resets, M5     128   2%
+                                test and scan
+   Notch, vertical, 160 um      Lanes 4 to 7 after the ECO M4, M6 532   9%
+   ============================ ========================== ====== ===== ==========================
+
+A lane with its pop request has 133 pins (129 dequeue, 2 pop queue, pop valid and ready). A
+link has 130 and a credit-return link 6. The AXI4-Lite slave has 106 pins, and the clocks,
+resets, test and scan ports 22.
+
+The slices route M1 to M6 and bring their power pins out on M6. The top routes M1 to M7 and
+keeps M8 and M9 for power. M7 runs vertically over the slices, so the top runs east and west
+only in the strip, the margins and the channels. The longest route, from link 7 to slice 1, is
+about 830 um, which is why the transport stage exists.
+
+Power grid
+----------
+
+A slice has M1 and M2 rails on its rows, tied to M5 and M6 straps, and its M6 straps are its
+power pins. The top has the same rails and straps in its own rows, and M7 straps join both the
+top's M6 straps and the slices' M6 pins to a mesh of M8 (horizontal) and M9 (vertical) straps.
+The top is fed at assumed VDD and VSS bumps on a 50 um pitch, given to the IR-drop analysis as
+source points on the M9 straps. Their positions are in the integration notes. Every SRAM is
+counted at 1.5 mW.
+
+
+Sizes and margins
+=================
+
+Areas
+-----
+
+The four banks of a slice take 4 x 16.72 x 84 um, or 5,618 um2. The planned 5,500 flops at
+0.29 um2 (DFFHQNx1) and 19,500 other cells at about 0.087 um2 (a NAND2) take about 3,300 um2.
+At 52% utilization the slice needs 8,928 / 0.52 = 17,170 um2, and 180 x 95 um gives 17,100 um2
+(52.2%). The width of 180 um holds two R90 banks side by side (168 um). Note that scan
+insertion replaces every flop with the larger SDFHx1 (0.36 um2), which raises the utilization
+to about 55% before the tree and the repairs.
+
+The die width is 10 um of west margin, three slices of 180 um, two channels of 12 um and 16 um
+of east margin, which is 590 um. Its height is the 35 um strip, two slices of 95 um, one channel
+of 12 um and an 83 um north margin, which is 320 um. The notch starts above the 35 um strip, the
+95 um slice and the 30 um margin, at y = 160 um, and at half the width, x = 295 um. The die area
+is 590 x 320 - 295 x 160 = 141,600 um2, of which the four slices take 68,400 um2.
+
+Routing tracks
+--------------
+
+.. table:: Tracks in the narrow places
+
+   ============================= ========================= ====== ====== ====
+   Place                         Layers (pitch)            Tracks Nets   Use
+   ============================= ========================= ====== ====== ====
+   Margin under the notch, 30 um M4 (48 nm), M6 (64 nm)    1,093  394    36%
+   Same, after the ECO           M4, M6                    1,093  660    60%
+   Same at 20 um, after the ECO  M4, M6                    728    660    91%
+   Channel 2 to 3, 12 um         M5 (48 nm), M7 (64 nm)    437    266    61%
+   Ingress strip, 35 um          M4, M6                    1,275
+   ============================= ========================= ====== ====== ====
+
+The margin carries slice 2's two lanes (266 nets) and the 128 AXI, clock, reset, test and scan
+nets now. After the ECO it carries all four lanes westward (532 nets). At 20 um it would be full
+before any power strap, which is why it is 30 um.
+
+IR drop
+-------
+
+The static drop limit of 3% for each rail is split into 2.0% for the top and 1.0% for each
+slice, since the drops of the two levels add. At the typical corner's 0.70 V this is 14 mV for
+the path from the bumps through M9, M8 and M7 to the slice pins and the top's own rows, and
+7 mV inside a slice from its M6 pins to its cells. The top takes the larger share because its
+straps carry the current of all four slices.
+
+Port budgets of the top
+-----------------------
+
+The register-to-register budget in a cycle is the period less the setup uncertainty, 943 - 28 =
+915 ps. For an input, the top keeps what the external delay leaves less a register setup of
+35 ps. For an output, it keeps what is left less a clock-to-output of 95 ps (DFFHQNx1 RVT at
+the slow corner).
+
+.. table:: Top port budgets
+
+   ============================== ===== ============= ============ ============================
+   Ports                          Dir   External (ps) Inside (ps)  Revision B
+   ============================== ===== ============= ============ ============================
+   ``ig_valid``, ``ig_data``      in    380           500          500 external, 380 inside
+   ``ig_ready``                   out   380           440
+   ``pop_valid``, ``pop_queue``   in    420           460
+   ``pop_ready``                  out   420           400
+   ``dq_valid``, ``dq_data``      out   380           440          470 external, 350 inside
+   ``cr_valid``, ``cr_queue``     out   420           400
+   ``irq``                        out   330           490
+   ``s_axi_*`` inputs             in    850           973
+   ``s_axi_*`` outputs            out   850           913
+   ============================== ===== ============= ============ ============================
+
+The AXI4-Lite ports count against the ``axi_clk`` period of 1,886 ps. Port delays count from
+the mean clock arrival at the registers. Drivers are ``BUFx4_ASAP7_75t_R`` and loads are 4 fF.
+
+Port budgets of the slice
+-------------------------
+
+Every slice port is registered at the slice boundary, so the slice needs only a port buffer and
+a short wire on its side, and the budget gives the rest to the top's route. A repeated route
+at the slow corner with ``BUFx4_ASAP7_75t_R`` costs about 75 ps per 100 um on M7, 85 ps on M6
+and 105 ps on M4, from the kit's Liberty and the flow's layer resistance and capacitance. The
+budgets use 90 ps per 100 um and add 5% for derating. The top's part of an input is then
+95 ps + 1.05 x 0.9 ps/um x length, and of an output 1.05 x 0.9 ps/um x length + 35 ps.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+   :widths: 34 22 9 13 9 13
+
+   * - Ports
+     - Longest top route
+     - Length
+     - Top's part
+     - Budget
+     - Slice's part
+   * - ``in_*``, ``cr_*``, ``ov_req_*``, ``ov_rsp_*``, ``cfg_*``, ``rst_n``
+     - From the transport stage, or from the hub to slice 1 or slice 3
+     - 420 um
+     - 492 ps in, 432 ps out
+     - 540 ps
+     - 375 ps
+   * - ``pop_*``, ``dq_*``
+     - Slice 2 to the east pins
+     - 300 um
+     - 379 ps in, 319 ps out
+     - 420 ps
+     - 495 ps
+   * - ``irq``
+     - Slice 3 to the north pins
+     - 570 um
+     - 574 ps out
+     - 620 ps
+     - 295 ps
+
+The budget is the slice's input or output delay, with a minimum of 0. The slice's part is
+915 ps less the budget, and it must hold a port buffer, a short wire and either the setup or the
+clock-to-output of the boundary register. The scan ports are timed in the shift mode only.
+
+Figures from the first synthesis
+--------------------------------
+
+The sizes above are planning figures (25,000 cells a slice and 25,000 at the top, against the
+requirements' estimates of 22,000 and 17,000), raised for the buffering that throughput needs
+and for the hold and port buffers that the kit forces. The first synthesis decides the figures
+that this plan carries, and the ECO's allowance of 10% of the top's cells is taken on the
+measured count.
+
+.. table:: Measured at the first synthesis
+
+   ==================================== ==================
+   Figure                               Value
+   ==================================== ==================
+   ``mbx_slice`` cells                  not yet measured
+   ``mbx_slice`` flops                  not yet measured
+   ``mbx_slice`` cell area              not yet measured
+   Cells for each ``SKID_DEPTH`` step   not yet measured
+   ``SKID_DEPTH`` chosen                not yet measured
+   ``mbx_top`` cells                    not yet measured
+   ``mbx_top`` flops                    not yet measured
+   ``mbx_top`` cell area                not yet measured
+   Cells the ECO may add or move (10%)  not yet measured
+   ==================================== ==================
+
+
+Interface ECO
+=============
+
+Revision B raises the ingress input delay to 500 ps and the dequeue output delay to 470 ps, and
+moves lanes 4 to 7 with their pops to the notch's vertical edge. The base design is built for
+it. The ingress buffers sit within 20 um of their pins, and the top's lane registers sit next to
+theirs. The hub's east band is kept sparse, with clock leaves that have room for more sinks, and
+the margin under the notch is 30 um tall so that it can carry four lanes west. Each path keeps
+its spare cycles. The slices and the clock tree stay frozen, and the ECO is a script on the
+routed top.

@@ -1,0 +1,25 @@
+include = "signoff/mbx_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mbx_top/1_synth.v"
+odb = "build/mbx_top/6_final.odb"
+gds = "build/mbx_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbx_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbx_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "mbx_slice"
+lef = "build/mbx_slice/views/mbx_slice.lef"
+gds = "build/mbx_slice/6_final.gds"
+lib = { slow = "build/mbx_slice/views/mbx_slice_SS.lib", typical = "build/mbx_slice/views/mbx_slice_TT.lib", fast = "build/mbx_slice/views/mbx_slice_FF.lib" }
