@@ -21,7 +21,7 @@ module mbx_fifo #(
   logic [INDEX-1:0] read_index;
   logic [INDEX:0]   count;
   logic [INDEX:0]   count_next;
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic             push;
   logic             pop;
 
@@ -58,7 +58,8 @@ module mbx_fifo #(
     end
   end
 
-  // Load each entry through its own clock gate, since the data needs no reset
+  // Load each entry through its own clock gate. The entries are packed because
+  // Yosys cannot map a memory that has a write clock per entry.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
