@@ -2,32 +2,87 @@
   "top": "mbx_top",
   "files": [
     "rtl/mbx_clock_gate.sv",
-    "rtl/mbx_clock_mux.sv",
     "rtl/mbx_sync.sv",
     "rtl/mbx_sram_256x128.sv",
-    "rtl/mbx_fifo.sv"
+    "rtl/mbx_fifo.sv",
+    "rtl/mbx_ecc_encode.sv",
+    "rtl/mbx_ecc_decode.sv",
+    "rtl/mbx_slice_credit_counters.sv",
+    "rtl/mbx_slice_queue_state.sv",
+    "rtl/mbx_slice_overflow.sv",
+    "rtl/mbx_slice_admission.sv",
+    "rtl/mbx_slice_banks.sv",
+    "rtl/mbx_slice_pop_lane.sv",
+    "rtl/mbx_slice_doorbell.sv",
+    "rtl/mbx_slice_registers.sv",
+    "rtl/mbx_slice_output_stage.sv",
+    "rtl/mbx_slice.sv",
+    "rtl/mbx_clock_mux.sv",
+    "rtl/mbx_round_robin.sv",
+    "rtl/mbx_ingress_buffer.sv",
+    "rtl/mbx_crossbar_port.sv",
+    "rtl/mbx_overflow_store.sv",
+    "rtl/mbx_credit_merger.sv",
+    "rtl/mbx_axi_slave.sv",
+    "rtl/mbx_register_bus.sv",
+    "rtl/mbx_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9434, "target_ns": 0.9434},
-    {"port": "axi_clk", "period_ns": 1.8868, "target_ns": 1.8868}
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.8868,
+      "target_ns": 1.8868
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mbx_tb",
-    "files": ["tb/mbx_tb.sv"],
+    "files": [
+      "tb/mbx_ref_model.sv",
+      "tb/mbx_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mbx_ref_model.sv",
-  "macros": ["fakeram_256x128", "mbx_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "mbx_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mbx_top/setup.tcl", "sdc": ["constraints/mbx_top/func.sdc"]},
-  "goal": {"figure": "bench_enqueue_rate_milli", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mbx_top/setup.tcl",
+    "sdc": [
+      "constraints/mbx_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_enqueue_rate_milli",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -95,7 +95,7 @@ var
   expected_serial : array [queue_t] of serial_t;
   held : array [queue_t] of array [sender_t] of count_t;
 
--- Helpers
+-- Functions
 
 function key_of(c : choice_t) : key_t;
 var k : key_t;

@@ -103,7 +103,7 @@ var
   held : array [queue_t] of array [sender_t] of count_t;
   leaked : array [queue_t] of array [sender_t] of count_t;
 
--- Helpers
+-- Functions
 
 function occupancy(q : queue_t) : 0..MAIN_SLOTS+OVERFLOW_ENTRIES;
 begin
