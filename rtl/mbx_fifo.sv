@@ -28,7 +28,6 @@ module mbx_fifo #(
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
   assign out_valid = (count != '0);
-  assign out_data = entry[read_index];
 
   always_comb begin
     count_next = count;
@@ -55,6 +54,14 @@ module mbx_fifo #(
       if (pop) begin
         read_index <= (read_index == INDEX'(DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
+    end
+  end
+
+  // Select the head as an AND-OR, which maps smaller than an index mux
+  always_comb begin
+    out_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      out_data |= entry[i] & {WIDTH{read_index == INDEX'(i)}};
     end
   end
 

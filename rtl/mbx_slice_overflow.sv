@@ -1,0 +1,220 @@
+// Overflow channels
+
+module mbx_slice_overflow (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic            spill_valid,
+  input  logic [2:0]      spill_queue,
+  input  logic [3:0]      spill_entry,
+  input  logic [127:0]    spill_word,
+  output logic            spill_ready,
+  output logic            drain_valid,
+  output logic [2:0]      drain_queue,
+
+  input  logic [7:0][7:0] main_count,
+  input  logic [7:0][4:0] overflow_count,
+  input  logic [7:0][3:0] overflow_read,
+  input  logic [7:0][6:0] tail,
+  input  logic [7:0][6:0] head,
+  input  logic [1:0]      pop_valid,
+  input  logic [1:0][1:0] pop_queue,
+  output logic [7:0]      head_pending,
+
+  output logic            response_valid,
+  output logic [1:0]      response_bank,
+  output logic [7:0]      response_row,
+  output logic [127:0]    response_word,
+  input  logic            response_accept,
+
+  output logic            ov_req_valid,
+  input  logic            ov_req_ready,
+  output logic            ov_req_drain,
+  output logic [2:0]      ov_req_queue,
+  output logic [3:0]      ov_req_entry,
+  output logic [6:0]      ov_req_slot,
+  output logic [127:0]    ov_req_data,
+
+  input  logic            ov_rsp_valid,
+  output logic            ov_rsp_ready,
+  input  logic [2:0]      ov_rsp_queue,
+  input  logic [6:0]      ov_rsp_slot,
+  input  logic [127:0]    ov_rsp_data
+);
+
+  localparam int TRACKED = 4;
+
+  logic [7:0]               wanted;
+  logic                     found;
+  logic [2:0]               drain_start;
+  logic [TRACKED-1:0]       track_valid;
+  logic [TRACKED-1:0][2:0]  track_queue;
+  logic [TRACKED-1:0][6:0]  track_slot;
+  logic [1:0]               track_write;
+  logic [1:0]               track_read;
+  logic                     request_ready;
+  logic [TRACKED-1:0]       next_valid;
+  logic [TRACKED-1:0][2:0]  next_queue;
+  logic [TRACKED-1:0][6:0]  next_slot;
+  logic [7:0]               pending_same;
+  logic [7:0]               pending_after;
+  logic [7:0]               popped;
+  logic [2:0]               request_queue;
+  logic [3:0]               request_entry;
+  logic                     spill_pending;
+  logic [2:0]               pending_queue;
+  logic [3:0]               pending_entry;
+  logic [127:0]             pending_word;
+  logic                     pending_clk;
+  logic [137:0]             response;
+
+  // Pick a queue to drain, round robin
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      wanted[q] = (overflow_count[q] != '0) && !main_count[q][7];
+    end
+  end
+
+  always_comb begin
+    found = 1'b0;
+    drain_queue = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (!found && wanted[3'(drain_start + 3'(k))]) begin
+        found = 1'b1;
+        drain_queue = 3'(drain_start + 3'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_start <= '0;
+    end else if (drain_valid) begin
+      drain_start <= drain_queue + 3'd1;
+    end
+  end
+
+  // Drains need a free tracker entry and yield to a staged spill
+  assign drain_valid = (|wanted) && request_ready && !spill_pending && !track_valid[track_write];
+
+  // Take a new spill only when the channel will accept it next cycle
+  assign spill_ready = request_ready && !spill_pending && !drain_valid;
+
+  // Stage the spill, so that the admission decision does not drive the channel
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_pending <= 1'b0;
+    end else begin
+      spill_pending <= spill_valid;
+    end
+  end
+
+  mbx_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (spill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_queue <= spill_queue;
+    pending_entry <= spill_entry;
+    pending_word <= spill_word;
+  end
+
+  // Request channel
+  assign request_queue = drain_valid ? drain_queue : pending_queue;
+  assign request_entry = drain_valid ? overflow_read[drain_queue] : pending_entry;
+
+  mbx_slice_output_stage #(
+    .WIDTH (143)
+  ) u_request (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (drain_valid || spill_pending),
+    .in_ready  (request_ready),
+    .in_data   ({drain_valid, request_queue, request_entry, tail[drain_queue], pending_word}),
+    .out_valid (ov_req_valid),
+    .out_ready (ov_req_ready),
+    .out_data  ({ov_req_drain, ov_req_queue, ov_req_entry, ov_req_slot, ov_req_data})
+  );
+
+  // Track the main slots that drains have reserved
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_valid <= '0;
+      track_write <= '0;
+      track_read <= '0;
+    end else begin
+      if (drain_valid) begin
+        track_valid[track_write] <= 1'b1;
+        track_write <= track_write + 2'd1;
+      end
+      if (response_accept) begin
+        track_valid[track_read] <= 1'b0;
+        track_read <= track_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_valid) begin
+      track_queue[track_write] <= drain_queue;
+      track_slot[track_write] <= tail[drain_queue];
+    end
+  end
+
+  // Register whether each queue's next head slot still waits for its drained word
+  always_comb begin
+    for (int e = 0; e < TRACKED; e++) begin
+      next_valid[e] = (track_valid[e] && !(response_accept && (track_read == 2'(e)))) || (drain_valid && (track_write == 2'(e)));
+      next_queue[e] = (drain_valid && (track_write == 2'(e))) ? drain_queue : track_queue[e];
+      next_slot[e] = (drain_valid && (track_write == 2'(e))) ? tail[drain_queue] : track_slot[e];
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      pending_same[q] = 1'b0;
+      pending_after[q] = 1'b0;
+      for (int e = 0; e < TRACKED; e++) begin
+        pending_same[q] = pending_same[q] || (next_valid[e] && (next_queue[e] == 3'(q)) && (next_slot[e] == head[q]));
+        pending_after[q] = pending_after[q] || (next_valid[e] && (next_queue[e] == 3'(q)) && (next_slot[e] == head[q] + 7'd1));
+      end
+      popped[q] = pop_valid[q/4] && (pop_queue[q/4] == 2'(q % 4));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_pending <= '0;
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        head_pending[q] <= popped[q] ? pending_after[q] : pending_same[q];
+      end
+    end
+  end
+
+  // Response channel
+  mbx_fifo #(
+    .WIDTH (138),
+    .DEPTH (2)
+  ) u_response (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (ov_rsp_valid),
+    .in_ready  (ov_rsp_ready),
+    .in_data   ({ov_rsp_queue, ov_rsp_slot, ov_rsp_data}),
+    .out_valid (response_valid),
+    .out_ready (response_accept),
+    .out_data  (response)
+  );
+
+  assign response_bank = response[129:128] + response[136:135];
+  assign response_row = {response[137:135], response[134:130]};
+  assign response_word = response[127:0];
+
+endmodule

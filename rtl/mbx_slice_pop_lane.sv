@@ -1,0 +1,309 @@
+// Pop lane
+
+module mbx_slice_pop_lane #(
+  parameter int LANE = 0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic            pop_valid,
+  output logic            pop_ready,
+  input  logic [1:0]      pop_queue,
+
+  input  logic [3:0][7:0] occupancy,
+  input  logic [3:0][7:0] main_count,
+  input  logic [3:0][6:0] head,
+  input  logic [3:0]      head_pending,
+  input  logic [3:0]      flush_busy,
+
+  output logic            read_valid,
+  output logic [1:0]      read_bank,
+  output logic [7:0]      read_row,
+  input  logic            read_grant,
+  input  logic [127:0]    read_word,
+
+  output logic            start_valid,
+  output logic [1:0]      start_queue,
+  output logic [3:0]      awaiting,
+
+  output logic            dq_valid,
+  output logic [127:0]    dq_data,
+
+  output logic            lower_valid,
+  output logic [7:0]      lower_index,
+  output logic            doorbell_valid,
+  output logic [1:0]      doorbell_queue,
+  output logic [1:0]      doorbell_level,
+  output logic            error_valid,
+  output logic [1:0]      error_queue,
+
+  input  logic            release_valid,
+  input  logic [1:0]      release_queue,
+  input  logic [4:0]      release_sender,
+  input  logic            release_nonzero,
+  output logic            release_done,
+
+  output logic            cr_valid,
+  input  logic            cr_ready,
+  output logic [4:0]      cr_sender,
+  output logic [2:0]      cr_queue
+);
+
+  // Credits that the stream can always take, four in the buffer and one at the port
+  localparam logic [2:0] RESERVE = 3'd5;
+
+  logic            request_valid;
+  logic            request_ready;
+  logic [1:0]      request_queue;
+  logic [3:0]      flush_ready;
+  logic [3:0]      queue_empty;
+  logic [3:0]      queue_readable;
+  logic [3:0][1:0] queue_bank;
+  logic [3:0][7:0] queue_row;
+  logic [3:0][2:0] queue_left;
+  logic            flush_any;
+  logic [1:0]      flush_queue;
+  logic            flush_turn;
+  logic            room;
+  logic            external_empty;
+  logic            external_read;
+  logic            flush_read;
+  logic            pick_flush;
+  logic [1:0]      read_queue;
+  logic            start_read;
+  logic            start_empty;
+  logic [2:0]      reserved;
+
+  logic            address_valid;
+  logic            address_read;
+  logic            address_flush;
+  logic [1:0]      address_queue;
+  logic [2:0]      address_remaining;
+  logic            data_valid;
+  logic            data_read;
+  logic            data_flush;
+  logic [1:0]      data_queue;
+  logic [2:0]      data_remaining;
+  logic            done_valid;
+  logic            done_good;
+  logic [1:0]      done_queue;
+  logic [4:0]      done_sender;
+  logic [1:0]      done_level;
+
+  logic [119:0]    decoded;
+  logic            corrected;
+  logic            uncorrectable;
+  logic            dq_clk;
+  logic            credit_pop;
+  logic            credit_word;
+  logic            release_take;
+  logic            credit_push;
+  logic [7:0]      credit_data;
+  logic            stream_valid;
+  logic [7:0]      stream_data;
+  logic            stream_move;
+
+  // Pop input
+  mbx_fifo #(
+    .WIDTH (2),
+    .DEPTH (2)
+  ) u_pop_input (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (pop_valid),
+    .in_ready  (pop_ready),
+    .in_data   (pop_queue),
+    .out_valid (request_valid),
+    .out_ready (request_ready),
+    .out_data  (request_queue)
+  );
+
+  // Prepare every queue of the lane ahead of the choice
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      queue_empty[q] = (occupancy[q] == '0);
+      queue_readable[q] = (main_count[q] != '0) && !head_pending[q];
+      queue_bank[q] = head[q][1:0] + 2'(q);
+      queue_row[q] = {1'(LANE), 2'(q), head[q][6:2]};
+      queue_left[q] = (occupancy[q] > 8'd8) ? 3'd7 : 3'(occupancy[q] - 8'd1);
+      flush_ready[q] = flush_busy[q] && queue_readable[q];
+    end
+  end
+
+  assign flush_any = |flush_ready;
+  assign flush_queue = flush_ready[0] ? 2'd0 : (flush_ready[1] ? 2'd1 : (flush_ready[2] ? 2'd2 : 2'd3));
+
+  // Hold reads while a credit release waits for this lane
+  assign room = (reserved < RESERVE) && !release_valid;
+
+  // Choose the pop to start
+  assign external_empty = request_valid && queue_empty[request_queue];
+  assign external_read = request_valid && !queue_empty[request_queue] && !flush_busy[request_queue] && queue_readable[request_queue] && room;
+  assign flush_read = flush_any && room;
+  assign pick_flush = flush_read && (flush_turn || !(external_read || external_empty));
+
+  assign read_queue = pick_flush ? flush_queue : request_queue;
+  assign read_valid = pick_flush || external_read;
+  assign read_bank = queue_bank[read_queue];
+  assign read_row = queue_row[read_queue];
+
+  assign start_read = read_valid && read_grant;
+  assign start_empty = external_empty && !pick_flush;
+  assign request_ready = (start_read && !pick_flush) || start_empty;
+  assign start_valid = start_read;
+  assign start_queue = read_queue;
+
+  // Alternate flush pops with external pops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_turn <= 1'b0;
+    end else if (start_read && pick_flush) begin
+      flush_turn <= 1'b0;
+    end else if (request_ready && flush_read) begin
+      flush_turn <= 1'b1;
+    end
+  end
+
+  // Stage valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_valid <= 1'b0;
+      data_valid <= 1'b0;
+      done_valid <= 1'b0;
+    end else begin
+      address_valid <= start_read || start_empty;
+      data_valid <= address_valid;
+      done_valid <= data_valid && data_read;
+    end
+  end
+
+  // Address stage
+  always_ff @(posedge clk) begin
+    address_read <= start_read;
+    address_flush <= pick_flush;
+    address_queue <= read_queue;
+    address_remaining <= start_read ? queue_left[read_queue] : 3'd0;
+  end
+
+  // Data stage
+  always_ff @(posedge clk) begin
+    data_read <= address_read;
+    data_flush <= address_flush && address_read;
+    data_queue <= address_queue;
+    data_remaining <= address_remaining;
+  end
+
+  // Correct the word
+  mbx_ecc_decode u_decode (
+    .code          (read_word),
+    .data          (decoded),
+    .corrected     (corrected),
+    .uncorrectable (uncorrectable)
+  );
+
+  // Dequeue lane register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dq_valid <= 1'b0;
+    end else begin
+      dq_valid <= data_valid && !data_flush;
+    end
+  end
+
+  mbx_clock_gate u_dq_gate (
+    .clk         (clk),
+    .enable      (data_valid && !data_flush),
+    .test_enable (scan_en),
+    .gated_clk   (dq_clk)
+  );
+
+  always_ff @(posedge dq_clk) begin
+    dq_data[119:0] <= data_read ? decoded : '0;
+    dq_data[120] <= !data_read;
+    dq_data[121] <= data_read && corrected;
+    dq_data[122] <= data_read && uncorrectable;
+    dq_data[124:123] <= data_queue;
+    dq_data[127:125] <= data_remaining;
+  end
+
+  // Keep what the counters and doorbell need
+  always_ff @(posedge clk) begin
+    done_good <= !uncorrectable;
+    done_queue <= data_queue;
+    done_sender <= decoded[116:112];
+    done_level <= decoded[118:117];
+  end
+
+  // Return the credit of a good word as soon as it is corrected
+  assign credit_word = data_valid && data_read && !uncorrectable;
+
+  // Lower counts for a good word, else use the free slot for a release
+  assign credit_pop = done_valid && done_good;
+  assign release_take = release_valid && !credit_pop && !credit_word && (reserved < RESERVE);
+  assign release_done = release_take;
+
+  assign lower_valid = credit_pop || release_take;
+  assign lower_index = credit_pop ? {1'(LANE), done_queue, done_sender} : {1'(LANE), release_queue, release_sender};
+
+  assign doorbell_valid = credit_pop;
+  assign doorbell_queue = done_queue;
+  assign doorbell_level = done_level;
+
+  assign error_valid = done_valid && !done_good;
+  assign error_queue = done_queue;
+
+  // Flag queues with pops whose priority is not yet known
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      awaiting[q] = (address_valid && address_read && (address_queue == 2'(q))) || (data_valid && data_read && (data_queue == 2'(q))) || (done_valid && (done_queue == 2'(q)));
+    end
+  end
+
+  // Reserve stream room for every read in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + 3'(start_read) + 3'(release_take && release_nonzero) - 3'(data_valid && data_read && uncorrectable) - 3'(cr_valid && cr_ready);
+    end
+  end
+
+  // Credit stream
+  assign credit_push = credit_word || (release_take && release_nonzero);
+  assign credit_data = credit_word ? {decoded[116:112], 1'(LANE), data_queue} : {release_sender, 1'(LANE), release_queue};
+
+  mbx_fifo #(
+    .WIDTH (8),
+    .DEPTH (4)
+  ) u_credit (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (credit_push),
+    .in_ready  (),
+    .in_data   (credit_data),
+    .out_valid (stream_valid),
+    .out_ready (!cr_valid || cr_ready),
+    .out_data  (stream_data)
+  );
+
+  assign stream_move = stream_valid && (!cr_valid || cr_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cr_valid <= 1'b0;
+    end else if (!cr_valid || cr_ready) begin
+      cr_valid <= stream_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_move) begin
+      cr_sender <= stream_data[7:3];
+      cr_queue <= stream_data[2:0];
+    end
+  end
+
+endmodule
