@@ -61,7 +61,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=ecc",
+      "+test=overflow",
+      "+test=credit",
+      "+test=doorbell",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_min",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

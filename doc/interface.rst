@@ -296,7 +296,7 @@ credit competes for the credit-return link.
    =========================================== ========== ======================================
    Path                                        Cycles     Condition
    =========================================== ========== ======================================
-   ``ig`` handshake to ``irq`` high            6 (max 8)  ``irq`` was low, and the message brings
+   ``ig`` handshake to ``irq`` high            7 (max 8)  ``irq`` was low, and the message brings
                                                           its level's count to the threshold. The
                                                           level is enabled and not masked.
    ``pop`` handshake to ``dq_valid``           5 (max 7)  The message was visible to the pop.
@@ -312,8 +312,8 @@ The first two rows are the bounds of the requirements. Messages that spill to th
 store are contention and have no latency bound.
 
 A message is visible to a pop from the cycle after the edge that admits it. Without
-contention, a pop of an empty queue whose handshake comes at least 3 cycles after the message's
-ingress handshake returns the message, and a pop whose handshake comes 2 cycles after it or
+contention, a pop of an empty queue whose handshake comes at least 4 cycles after the message's
+ingress handshake returns the message, and a pop whose handshake comes 3 cycles after it or
 earlier returns empty. The word returned is never an older occupant of the slot.
 
 

@@ -1,0 +1,2773 @@
+// Mailbox top-level testbench
+
+module mbx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mbx_ref_model_pkg::*;
+
+  // Specified timing, in clk cycles
+  localparam int IRQ_LATENCY = 7;
+  localparam int POP_LATENCY = 5;
+  localparam int IRQ_BOUND = 8;
+  localparam int POP_BOUND = 7;
+  localparam int IRQ_TAIL = 2;
+  localparam int VISIBLE_AFTER = 4;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 4;
+  localparam int CREDIT_LATENCY = 12;
+  localparam int READY_AFTER_RESET = 12;
+  localparam int AXI_RESPONSE_BOUND = 2 * 16;
+
+  // Allowances the specification leaves open. Outputs are not judged for a few cycles after a
+  // reset pin falls, because the pin passes two synchronizer stages and the reset copies first.
+  // A register write may move irq for a few cycles after its response.
+  localparam int CORE_RESET_ACT = 6;
+  localparam int AXI_RESET_ACT = 8;
+  localparam int REGISTER_SETTLE = 8;
+
+  // Bench limits
+  localparam longint RUN_LIMIT = 400000;
+  localparam int POP_TIMEOUT = 600;
+  localparam int AXI_TIMEOUT = 600;
+
+  // Ports
+  logic          clk = 1'b0;
+  logic          axi_clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          axi_rst_n = 1'b0;
+  logic          test_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [7:0]    scan_in = '0;
+  logic [7:0]    scan_out;
+  logic [7:0]    ig_valid = '0;
+  logic [7:0]    ig_ready;
+  logic [1023:0] ig_data = '0;
+  logic [7:0]    pop_valid = '0;
+  logic [7:0]    pop_ready;
+  logic [15:0]   pop_queue = '0;
+  logic [7:0]    dq_valid;
+  logic [1023:0] dq_data;
+  logic [31:0]   cr_valid;
+  logic [159:0]  cr_queue;
+  logic [31:0]   irq;
+  logic          s_axi_awvalid = 1'b0;
+  logic          s_axi_awready;
+  logic [11:0]   s_axi_awaddr = '0;
+  logic          s_axi_wvalid = 1'b0;
+  logic          s_axi_wready;
+  logic [31:0]   s_axi_wdata = '0;
+  logic [3:0]    s_axi_wstrb = '0;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready = 1'b0;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_arvalid = 1'b0;
+  logic          s_axi_arready;
+  logic [11:0]   s_axi_araddr = '0;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready = 1'b0;
+  logic [31:0]   s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+
+  mbx_top dut (.*);
+
+  // Clocks
+
+  real    period_ns = 0.9434;
+  longint edge_count = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  // Run state
+
+  mbx_ref_model model;
+  string        test_name;
+  int           failures = 0;
+  int           failure_limit = 10;
+  bit           judging = 1'b0;
+  bit           trace = 1'b0;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", edge_count, text);
+    if (failures >= failure_limit) begin
+      $display("BENCH FAIL stopped after %0d errors", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic longint later(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Reset control
+
+  bit     core_reset_request = 1'b1;
+  bit     axi_reset_request = 1'b1;
+  longint core_reset_edge = 0;
+  longint axi_reset_edge = 0;
+  bit     core_reset_done = 1'b0;
+
+  function automatic bit core_settling();
+    return edge_count < core_reset_edge + CORE_RESET_ACT;
+  endfunction
+
+  function automatic bit core_held();
+    return !rst_n && !core_settling();
+  endfunction
+
+  function automatic bit axi_settling();
+    return edge_count < axi_reset_edge + AXI_RESET_ACT;
+  endfunction
+
+  function automatic bit axi_held();
+    return !axi_rst_n && !axi_settling();
+  endfunction
+
+  // Ingress agent
+
+  typedef struct packed {
+    logic [4:0] queue;
+    message_t   message;
+  } ingress_word_t;
+
+  ingress_word_t send_list [LINKS][$];
+  ingress_word_t link_word [LINKS];
+  bit            link_busy [LINKS];
+  int            balance [SENDERS][QUEUES];
+  bit [15:0]     next_tag [SENDERS];
+
+  int            traffic_percent = 0;
+  int            traffic_queues [$];
+  bit [7:0]      traffic_links = '1;
+  int            contention_slack = 8;
+  int            queue_slack [QUEUES];
+
+  longint        enqueued = 0;
+  longint        discarded = 0;
+  longint        last_accept [QUEUES];
+  int            link_accepts [LINKS];
+  int            link_stalls [LINKS];
+  int            lane_stalls [LANES];
+
+  // Pop agent
+
+  typedef struct packed {
+    logic [1:0]  queue;
+    logic [63:0] edge_index;
+  } pop_record_t;
+
+  bit [1:0]      pop_list [LANES][$];
+  bit            lane_busy [LANES];
+  bit [1:0]      lane_queue [LANES];
+  pop_record_t   pending [LANES][$];
+  int            pop_percent = 0;
+  bit [7:0]      pop_lanes = '1;
+  int            poll [LANES];
+  bit            pop_smart = 1'b0;
+
+  longint        dequeued = 0;
+  longint        empty_answers = 0;
+  int            pop_latency_worst = 0;
+  int            pop_latency_last = 0;
+  int            lane_handshakes [LANES];
+  int            lane_beats [LANES];
+  longint        last_dequeue [QUEUES];
+  bit            logging = 1'b0;
+  mbx_entry      popped_log [$];
+
+  // Interrupt tracking
+
+  longint        irq_quiet [QUEUES];
+  bit            irq_loose [QUEUES];
+
+  // Credit tracking
+
+  int            credits_seen [SENDERS][QUEUES];
+  longint        credit_deadlines [SENDERS][$];
+  longint        link_deadline [SENDERS];
+
+  // Flush tracking
+
+  longint        flush_from [QUEUES];
+
+  // Reset exit tracking
+
+  bit            core_exit_watch = 1'b0;
+  longint        core_exit_deadline;
+  bit [7:0]      ig_ready_seen;
+  bit [7:0]      pop_ready_seen;
+
+  // AXI master
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    logic        check;
+    logic [31:0] mask;
+  } axi_access_t;
+
+  axi_access_t   axi_list [$];
+  int        axi_issued = 0;
+  int        axi_finished = 0;
+  bit        axi_overlap = 1'b0;
+  bit        axi_random_ready = 1'b0;
+  int        axi_background = 0;
+
+  logic      axi_awvalid = 1'b0;
+  logic [11:0] axi_awaddr = '0;
+  logic      axi_wvalid = 1'b0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0]  axi_wstrb = '0;
+  logic      axi_bready = 1'b0;
+  logic      axi_arvalid = 1'b0;
+  logic [11:0] axi_araddr = '0;
+  logic      axi_rready = 1'b0;
+
+  bit        write_active = 1'b0;
+  axi_access_t   write_access;
+  bit        aw_done;
+  bit        w_done;
+  bit        write_applied;
+  int        aw_delay;
+  int        w_delay;
+  longint    write_start;
+  bit        write_hit_by_reset;
+
+  bit        read_active = 1'b0;
+  axi_access_t   read_access;
+  bit        ar_done;
+  longint    read_start;
+  bit [31:0] read_before;
+  bit        read_hit_by_reset;
+  bit [31:0] read_result;
+
+  bit        bvalid_waiting = 1'b0;
+  bit        rvalid_waiting = 1'b0;
+  bit [31:0] rdata_waiting;
+
+  bit        master_in_reset = 1'b0;
+  int        master_reset_delay = 0;
+  bit        release_credited = 1'b0;
+  int        release_seen;
+  longint    read_address_edge;
+  bit        axi_exit_watch = 1'b0;
+  bit        axi_exit_seen;
+  longint    axi_exit_deadline;
+  bit        lost_write = 1'b0;
+  bit        lost_write_applied = 1'b0;
+  bit        lost_read = 1'b0;
+  longint    write_accept_edge;
+  longint    write_response_edge;
+
+  // Messages
+
+  function automatic message_t make_message(int sender, int level);
+    message_t message;
+    message.payload = {$urandom(), $urandom(), $urandom()};
+    message.tag = next_tag[sender];
+    message.sender = 5'(sender);
+    message.level = 2'(level);
+    message.last = 1'($urandom_range(1));
+    next_tag[sender]++;
+    return message;
+  endfunction
+
+  function automatic int link_of(int sender);
+    return sender / 4;
+  endfunction
+
+  // Queue a message on a chosen link, spending one of the sender's credits
+  function automatic message_t send_on(int link, int sender, int queue, int level);
+    ingress_word_t word;
+    word.queue = 5'(queue);
+    word.message = make_message(sender, level);
+    balance[sender][queue]--;
+    send_list[link].push_back(word);
+    return word.message;
+  endfunction
+
+  function automatic message_t send(int sender, int queue, int level = -1);
+    return send_on(link_of(sender), sender, queue, (level < 0) ? $urandom_range(3) : level);
+  endfunction
+
+  function automatic void pop(int queue, int count = 1);
+    repeat (count) begin
+      pop_list[queue / 4].push_back(2'(queue));
+    end
+  endfunction
+
+  // Restore the sender balances after a core reset
+  function automatic void reset_senders();
+    for (int s = 0; s < SENDERS; s++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        balance[s][q] = LIMIT_RESET;
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_busy[k]) begin
+        balance[link_word[k].message.sender][link_word[k].queue]--;
+      end
+      foreach (send_list[k][i]) begin
+        balance[send_list[k][i].message.sender][send_list[k][i].queue]--;
+      end
+    end
+  endfunction
+
+  // Choose a queue with a waiting message, else any
+  function automatic bit [1:0] choose_pop(int lane);
+    int best;
+    int best_score;
+    int score;
+    best = $urandom_range(3);
+    best_score = 0;
+    if (!pop_smart) begin
+      return 2'(best);
+    end
+    for (int i = 0; i < 4; i++) begin
+      score = model.possibly_visible(4 * lane + i, edge_count + 1);
+      foreach (pending[lane][j]) begin
+        if (pending[lane][j].queue == i) begin
+          score--;
+        end
+      end
+      if (lane_busy[lane] && lane_queue[lane] == i) begin
+        score--;
+      end
+      if (score > best_score || (score == best_score && score > 0 && $urandom_range(1))) begin
+        best = i;
+        best_score = score;
+      end
+    end
+    return 2'(best);
+  endfunction
+
+  // Pick a sender and queue that still hold a credit
+  function automatic void offer_message(int link);
+    int sender;
+    int queue;
+    ingress_word_t word;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      sender = 4 * link + $urandom_range(3);
+      queue = traffic_queues[$urandom_range(traffic_queues.size() - 1)];
+      if (balance[sender][queue] > 0) begin
+        word.queue = 5'(queue);
+        word.message = make_message(sender, $urandom_range(3));
+        balance[sender][queue]--;
+        link_word[link] = word;
+        link_busy[link] = 1'b1;
+        return;
+      end
+    end
+  endfunction
+
+  // Drive the inputs after the falling edge
+
+  function automatic void drive();
+    if (core_reset_request && rst_n) begin
+      core_reset_edge = edge_count;
+      core_reset_done = 1'b0;
+    end
+    if (axi_reset_request && axi_rst_n) begin
+      axi_reset_edge = edge_count;
+      master_reset_delay = $urandom_range(2);
+    end
+    if (!core_reset_request && !rst_n) begin
+      core_exit_watch = 1'b1;
+      core_exit_deadline = edge_count + READY_AFTER_RESET;
+      ig_ready_seen = '0;
+      pop_ready_seen = '0;
+    end
+    if ((!core_reset_request && !rst_n) || (!axi_reset_request && !axi_rst_n)) begin
+      axi_exit_watch = 1'b1;
+      axi_exit_seen = 1'b0;
+      axi_exit_deadline = edge_count + READY_AFTER_RESET;
+    end
+    rst_n = !core_reset_request;
+    axi_rst_n = !axi_reset_request;
+
+    for (int k = 0; k < LINKS; k++) begin
+      ig_valid[k] = link_busy[k];
+      if (link_busy[k]) begin
+        ig_data[128*k +: 128] = {3'b000, link_word[k].queue, link_word[k].message};
+      end else begin
+        ig_data[128*k +: 128] = {$urandom(), $urandom(), $urandom(), $urandom()};
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      pop_valid[l] = lane_busy[l];
+      pop_queue[2*l +: 2] = lane_busy[l] ? lane_queue[l] : 2'($urandom_range(3));
+    end
+
+    // Drop the AXI requests once the master's own reset has taken effect
+    if (master_in_reset) begin
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+    end
+
+    s_axi_awvalid = axi_awvalid;
+    s_axi_awaddr = axi_awvalid ? axi_awaddr : 12'($urandom());
+    s_axi_wvalid = axi_wvalid;
+    s_axi_wdata = axi_wvalid ? axi_wdata : $urandom();
+    s_axi_wstrb = axi_wvalid ? axi_wstrb : 4'($urandom());
+    s_axi_bready = axi_bready;
+    s_axi_arvalid = axi_arvalid;
+    s_axi_araddr = axi_arvalid ? axi_araddr : 12'($urandom());
+    s_axi_rready = axi_rready;
+  endfunction
+
+  // Checks of the outputs
+
+  function automatic void check_core_in_reset();
+    if (ig_ready !== '0) begin
+      fail($sformatf("ig_ready %b during core reset", ig_ready));
+    end
+    if (pop_ready !== '0) begin
+      fail($sformatf("pop_ready %b during core reset", pop_ready));
+    end
+    if (dq_valid !== '0) begin
+      fail($sformatf("dq_valid %b during core reset", dq_valid));
+    end
+    if (cr_valid !== '0) begin
+      fail($sformatf("cr_valid %h during core reset", cr_valid));
+    end
+    if (irq !== '0) begin
+      fail($sformatf("irq %h during core reset", irq));
+    end
+  endfunction
+
+  // Slack of one queue
+  function automatic int slack_of(int queue);
+    return (queue_slack[queue] >= 0) ? queue_slack[queue] : contention_slack;
+  endfunction
+
+  function automatic void check_dequeue();
+    pop_record_t record;
+    int          queue;
+    int          latency;
+    logic [127:0] word;
+
+    for (int l = 0; l < LANES; l++) begin
+      if (dq_valid[l] === 1'b1) begin
+        lane_beats[l]++;
+        if (pending[l].size() == 0) begin
+          fail($sformatf("dq_valid on lane %0d with no pop waiting", l));
+          continue;
+        end
+        record = pending[l].pop_front();
+        queue = 4 * l + record.queue;
+        word = dq_data[128*l +: 128];
+        if (trace) begin
+          $display("trace %0d: lane %0d queue %0d answers pop of %0d with %h", edge_count, l, queue, record.edge_index, word);
+        end
+        latency = int'(edge_count - longint'(record.edge_index));
+        pop_latency_last = latency;
+        if (latency < POP_LATENCY) begin
+          fail($sformatf("lane %0d answered after %0d cycles", l, latency));
+        end
+        if (!model.check_pop(queue, word, longint'(record.edge_index), edge_count, slack_of(queue))) begin
+          fail($sformatf("lane %0d queue %0d, pop at cycle %0d: %s", l, queue, record.edge_index, model.error));
+        end
+        if (model.popped != null && model.flushing[queue] && longint'(record.edge_index) > flush_from[queue]) begin
+          fail($sformatf("queue %0d returned a message to a pop during its flush", queue));
+        end
+        if (model.credit_added) begin
+          expect_credit(model.popped.message.sender, edge_count - POP_LATENCY + CREDIT_LATENCY + slack_of(queue));
+        end
+        if (model.popped != null) begin
+          dequeued++;
+          if (latency > pop_latency_worst) begin
+            pop_latency_worst = latency;
+          end
+          if (logging) begin
+            popped_log.push_back(model.popped);
+          end
+        end else if (word[DQ_EMPTY] === 1'b1) begin
+          empty_answers++;
+        end
+        last_dequeue[queue] = edge_count;
+        irq_quiet[queue] = later(irq_quiet[queue], edge_count + IRQ_TAIL);
+      end else if (dq_valid[l] !== 1'b0) begin
+        fail($sformatf("dq_valid[%0d] is %b", l, dq_valid[l]));
+      end
+      if (pending[l].size() != 0 && edge_count - longint'(pending[l][0].edge_index) > POP_TIMEOUT) begin
+        fail($sformatf("pop on lane %0d at cycle %0d never answered", l, pending[l][0].edge_index));
+        void'(pending[l].pop_front());
+      end
+    end
+  endfunction
+
+  // Expect a credit on a link by a deadline, one a cycle on each link
+  function automatic void expect_credit(int sender, longint deadline);
+    deadline = later(deadline, link_deadline[sender] + 1);
+    link_deadline[sender] = deadline;
+    credit_deadlines[sender].push_back(deadline);
+  endfunction
+
+  function automatic void check_credits();
+    int queue;
+    for (int s = 0; s < SENDERS; s++) begin
+      if (cr_valid[s] === 1'b1) begin
+        queue = cr_queue[5*s +: 5];
+        credits_seen[s][queue]++;
+        if (trace) begin
+          $display("trace %0d: credit to sender %0d for queue %0d", edge_count, s, queue);
+        end
+        if (model.take_credit(s, queue)) begin
+          balance[s][queue]++;
+          if (credit_deadlines[s].size() != 0) begin
+            void'(credit_deadlines[s].pop_front());
+          end
+        end else begin
+          fail($sformatf("credit to sender %0d for queue %0d that is not owed", s, queue));
+        end
+      end else if (cr_valid[s] !== 1'b0) begin
+        fail($sformatf("cr_valid[%0d] is %b", s, cr_valid[s]));
+      end
+      if (credit_deadlines[s].size() != 0 && credit_deadlines[s][0] < edge_count) begin
+        fail($sformatf("credit to sender %0d overdue since cycle %0d", s, credit_deadlines[s][0]));
+        void'(credit_deadlines[s].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic bit write_open_to(int queue);
+    return write_active && !write_access.address[11] && write_access.address[10:6] == queue;
+  endfunction
+
+  function automatic void check_interrupts();
+    bit expected;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (irq_loose[q] || edge_count < irq_quiet[q] || write_open_to(q)) begin
+        continue;
+      end
+      expected = model.irq(q);
+      if (irq[q] !== expected) begin
+        fail($sformatf("irq[%0d] is %b, expected %b (levels %0d %0d %0d %0d)", q, irq[q], expected,
+                       model.level_count(q, 0), model.level_count(q, 1), model.level_count(q, 2), model.level_count(q, 3)));
+        irq_quiet[q] = edge_count + 50;
+      end
+    end
+  endfunction
+
+  function automatic bit [31:0] model_irq();
+    bit [31:0] value;
+    for (int q = 0; q < QUEUES; q++) begin
+      value[q] = model.irq(q);
+    end
+    return value;
+  endfunction
+
+  // Handshakes at the coming rising edge
+
+  function automatic void accept_ingress();
+    int      queue;
+    longint  accepted;
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_busy[k] && ig_ready[k] !== 1'b1) begin
+        link_stalls[k]++;
+      end
+      if (!(link_busy[k] && ig_ready[k] === 1'b1)) begin
+        continue;
+      end
+      link_busy[k] = 1'b0;
+      if (!judging || core_settling()) begin
+        continue;
+      end
+      queue = link_word[k].queue;
+      accepted = edge_count + 1;
+      if (trace) begin
+        $display("trace %0d: link %0d takes %h for queue %0d", accepted, k, link_word[k].message, queue);
+      end
+      link_accepts[k]++;
+      if (model.admit(queue, link_word[k].message, k, accepted)) begin
+        enqueued++;
+      end else begin
+        discarded++;
+      end
+      last_accept[queue] = accepted;
+      irq_quiet[queue] = later(irq_quiet[queue], accepted + IRQ_LATENCY + 1 + slack_of(queue));
+    end
+  endfunction
+
+  function automatic void accept_pops();
+    pop_record_t record;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_busy[l] && pop_ready[l] !== 1'b1) begin
+        lane_stalls[l]++;
+      end
+      if (!(lane_busy[l] && pop_ready[l] === 1'b1)) begin
+        continue;
+      end
+      lane_busy[l] = 1'b0;
+      if (!judging || core_settling()) begin
+        continue;
+      end
+      record.queue = lane_queue[l];
+      record.edge_index = 64'(edge_count + 1);
+      if (trace) begin
+        $display("trace %0d: lane %0d pops queue %0d", edge_count + 1, l, 4 * l + lane_queue[l]);
+      end
+      pending[l].push_back(record);
+      lane_handshakes[l]++;
+    end
+  endfunction
+
+  function automatic void plan_ingress();
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_busy[k]) begin
+        continue;
+      end
+      if (send_list[k].size() != 0) begin
+        link_word[k] = send_list[k].pop_front();
+        link_busy[k] = 1'b1;
+      end else if (traffic_percent != 0 && traffic_links[k] && traffic_queues.size() != 0
+                   && $urandom_range(99) < traffic_percent) begin
+        offer_message(k);
+      end
+    end
+  endfunction
+
+  function automatic void plan_pops();
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_busy[l]) begin
+        continue;
+      end
+      if (pop_list[l].size() != 0) begin
+        lane_queue[l] = pop_list[l].pop_front();
+        lane_busy[l] = 1'b1;
+      end else if (poll[l] >= 0) begin
+        lane_queue[l] = 2'(poll[l]);
+        lane_busy[l] = 1'b1;
+      end else if (pop_percent != 0 && pop_lanes[l] && $urandom_range(99) < pop_percent) begin
+        lane_queue[l] = choose_pop(l);
+        lane_busy[l] = 1'b1;
+      end
+    end
+  endfunction
+
+  // AXI master, stepped before every rising edge of axi_clk
+
+  function automatic void apply_write(axi_access_t access);
+    int queue;
+    queue = access.address[10:6];
+    release_credited = 1'b0;
+    if (access.address[11] || access.strobe != 4'hF) begin
+      return;
+    end
+    case ({access.address[5:2], 2'b00})
+      REG_FLUSH: begin
+        if (access.data[0]) begin
+          irq_loose[queue] = 1'b1;
+        end
+      end
+      REG_RELEASE: begin
+        release_credited = model.sender_count[queue][access.data[4:0]] != 0;
+        release_seen = credits_seen[access.data[4:0]][queue];
+      end
+      default: ;
+    endcase
+    model.write_register(access.address, access.data, access.strobe);
+  endfunction
+
+  function automatic void finish_write();
+    int queue;
+    if (trace) begin
+      $display("trace %0d: write %03h = %08h done", edge_count + 1, write_access.address, write_access.data);
+    end
+    queue = write_access.address[10:6];
+    if (!write_access.address[11]) begin
+      irq_quiet[queue] = later(irq_quiet[queue], edge_count + 1 + REGISTER_SETTLE);
+    end
+    if (write_applied && !write_hit_by_reset && !write_access.address[11] && write_access.strobe == 4'hF) begin
+      if ({write_access.address[5:2], 2'b00} == REG_FLUSH && write_access.data[0]) begin
+        flush_from[queue] = edge_count + 1;
+      end
+      if ({write_access.address[5:2], 2'b00} == REG_RELEASE && release_credited
+          && credits_seen[write_access.data[4:0]][queue] == release_seen) begin
+        expect_credit(write_access.data[4:0], edge_count + 1 + CREDIT_LATENCY);
+      end
+    end
+    write_active = 1'b0;
+    write_response_edge = edge_count + 1;
+    axi_finished++;
+  endfunction
+
+  function automatic void finish_read(bit [31:0] data);
+    bit [31:0] expected;
+    if (trace) begin
+      $display("trace %0d: read %03h = %08h", edge_count + 1, read_access.address, data);
+    end
+    read_result = data;
+    if (read_access.check) begin
+      expected = model.read_register(read_access.address, model_irq());
+      if (((data ^ expected) & read_access.mask) != 0) begin
+        if (!(read_hit_by_reset && (data == '0 || ((data ^ read_before) & read_access.mask) == 0))) begin
+          fail($sformatf("read of %03h gave %08h, expected %08h (mask %08h)", read_access.address, data, expected, read_access.mask));
+        end
+      end
+    end else if (read_hit_by_reset && data != '0 && data != read_before) begin
+      read_result = data;
+    end
+    read_active = 1'b0;
+    axi_finished++;
+  endfunction
+
+  function automatic void start_axi();
+    axi_access_t access;
+    while (axi_list.size() != 0) begin
+      access = axi_list[0];
+      if (access.write && !write_active && (!read_active || (axi_overlap && read_access.address != access.address))) begin
+        void'(axi_list.pop_front());
+        write_access = access;
+        write_active = 1'b1;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        write_applied = 1'b0;
+        write_hit_by_reset = 1'b0;
+        write_start = edge_count;
+        case ($urandom_range(axi_random_ready ? 2 : 0))
+          0: begin aw_delay = 0; w_delay = 0; end
+          1: begin aw_delay = 0; w_delay = $urandom_range(1, 2); end
+          default: begin aw_delay = $urandom_range(1, 2); w_delay = 0; end
+        endcase
+      end else if (!access.write && !read_active && (!write_active || (axi_overlap && write_access.address != access.address))) begin
+        void'(axi_list.pop_front());
+        read_access = access;
+        read_active = 1'b1;
+        ar_done = 1'b0;
+        read_hit_by_reset = 1'b0;
+        read_start = edge_count;
+        axi_arvalid = 1'b1;
+        axi_araddr = access.address;
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  // Issue a background access that leaves the model unchanged
+  function automatic void background_axi();
+    axi_access_t access;
+    int queue;
+    if (axi_background == 0 || axi_list.size() != 0 || write_active || read_active || $urandom_range(99) >= axi_background) begin
+      return;
+    end
+    queue = $urandom_range(QUEUES - 1);
+    access.check = 1'b1;
+    access.mask = '1;
+    access.strobe = 4'hF;
+    case ($urandom_range(4))
+      0: begin
+        access.write = 1'b1;
+        access.address = queue_address(queue, REG_THRESH);
+        access.data = model.thresh[queue];
+      end
+      1: begin
+        access.write = 1'b0;
+        access.address = queue_address(queue, REG_STATUS);
+        access.mask = 32'h0000_0003;
+      end
+      2: begin
+        access.write = 1'b0;
+        access.address = ADDR_ID;
+      end
+      default: begin
+        access.write = 1'b0;
+        access.address = queue_address(queue, ($urandom_range(1)) ? REG_THRESH : REG_CTRL);
+      end
+    endcase
+    if (!access.write && access.address[5:0] == REG_STATUS) begin
+      access.mask = 32'h0000_0000;
+    end
+    axi_list.push_back(access);
+    axi_issued++;
+  endfunction
+
+  function automatic void drop_axi();
+    if (write_active) begin
+      lost_write = 1'b1;
+      lost_write_applied = write_applied;
+      write_active = 1'b0;
+      axi_finished++;
+    end
+    if (read_active) begin
+      lost_read = 1'b1;
+      read_active = 1'b0;
+      axi_finished++;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    bvalid_waiting = 1'b0;
+    rvalid_waiting = 1'b0;
+  endfunction
+
+  function automatic void step_axi();
+    bit judge;
+
+    judge = judging && !axi_settling() && !(axi_reset_request && !axi_held());
+
+    // Judge the outputs
+    if (judge) begin
+      if (axi_held()) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
+          fail("AXI ready asserted during AXI reset");
+        end
+        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+          fail("AXI response during AXI reset");
+        end
+      end else begin
+        if (core_held() && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+          fail("AXI ready asserted during core reset");
+        end
+        if (s_axi_bvalid === 1'b1) begin
+          if (!(write_active && aw_done && w_done)) begin
+            fail("bvalid with no write open");
+          end
+          if (s_axi_bresp !== 2'b00) begin
+            fail($sformatf("bresp %b", s_axi_bresp));
+          end
+        end
+        if (bvalid_waiting && s_axi_bvalid !== 1'b1) begin
+          fail("bvalid fell before bready");
+        end
+        if (s_axi_rvalid === 1'b1) begin
+          if (!(read_active && ar_done)) begin
+            fail("rvalid with no read open");
+          end
+          if (s_axi_rresp !== 2'b00) begin
+            fail($sformatf("rresp %b", s_axi_rresp));
+          end
+          if (rvalid_waiting && s_axi_rdata !== rdata_waiting) begin
+            fail("rdata changed before rready");
+          end
+        end
+        if (rvalid_waiting && s_axi_rvalid !== 1'b1) begin
+          fail("rvalid fell before rready");
+        end
+      end
+    end
+
+
+    // Expect a waiting address to be taken soon after the resets end
+    if ((axi_awvalid && s_axi_awready === 1'b1) || (axi_arvalid && s_axi_arready === 1'b1) || (axi_wvalid && s_axi_wready === 1'b1)) begin
+      axi_exit_seen = 1'b1;
+    end
+    if (axi_exit_watch && edge_count + 1 >= axi_exit_deadline) begin
+      axi_exit_watch = 1'b0;
+      if (judging && !axi_exit_seen && (axi_awvalid || axi_arvalid) && !(write_active && aw_done) && !(read_active && ar_done)) begin
+        fail($sformatf("AXI address not taken within %0d cycles of the resets ending", READY_AFTER_RESET));
+      end
+    end
+
+    // Bound the response time
+    if (judging && rst_n && s_axi_bvalid === 1'b1 && !bvalid_waiting && write_active && write_applied && !write_hit_by_reset
+        && edge_count - write_accept_edge > AXI_RESPONSE_BOUND) begin
+      fail($sformatf("write response %0d cycles after the address", edge_count - write_accept_edge));
+    end
+    if (judging && rst_n && s_axi_rvalid === 1'b1 && !rvalid_waiting && read_active && ar_done && !read_hit_by_reset
+        && edge_count - read_address_edge > AXI_RESPONSE_BOUND) begin
+      fail($sformatf("read response %0d cycles after the address", edge_count - read_address_edge));
+    end
+
+    // Write address and data
+    if (axi_awvalid && s_axi_awready === 1'b1) begin
+      aw_done = 1'b1;
+      axi_awvalid = 1'b0;
+    end
+    if (axi_wvalid && s_axi_wready === 1'b1) begin
+      w_done = 1'b1;
+      axi_wvalid = 1'b0;
+    end
+    if (write_active && aw_done && w_done && !write_applied) begin
+      write_applied = 1'b1;
+      write_accept_edge = edge_count + 1;
+      if (rst_n && !core_settling()) begin
+        apply_write(write_access);
+      end
+    end
+
+    // Write response
+    bvalid_waiting = s_axi_bvalid === 1'b1 && !axi_bready;
+    if (s_axi_bvalid === 1'b1 && axi_bready && write_active && aw_done && w_done) begin
+      finish_write();
+    end
+
+    // Read
+    if (axi_arvalid && s_axi_arready === 1'b1) begin
+      ar_done = 1'b1;
+      axi_arvalid = 1'b0;
+      read_address_edge = edge_count + 1;
+      read_before = model.read_register(read_access.address, model_irq());
+    end
+    rvalid_waiting = s_axi_rvalid === 1'b1 && !axi_rready;
+    rdata_waiting = s_axi_rdata;
+    if (s_axi_rvalid === 1'b1 && axi_rready && read_active && ar_done) begin
+      finish_read(s_axi_rdata);
+    end
+
+    // Leave the bus idle once the master's own reset synchronizer has seen the pin
+    if (axi_reset_request || !axi_rst_n) begin
+      if (master_reset_delay == 0) begin
+        master_in_reset = 1'b1;
+      end else begin
+        master_reset_delay--;
+      end
+    end else begin
+      master_in_reset = 1'b0;
+    end
+    if (master_in_reset) begin
+      drop_axi();
+      return;
+    end
+
+    // Next requests
+    background_axi();
+    start_axi();
+    if (write_active && !aw_done && !axi_awvalid) begin
+      if (aw_delay == 0) begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = write_access.address;
+      end else begin
+        aw_delay--;
+      end
+    end
+    if (write_active && !w_done && !axi_wvalid) begin
+      if (w_delay == 0) begin
+        axi_wvalid = 1'b1;
+        axi_wdata = write_access.data;
+        axi_wstrb = write_access.strobe;
+      end else begin
+        w_delay--;
+      end
+    end
+    axi_bready = write_active && (!axi_random_ready || $urandom_range(2) != 0);
+    axi_rready = read_active && (!axi_random_ready || $urandom_range(2) != 0);
+
+    // Time out a silent slave
+    if (write_active && edge_count - write_start > AXI_TIMEOUT) begin
+      fail($sformatf("write to %03h never completed", write_access.address));
+      drop_axi();
+    end
+    if (read_active && edge_count - read_start > AXI_TIMEOUT) begin
+      fail($sformatf("read of %03h never completed", read_access.address));
+      drop_axi();
+    end
+  endfunction
+
+  // Reset bookkeeping
+
+  function automatic void reset_core_state();
+    model.reset();
+    for (int l = 0; l < LANES; l++) begin
+      pending[l].delete();
+    end
+    for (int s = 0; s < SENDERS; s++) begin
+      credit_deadlines[s].delete();
+      link_deadline[s] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      irq_quiet[q] = edge_count;
+      irq_loose[q] = 1'b0;
+      flush_from[q] = RUN_LIMIT;
+    end
+    reset_senders();
+    if (write_active) begin
+      write_hit_by_reset = 1'b1;
+    end
+    if (read_active) begin
+      read_hit_by_reset = 1'b1;
+    end
+  endfunction
+
+  function automatic void track_resets();
+    if (!core_reset_done && !core_settling()) begin
+      core_reset_done = 1'b1;
+      reset_core_state();
+    end
+    if (rst_n == 1'b0 && (write_active || read_active)) begin
+      write_hit_by_reset |= write_active;
+      read_hit_by_reset |= read_active;
+    end
+  endfunction
+
+  // Sample the outputs before the rising edge
+
+  function automatic void check_reset_exit();
+    if (!core_exit_watch) begin
+      return;
+    end
+    ig_ready_seen |= ig_ready;
+    pop_ready_seen |= pop_ready;
+    if (edge_count >= core_exit_deadline) begin
+      core_exit_watch = 1'b0;
+      if (judging && (ig_ready_seen != '1 || pop_ready_seen != '1)) begin
+        fail($sformatf("ig_ready %b and pop_ready %b not all high within %0d cycles of rst_n rising",
+                       ig_ready_seen, pop_ready_seen, READY_AFTER_RESET));
+      end
+    end
+  endfunction
+
+  logic [31:0] irq_before = '0;
+
+  function automatic void sample();
+    track_resets();
+    check_reset_exit();
+    if (trace && irq !== irq_before) begin
+      $display("trace %0d: irq %h", edge_count, irq);
+    end
+    irq_before = irq;
+
+    if (judging && !core_settling()) begin
+      if (core_held()) begin
+        check_core_in_reset();
+      end else begin
+        check_dequeue();
+        check_credits();
+        check_interrupts();
+      end
+    end
+
+    if (axi_clk == 1'b0) begin
+      step_axi();
+    end
+
+    accept_ingress();
+    accept_pops();
+    plan_ingress();
+    plan_pops();
+
+    if (edge_count > RUN_LIMIT) begin
+      fail("watchdog: run limit reached");
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  endfunction
+
+  // Drive after the falling edge and sample a quarter period before the rising edge
+  event sampled;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      drive();
+      #(period_ns / 4.0);
+      sample();
+      ->sampled;
+    end
+  end
+
+  task automatic tick();
+    @(sampled);
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count) begin
+      tick();
+    end
+  endtask
+
+  // Register access
+
+  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    axi_access_t access;
+    int      ticket;
+    access.write = 1'b1;
+    access.address = address;
+    access.data = data;
+    access.strobe = strobe;
+    access.check = 1'b0;
+    access.mask = '0;
+    axi_list.push_back(access);
+    axi_issued++;
+    ticket = axi_issued;
+    while (axi_finished < ticket) begin
+      tick();
+    end
+  endtask
+
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data, input bit check = 1'b1, input bit [31:0] mask = '1);
+    axi_access_t access;
+    int      ticket;
+    access.write = 1'b0;
+    access.address = address;
+    access.data = '0;
+    access.strobe = '0;
+    access.check = check;
+    access.mask = mask;
+    axi_list.push_back(access);
+    axi_issued++;
+    ticket = axi_issued;
+    while (axi_finished < ticket) begin
+      tick();
+    end
+    data = read_result;
+  endtask
+
+  // Queue a write without waiting for it
+  function automatic void post_write(bit [11:0] address, bit [31:0] data);
+    axi_access_t access;
+    access.write = 1'b1;
+    access.address = address;
+    access.data = data;
+    access.strobe = 4'hF;
+    access.check = 1'b0;
+    access.mask = '0;
+    axi_list.push_back(access);
+    axi_issued++;
+  endfunction
+
+  task automatic wait_axi();
+    while (axi_finished < axi_issued) begin
+      tick();
+    end
+  endtask
+
+  task automatic check_read(bit [11:0] address, bit [31:0] mask = '1);
+    bit [31:0] data;
+    axi_read(address, data, 1'b1, mask);
+  endtask
+
+  task automatic write_queue(int queue, bit [5:0] offset, bit [31:0] data);
+    axi_write(queue_address(queue, offset), data);
+  endtask
+
+  task automatic read_queue(int queue, bit [5:0] offset, output bit [31:0] data);
+    axi_read(queue_address(queue, offset), data, 1'b0);
+  endtask
+
+  task automatic expect_queue(int queue, bit [5:0] offset, bit [31:0] mask = '1);
+    check_read(queue_address(queue, offset), mask);
+  endtask
+
+  // Waiting
+
+  function automatic bit agents_idle();
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_busy[k] || send_list[k].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_busy[l] || pop_list[l].size() != 0 || pending[l].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Wait until sends and pops are done, then let the pipeline settle
+  task automatic settle(int cycles = 12);
+    int waited;
+    waited = 0;
+    while (!agents_idle()) begin
+      tick();
+      waited++;
+      if (waited > 5000) begin
+        fail("agents never went idle");
+        break;
+      end
+    end
+    run_cycles(cycles);
+  endtask
+
+  // Pop one queue until the model holds nothing for it
+  task automatic drain(int queue);
+    int lane;
+    int waited;
+    int queued;
+    lane = queue / 4;
+    waited = 0;
+    while (model.occupancy(queue) != 0) begin
+      queued = 0;
+      foreach (pending[lane][i]) begin
+        if (4 * lane + pending[lane][i].queue == queue) begin
+          queued++;
+        end
+      end
+      foreach (pop_list[lane][i]) begin
+        if (4 * lane + pop_list[lane][i] == queue) begin
+          queued++;
+        end
+      end
+      if (lane_busy[lane] && 4 * lane + lane_queue[lane] == queue) begin
+        queued++;
+      end
+      if (queued < model.occupancy(queue)) begin
+        pop(queue);
+      end
+      tick();
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("queue %0d never drained, %0d left", queue, model.occupancy(queue)));
+        break;
+      end
+    end
+  endtask
+
+  task automatic drain_all();
+    int waited;
+    int left;
+    waited = 0;
+    do begin
+      left = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        left += model.occupancy(q);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (pop_list[l].size() == 0 && !lane_busy[l] && pending[l].size() < 4) begin
+          for (int i = 0; i < 4; i++) begin
+            if (model.occupancy(4 * l + i) > 0) begin
+              pop(4 * l + i);
+              break;
+            end
+          end
+        end
+      end
+      tick();
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("queues never drained, %0d left", left));
+        break;
+      end
+    end while (left != 0 || !agents_idle());
+  endtask
+
+  task automatic wait_credits(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (model.credits_owed() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d credit(s) never returned", model.credits_owed()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    traffic_percent = 0;
+    pop_percent = 0;
+    axi_background = 0;
+    settle(4);
+  endtask
+
+  // Wait for a queue's interrupt, giving up after a bound
+  task automatic wait_irq(int queue, bit level, int limit, output int cycles);
+    cycles = 0;
+    while (irq[queue] !== level && cycles < limit) begin
+      tick();
+      cycles++;
+    end
+  endtask
+
+  function automatic void set_traffic(bit [31:0] queues);
+    traffic_queues.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queues[q]) begin
+        traffic_queues.push_back(q);
+      end
+    end
+  endfunction
+
+  function automatic void poll_off();
+    for (int l = 0; l < LANES; l++) begin
+      poll[l] = -1;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%s] cycle %0d: %s", test_name, edge_count, text);
+  endfunction
+
+  // Reset sequences
+
+  task automatic core_reset(int cycles = CORE_RESET_CYCLES);
+    core_reset_request = 1'b1;
+    run_cycles(cycles);
+    core_reset_request = 1'b0;
+  endtask
+
+  task automatic axi_reset(int axi_cycles = AXI_RESET_CYCLES);
+    axi_reset_request = 1'b1;
+    run_cycles(2 * axi_cycles);
+    axi_reset_request = 1'b0;
+  endtask
+
+  task automatic both_resets();
+    core_reset_request = 1'b1;
+    axi_reset_request = 1'b1;
+    run_cycles(2 * AXI_RESET_CYCLES);
+    axi_reset_request = 1'b0;
+    run_cycles(CORE_RESET_CYCLES - 2 * AXI_RESET_CYCLES);
+    core_reset_request = 1'b0;
+  endtask
+
+  // Tests
+
+  // Saturation workload
+
+  task automatic test_workload();
+    longint start_edge;
+    longint start_in;
+    longint start_out;
+    longint cycles;
+    int     enqueue_rate;
+    int     dequeue_rate;
+
+    note("enable every doorbell level");
+    for (int q = 0; q < QUEUES; q++) begin
+      write_queue(q, REG_CTRL, 32'h0000_000F);
+    end
+
+    note("saturate all eight links and pop all eight lanes");
+    contention_slack = 64;
+    set_traffic('1);
+    traffic_percent = 100;
+    pop_percent = 100;
+    pop_smart = 1'b1;
+    run_cycles(400);
+
+    // Measure over a window after the queues have filled
+    start_edge = edge_count;
+    start_in = enqueued;
+    start_out = dequeued;
+    for (int i = 0; i < 3; i++) begin
+      run_cycles(1000);
+      note($sformatf("%0d enqueued, %0d dequeued in the window", enqueued - start_in, dequeued - start_out));
+    end
+    cycles = edge_count - start_edge;
+    for (int k = 0; k < LINKS; k++) begin
+      note($sformatf("link %0d: %0d accepted, %0d cycles waiting for ig_ready; lane %0d: %0d cycles waiting for pop_ready",
+                     k, link_accepts[k], link_stalls[k], k, lane_stalls[k]));
+    end
+    enqueue_rate = int'((enqueued - start_in) * 1000 / (cycles * 4));
+    dequeue_rate = int'((dequeued - start_out) * 1000 / (cycles * 4));
+    $display("FIGURE enqueue_rate_milli %0d", enqueue_rate);
+    $display("FIGURE dequeue_rate_milli %0d", dequeue_rate);
+    if (enqueue_rate < 1500) begin
+      fail($sformatf("enqueue rate %0d a slice a cycle x1000, below 1500", enqueue_rate));
+    end
+    if (dequeue_rate < 1500) begin
+      fail($sformatf("dequeue rate %0d a slice a cycle x1000, below 1500", dequeue_rate));
+    end
+  endtask
+
+  // Contention-free latency
+
+  task automatic test_latency();
+    int queue;
+    int sender;
+    int cycles;
+    int irq_worst;
+    int pop_worst;
+    int irq_misses;
+    int pop_misses;
+    int visibility_misses;
+
+    note("enable every doorbell level");
+    contention_slack = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      write_queue(q, REG_CTRL, 32'h0000_000F);
+    end
+
+    note("one message at a time into every queue");
+    irq_worst = 0;
+    pop_worst = 0;
+    irq_misses = 0;
+    pop_misses = 0;
+    visibility_misses = 0;
+    for (int i = 0; i < 2 * QUEUES; i++) begin
+      queue = (7 * i) % QUEUES;
+      sender = (5 * i + 3) % SENDERS;
+      irq_loose[queue] = 1'b1;
+      void'(send(sender, queue));
+
+      // Wait for the ingress handshake, then for the interrupt
+      while (!agents_idle()) begin
+        tick();
+      end
+      wait_irq(queue, 1'b1, IRQ_BOUND + 4, cycles);
+      cycles = int'(edge_count - last_accept[queue]);
+      if (irq[queue] !== 1'b1) begin
+        fail($sformatf("irq[%0d] did not rise within %0d cycles", queue, IRQ_BOUND + 4));
+      end else if (cycles != IRQ_LATENCY) begin
+        irq_misses++;
+      end
+      if (cycles > irq_worst) begin
+        irq_worst = cycles;
+      end
+
+      // Pop it
+      pop(queue);
+      settle(2);
+      if (pop_latency_last != POP_LATENCY) begin
+        pop_misses++;
+      end
+      if (pop_latency_last > pop_worst) begin
+        pop_worst = pop_latency_last;
+      end
+      settle(IRQ_TAIL + 1);
+      irq_loose[queue] = 1'b0;
+    end
+
+    note("a pop 2 cycles after the ingress handshake finds the queue empty, 3 cycles after finds the message");
+    contention_slack = 1000;
+    for (int i = 0; i < 8; i++) begin
+      queue = (9 * i + 2) % QUEUES;
+      sender = (11 * i + 1) % SENDERS;
+      for (int offset = 2; offset <= 3; offset++) begin
+        void'(send(sender, queue));
+        run_cycles(offset);
+        pop(queue);
+        settle();
+        if (model.occupancy(queue) != ((offset == 2) ? 1 : 0)) begin
+          visibility_misses++;
+        end
+        drain(queue);
+        settle();
+      end
+    end
+
+    contention_slack = 0;
+
+    note("a pop of an empty queue on every lane");
+    for (int l = 0; l < LANES; l++) begin
+      pop(4 * l + (l % 4));
+    end
+    settle(2);
+    if (pop_latency_last != POP_LATENCY) begin
+      fail($sformatf("empty answer after %0d cycles, specified %0d", pop_latency_last, POP_LATENCY));
+    end
+
+    $display("FIGURE irq_latency_cycles %0d", irq_worst);
+    $display("FIGURE pop_latency_cycles %0d", pop_worst);
+    if (irq_misses != 0) begin
+      fail($sformatf("irq latency differs from the specified %0d cycles on %0d of %0d messages, worst %0d",
+                     IRQ_LATENCY, irq_misses, 2 * QUEUES, irq_worst));
+    end
+    if (pop_misses != 0) begin
+      fail($sformatf("pop latency differs from the specified %0d cycles on %0d of %0d messages, worst %0d",
+                     POP_LATENCY, pop_misses, 2 * QUEUES, pop_worst));
+    end
+    if (visibility_misses != 0) begin
+      fail($sformatf("%0d of 16 pops 2 or 3 cycles after the ingress handshake did not see the message as specified",
+                     visibility_misses));
+    end
+    if (irq_worst > IRQ_BOUND || pop_worst > POP_BOUND) begin
+      fail("latency bound exceeded");
+    end
+  endtask
+
+  // Pop order, stale words and pop throughput
+
+  task automatic test_ordering();
+    int        lane;
+    int        start_handshakes;
+    int        start_beats;
+    int        beats;
+    int        gaps;
+    int        sender;
+
+    note("cycle 160 messages through queue 3 so that every slot holds an old word");
+    for (int round = 0; round < 5; round++) begin
+      for (int s = 0; s < SENDERS; s++) begin
+        void'(send(s, 3));
+      end
+      settle();
+      drain(3);
+    end
+    wait_credits();
+
+    note("poll queue 3 every cycle while messages arrive and lane 1 keeps the banks busy");
+    contention_slack = 64;
+    queue_slack[3] = 1;
+    set_traffic(32'h0000_00F0);
+    traffic_links = 8'hF0;
+    traffic_percent = 100;
+    pop_lanes = 8'h02;
+    pop_percent = 100;
+    pop_smart = 1'b1;
+    poll[0] = 3;
+    run_cycles(100);
+    for (int round = 0; round < 24; round++) begin
+      sender = (round * 5) % 16;
+      void'(send(sender, 3));
+      if (round % 3 == 0) begin
+        void'(send((sender + 4) % 16, 3));
+      end
+      run_cycles(4 + round % 7);
+      if (round % 8 == 7) begin
+        note($sformatf("%0d polls answered on lane 0", lane_beats[0]));
+      end
+    end
+    run_cycles(30);
+    poll_off();
+    traffic_percent = 0;
+    traffic_links = '1;
+    pop_percent = 0;
+    pop_lanes = '1;
+    settle();
+    drain_all();
+    wait_credits();
+    contention_slack = 8;
+    queue_slack[3] = -1;
+
+    note("back-to-back pops on lane 2 at one a cycle");
+    for (int i = 0; i < 40; i++) begin
+      void'(send((3 * i) % SENDERS, 8 + i % 4));
+    end
+    settle();
+    lane = 2;
+    for (int i = 0; i < 40; i++) begin
+      pop(8 + i % 4);
+    end
+    tick();
+    start_handshakes = lane_handshakes[lane];
+    start_beats = lane_beats[lane];
+    gaps = 0;
+    for (int i = 0; i < 40 + POP_BOUND + 4; i++) begin
+      beats = lane_beats[lane];
+      tick();
+      if (i == 39 && lane_handshakes[lane] - start_handshakes != 40) begin
+        fail($sformatf("lane %0d took %0d pops in 40 cycles", lane, lane_handshakes[lane] - start_handshakes));
+      end
+      if (lane_beats[lane] == beats && beats != start_beats && beats - start_beats < 40) begin
+        gaps++;
+      end
+    end
+    if (lane_beats[lane] - start_beats != 40 || gaps != 0) begin
+      fail($sformatf("lane %0d gave %0d answers with %0d idle cycles between them", lane, lane_beats[lane] - start_beats, gaps));
+    end
+    settle();
+
+    note("both slice ports on one queue in one cycle, port 0 first");
+    logging = 1'b1;
+    for (int trial = 0; trial < 8; trial++) begin
+      int queue;
+      int low;
+      int high;
+      queue = 8 * (trial % 4) + trial;
+      low = 4 * (trial % 4) + trial % 3;
+      high = 16 + 4 * ((trial + 1) % 4) + trial % 2;
+      popped_log.delete();
+      void'(send(high, queue));
+      void'(send(low, queue));
+      settle();
+      pop(queue, 2);
+      settle();
+      if (popped_log.size() != 2) begin
+        fail($sformatf("queue %0d returned %0d of 2 messages", queue, popped_log.size()));
+      end else if (popped_log[0].link != link_of(low)) begin
+        fail($sformatf("queue %0d stored link %0d ahead of link %0d", queue, popped_log[0].link, link_of(low)));
+      end
+    end
+    logging = 1'b0;
+
+    note("one sender on both ports with one credit left: port 1 sees port 0's count");
+    for (int trial = 0; trial < 4; trial++) begin
+      int queue;
+      queue = 8 * trial + 2;
+      sender = 4 * trial + 1;
+      for (int i = 0; i < LIMIT_RESET - 1; i++) begin
+        void'(send(sender, queue));
+      end
+      settle();
+      void'(send_on(link_of(sender), sender, queue, 0));
+      void'(send_on(4 + trial, sender, queue, 1));
+      settle();
+      expect_queue(queue, REG_STATUS);
+      expect_queue(queue, REG_SENDER_COUNT + 6'(4 * (sender / 8)));
+      write_queue(queue, REG_STATUS, 32'h0000_0001);
+      drain(queue);
+      wait_credits();
+      balance[sender][queue] = LIMIT_RESET;
+    end
+
+    note("eight links into two queues at full rate");
+    contention_slack = 40;
+    set_traffic(32'h0000_3000);
+    traffic_percent = 100;
+    poll[3] = -1;
+    pop_lanes = 8'h08;
+    pop_percent = 100;
+    pop_smart = 1'b1;
+    run_cycles(800);
+    note($sformatf("%0d messages through queues 12 and 13", lane_beats[3]));
+  endtask
+
+  // Error injection
+
+  task automatic inject(int queue, int bit_a, int bit_b = -1);
+    bit [31:0] value;
+    value = '0;
+    if (bit_a >= 0) begin
+      value[7:0] = {1'b1, 7'(bit_a)};
+    end
+    if (bit_b >= 0) begin
+      value[15:8] = {1'b1, 7'(bit_b)};
+    end
+    write_queue(queue, REG_INJECT, value);
+  endtask
+
+  function automatic bit [31:0] ctrl_value(bit error_enable, bit [1:0] mask, bit [3:0] enable);
+    return {23'b0, error_enable, 2'b00, mask, enable};
+  endfunction
+
+  function automatic bit [5:0] count_offset(int sender);
+    return REG_SENDER_COUNT + 6'(4 * (sender / 8));
+  endfunction
+
+  task automatic test_ecc();
+    int queue;
+    int sender;
+    int single_bits [] = '{0, 1, 37, 95, 96, 111, 112, 116, 117, 118, 119, 120, 123, 126, 127};
+    int pair_first [] = '{3, 117, 120, 0, 60, 112, 96, 119};
+    int pair_second [] = '{77, 118, 127, 127, 124, 116, 121, 125};
+
+    queue = 9;
+    sender = 5;
+
+    note("one flipped bit is corrected");
+    foreach (single_bits[i]) begin
+      if (i % 2 == 0) begin
+        inject(queue, single_bits[i]);
+      end else begin
+        inject(queue, -1, single_bits[i]);
+      end
+      expect_queue(queue, REG_INJECT);
+      void'(send(sender, queue));
+      settle();
+      expect_queue(queue, REG_INJECT);
+      pop(queue);
+      settle();
+    end
+    wait_credits();
+    expect_queue(queue, REG_STATUS);
+
+    note("two flipped bits are detected and the word keeps its credit");
+    foreach (pair_first[i]) begin
+      inject(queue, pair_first[i], pair_second[i]);
+      expect_queue(queue, REG_INJECT);
+      void'(send(sender, queue));
+      settle();
+      pop(queue);
+      settle();
+      expect_queue(queue, REG_STATUS);
+      expect_queue(queue, count_offset(sender));
+      write_queue(queue, REG_RELEASE, 32'(sender));
+      settle();
+      expect_queue(queue, count_offset(sender));
+      write_queue(queue, REG_STATUS, 32'h0000_0002);
+      expect_queue(queue, REG_STATUS);
+    end
+    wait_credits();
+
+    note("four uncorrectable words leave sender 5 without credit");
+    write_queue(queue, REG_CTRL, 32'h0000_000F);
+    for (int i = 0; i < LIMIT_RESET; i++) begin
+      inject(queue, 117, 118);
+      void'(send(sender, queue, 3));
+      settle();
+    end
+    expect_queue(queue, REG_LEVEL_COUNT);
+    expect_queue(queue, count_offset(sender));
+    pop(queue, LIMIT_RESET);
+    settle();
+    expect_queue(queue, REG_LEVEL_COUNT);
+    expect_queue(queue, REG_STATUS);
+
+    note("sender 5 is discarded until its credits are released");
+    void'(send(sender, queue, 0));
+    settle();
+    expect_queue(queue, REG_STATUS);
+    for (int i = 0; i < LIMIT_RESET; i++) begin
+      write_queue(queue, REG_RELEASE, 32'(sender));
+    end
+    wait_credits();
+    expect_queue(queue, count_offset(sender));
+    balance[sender][queue] = LIMIT_RESET;
+    for (int i = 0; i < LIMIT_RESET; i++) begin
+      void'(send(sender, queue));
+    end
+    settle();
+    drain(queue);
+    wait_credits();
+
+    note("the error interrupt follows ERR_IE and the sticky bits");
+    write_queue(queue, REG_CTRL, 32'h0000_0100);
+    settle(REGISTER_SETTLE);
+    write_queue(queue, REG_STATUS, 32'h0000_0002);
+    settle(REGISTER_SETTLE);
+    expect_queue(queue, REG_STATUS);
+    write_queue(queue, REG_STATUS, 32'h0000_0001);
+    settle(REGISTER_SETTLE);
+    expect_queue(queue, REG_STATUS);
+
+    note("an uncorrectable word keeps its level count until the queue empties");
+    write_queue(queue, REG_CTRL, 32'h0000_0008);
+    inject(queue, 117, 118);
+    void'(send(sender, queue, 3));
+    void'(send(20, queue, 0));
+    settle();
+    pop(queue);
+    settle();
+    expect_queue(queue, REG_LEVEL_COUNT);
+    pop(queue);
+    settle();
+    expect_queue(queue, REG_LEVEL_COUNT);
+    write_queue(queue, REG_RELEASE, 32'(sender));
+    write_queue(queue, REG_STATUS, 32'h0000_0003);
+    write_queue(queue, REG_CTRL, 32'h0000_0000);
+    wait_credits();
+    balance[sender][queue] = LIMIT_RESET;
+
+    note("injection on a queue of every slice, both lanes");
+    for (int q = 1; q < QUEUES; q += 5) begin
+      inject(q, q);
+      void'(send((q * 3) % SENDERS, q));
+      inject(q, q + 2, q + 90);
+      void'(send((q * 3 + 1) % SENDERS, q));
+      settle();
+      pop(q, 2);
+      settle();
+      expect_queue(q, REG_STATUS);
+      write_queue(q, REG_RELEASE, 32'((q * 3 + 1) % SENDERS));
+      write_queue(q, REG_STATUS, 32'h0000_0002);
+    end
+    wait_credits();
+  endtask
+
+  // Overflow store
+
+  task automatic fill(int queue, int count, int first_sender);
+    int sender;
+    sender = first_sender;
+    for (int i = 0; i < count; i++) begin
+      while (balance[sender][queue] <= 0) begin
+        sender = (sender + 3) % SENDERS;
+      end
+      void'(send(sender, queue));
+      sender = (sender + 3) % SENDERS;
+    end
+  endtask
+
+  task automatic set_limit(int queue, int limit);
+    int raise;
+    raise = limit - int'(model.limit_active[queue]);
+    write_queue(queue, REG_CREDIT, 32'(limit));
+    for (int s = 0; s < SENDERS; s++) begin
+      if (raise > 0) begin
+        balance[s][queue] += raise;
+      end else begin
+        balance[s][queue] = int'(model.limit_active[queue]) - int'(model.sender_count[queue][s]);
+      end
+    end
+  endtask
+
+  task automatic wait_flush(int queue, output bit seen_busy);
+    bit [31:0] status;
+    seen_busy = 1'b0;
+    for (int i = 0; i < 200; i++) begin
+      read_queue(queue, REG_STATUS, status);
+      if (!status[2]) begin
+        break;
+      end
+      seen_busy = 1'b1;
+    end
+    if (status[2]) begin
+      fail($sformatf("FLUSH_BUSY of queue %0d never cleared", queue));
+    end
+    model.flush_done(queue);
+    flush_from[queue] = RUN_LIMIT;
+    irq_loose[queue] = 1'b0;
+    irq_quiet[queue] = later(irq_quiet[queue], edge_count + IRQ_LATENCY + 2);
+  endtask
+
+  task automatic expect_occupancy(int queue, int count);
+    bit [31:0] status;
+    read_queue(queue, REG_STATUS, status);
+    if (status[23:16] != 8'(count)) begin
+      fail($sformatf("queue %0d occupancy %0d, expected %0d", queue, status[23:16], count));
+    end
+  endtask
+
+  task automatic test_overflow();
+    int  queue;
+    int  other;
+    int  cycles;
+    bit  busy;
+
+    queue = 2;
+    other = 10;
+
+    note("raise the limit of queues 2 and 10 to 15");
+    set_limit(queue, 15);
+    set_limit(other, 15);
+    expect_queue(queue, REG_CREDIT);
+    contention_slack = 400;
+
+    note("fill queue 2 past its main store and its 16 overflow entries");
+    fill(queue, MAIN_SLOTS + OVERFLOW_ENTRIES + 6, 1);
+    run_cycles(700);
+    expect_occupancy(queue, MAIN_SLOTS + OVERFLOW_ENTRIES);
+
+    note("pop queue 2 every cycle while every link keeps sending to it");
+    set_traffic(32'(1) << queue);
+    traffic_percent = 100;
+    poll[queue / 4] = queue % 4;
+    for (int i = 0; i < 3; i++) begin
+      run_cycles(500);
+      note($sformatf("%0d messages dequeued", dequeued));
+    end
+    traffic_percent = 0;
+    run_cycles(40);
+    poll_off();
+    settle();
+    drain(queue);
+    wait_credits();
+    expect_queue(queue, REG_STATUS);
+
+    note("queue 2 is back to direct admission");
+    contention_slack = 0;
+    write_queue(queue, REG_CTRL, 32'h0000_000F);
+    void'(send(4, queue));
+    while (!agents_idle()) begin
+      tick();
+    end
+    wait_irq(queue, 1'b1, IRQ_BOUND + 4, cycles);
+    if (int'(edge_count - last_accept[queue]) != IRQ_LATENCY) begin
+      fail($sformatf("irq latency %0d after the overflow drained", int'(edge_count - last_accept[queue])));
+    end
+    pop(queue);
+    settle();
+    if (pop_latency_last != POP_LATENCY) begin
+      fail($sformatf("pop latency %0d after the overflow drained", pop_latency_last));
+    end
+    write_queue(queue, REG_CTRL, 32'h0000_0000);
+    wait_credits();
+    contention_slack = 8;
+
+    note("queues 2 and 10 share one overflow macro and spill at once");
+    contention_slack = 400;
+    fill(queue, 140, 0);
+    fill(other, 140, 2);
+    settle(200);
+    expect_queue(queue, REG_STATUS);
+    expect_queue(other, REG_STATUS);
+    expect_queue(queue, REG_LEVEL_COUNT);
+    poll[queue / 4] = queue % 4;
+    poll[other / 4] = other % 4;
+    while (model.occupancy(queue) != 0 || model.occupancy(other) != 0) begin
+      tick();
+    end
+    poll_off();
+    settle();
+    wait_credits();
+
+    note("a flush reaches the overflow entries");
+    fill(queue, 140, 5);
+    settle(200);
+    write_queue(queue, REG_FLUSH, 32'h0000_0001);
+    wait_flush(queue, busy);
+    if (!busy) begin
+      fail("FLUSH_BUSY never seen during a flush of 140 messages");
+    end
+    wait_credits();
+    settle();
+    expect_queue(queue, REG_STATUS);
+    expect_queue(queue, REG_LEVEL_COUNT);
+
+    note("restore the limits");
+    set_limit(queue, LIMIT_RESET);
+    set_limit(other, LIMIT_RESET);
+    expect_queue(queue, REG_CREDIT);
+    expect_queue(other, REG_CREDIT);
+  endtask
+
+  // Credits and flush
+
+  task automatic test_credit();
+    int        queue;
+    int        target;
+    bit        busy;
+    int        senders [] = '{8, 20, 30};
+
+    queue = 17;
+
+    note("a fifth message without credit is discarded");
+    for (int i = 0; i < LIMIT_RESET + 1; i++) begin
+      void'(send(8, queue));
+    end
+    settle();
+    expect_queue(queue, REG_STATUS);
+    write_queue(queue, REG_CTRL, 32'h0000_0100);
+    settle(REGISTER_SETTLE);
+    write_queue(queue, REG_STATUS, 32'h0000_0001);
+    expect_queue(queue, REG_STATUS);
+    write_queue(queue, REG_CTRL, 32'h0000_0000);
+    drain(queue);
+    wait_credits();
+    balance[8][queue] = LIMIT_RESET;
+
+    note("limit 0 admits nothing");
+    set_limit(queue, 0);
+    expect_queue(queue, REG_CREDIT);
+    void'(send_on(link_of(20), 20, queue, 1));
+    settle();
+    expect_queue(queue, REG_STATUS);
+    write_queue(queue, REG_STATUS, 32'h0000_0001);
+    set_limit(queue, LIMIT_RESET);
+    expect_queue(queue, REG_CREDIT);
+    balance[20][queue] = LIMIT_RESET;
+
+    note("a raised limit applies at once");
+    set_limit(queue, 7);
+    expect_queue(queue, REG_CREDIT);
+    for (int i = 0; i < 7; i++) begin
+      void'(send(30, queue));
+    end
+    settle();
+    expect_queue(queue, REG_STATUS);
+    expect_queue(queue, count_offset(30));
+    void'(send(30, queue));
+    settle();
+    expect_queue(queue, REG_STATUS);
+    write_queue(queue, REG_STATUS, 32'h0000_0001);
+    drain(queue);
+    wait_credits();
+    balance[30][queue] = 7;
+
+    note("a lowered limit waits while any counter of the queue is nonzero");
+    foreach (senders[i]) begin
+      for (int j = 0; j < 7; j++) begin
+        void'(send(senders[i], queue));
+      end
+    end
+    settle();
+    write_queue(queue, REG_CREDIT, 32'h0000_0002);
+    expect_queue(queue, REG_CREDIT);
+    for (int round = 0; round < 3; round++) begin
+      pop(queue, 7);
+      settle();
+      wait_credits();
+      foreach (senders[i]) begin
+        while (balance[senders[i]][queue] > 0) begin
+          void'(send(senders[i], queue));
+        end
+      end
+      settle();
+      expect_queue(queue, REG_STATUS);
+      expect_queue(queue, REG_CREDIT);
+    end
+
+    note("lowering procedure: stop, drain, let the limit apply, set the balances, restart");
+    drain(queue);
+    wait_credits();
+    settle();
+    expect_queue(queue, REG_CREDIT);
+    for (int s = 0; s < SENDERS; s++) begin
+      balance[s][queue] = 2;
+    end
+    foreach (senders[i]) begin
+      void'(send(senders[i], queue));
+      void'(send(senders[i], queue));
+    end
+    settle();
+    expect_queue(queue, REG_STATUS);
+    void'(send(20, queue));
+    settle();
+    expect_queue(queue, REG_STATUS);
+    write_queue(queue, REG_STATUS, 32'h0000_0001);
+    balance[20][queue] = 0;
+
+    note("raise the limit under traffic");
+    contention_slack = 20;
+    set_traffic(32'(1) << queue);
+    traffic_percent = 40;
+    pop_lanes = 8'(1 << (queue / 4));
+    pop_percent = 40;
+    pop_smart = 1'b1;
+    run_cycles(200);
+    set_limit(queue, LIMIT_RESET);
+    expect_queue(queue, REG_CREDIT, 32'h0000_00FF);
+    run_cycles(300);
+    traffic_percent = 0;
+    pop_percent = 0;
+    pop_lanes = '1;
+    settle();
+    drain(queue);
+    wait_credits();
+    expect_queue(queue, REG_STATUS);
+    contention_slack = 8;
+
+    note("a release at a zero count is ignored");
+    write_queue(queue, REG_RELEASE, 32'd11);
+    settle(40);
+    expect_queue(queue, count_offset(11));
+
+    note("a release and a pop on one counter at every offset");
+    for (int offset = -8; offset <= 8; offset++) begin
+      void'(send(12, queue));
+      settle();
+      if (offset < 0) begin
+        post_write(queue_address(queue, REG_RELEASE), 32'd12);
+        run_cycles(-offset);
+        pop(queue);
+      end else begin
+        pop(queue);
+        run_cycles(offset);
+        post_write(queue_address(queue, REG_RELEASE), 32'd12);
+      end
+      wait_axi();
+      settle();
+      wait_credits();
+      expect_queue(queue, count_offset(12));
+    end
+
+    note("a CREDIT_ERR clear against a discard at every offset");
+    for (int i = 0; i < LIMIT_RESET; i++) begin
+      void'(send(13, queue));
+    end
+    settle();
+    for (int offset = -4; offset <= 16; offset++) begin
+      bit [31:0] status;
+      if (offset < 0) begin
+        void'(send(13, queue));
+        run_cycles(-offset);
+        post_write(queue_address(queue, REG_STATUS), 32'h0000_0001);
+      end else begin
+        post_write(queue_address(queue, REG_STATUS), 32'h0000_0001);
+        run_cycles(offset);
+        void'(send(13, queue));
+      end
+      wait_axi();
+      settle();
+
+      // Either order is allowed, and a tie keeps the error
+      read_queue(queue, REG_STATUS, status);
+      if (status[0] != model.credit_error[queue] || status[15:8] != 8'(model.discards[queue])) begin
+        if ((status[0] == 1'b1 && status[15:8] == 8'd1) || (status[0] == 1'b0 && status[15:8] == 8'd0)) begin
+          model.credit_error[queue] = status[0];
+          model.discards[queue] = status[15:8];
+        end else begin
+          fail($sformatf("CREDIT_ERR %b with DISCARDS %0d after a clear and a discard %0d cycles apart", status[0], status[15:8], offset));
+        end
+      end
+      write_queue(queue, REG_STATUS, 32'h0000_0001);
+    end
+    drain(queue);
+    wait_credits();
+    balance[13][queue] = LIMIT_RESET;
+
+    note("every per-sender count is readable");
+    for (int s = 0; s < SENDERS; s++) begin
+      for (int i = 0; i <= s % 4; i++) begin
+        void'(send(s, queue));
+      end
+    end
+    settle(100);
+    for (int n = 0; n < 4; n++) begin
+      expect_queue(queue, REG_SENDER_COUNT + 6'(4 * n));
+    end
+    expect_queue(queue, REG_STATUS);
+    drain(queue);
+    wait_credits();
+
+    note("a flush returns every credit and holds new messages at the port");
+    target = 26;
+    write_queue(target, REG_CTRL, 32'h0000_000F);
+    for (int s = 0; s < 15; s++) begin
+      for (int i = 0; i < LIMIT_RESET; i++) begin
+        void'(send(2 * s, target));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      void'(send(4 * i + 3, target - 1));
+    end
+    settle(80);
+    expect_queue(target, REG_LEVEL_COUNT);
+    write_queue(target, REG_FLUSH, 32'h0000_0001);
+    void'(send(1, target, 2));
+    void'(send(22, target, 3));
+    pop(target, 3);
+    pop(target - 1, 6);
+    wait_flush(target, busy);
+    if (!busy) begin
+      note("the flush ended before the first status read");
+    end
+    settle(30);
+    wait_credits();
+    expect_queue(target, REG_STATUS);
+    expect_queue(target, REG_LEVEL_COUNT);
+    for (int n = 0; n < 4; n++) begin
+      expect_queue(target, REG_SENDER_COUNT + 6'(4 * n));
+    end
+    drain(target);
+    wait_credits();
+    write_queue(target, REG_CTRL, 32'h0000_0000);
+
+    note("a flush of an empty queue ends at once");
+    write_queue(27, REG_FLUSH, 32'h0000_0001);
+    wait_flush(27, busy);
+    expect_queue(27, REG_STATUS);
+  endtask
+
+  // Doorbell
+
+  task automatic test_doorbell();
+    int        queue;
+    int        sender;
+    int        count;
+    bit [31:0] thresh;
+    longint    last;
+
+    note("levels, thresholds and the priority mask");
+    for (int trial = 0; trial < 12; trial++) begin
+      queue = (trial * 11 + 5) % QUEUES;
+      thresh = '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        thresh[8*l +: 8] = 8'($urandom_range(3));
+      end
+      write_queue(queue, REG_THRESH, thresh);
+      write_queue(queue, REG_CTRL, ctrl_value(1'b0, 2'($urandom_range(3)), 4'($urandom_range(15))));
+      count = $urandom_range(1, 8);
+      for (int i = 0; i < count; i++) begin
+        void'(send((trial + 7 * i) % SENDERS, queue));
+      end
+      settle();
+      expect_queue(queue, REG_LEVEL_COUNT);
+      check_read(ADDR_IRQ_STATUS);
+      for (int i = 0; i < count; i++) begin
+        pop(queue);
+        settle(IRQ_TAIL + 2);
+      end
+      write_queue(queue, REG_CTRL, 32'h0000_0000);
+    end
+    wait_credits();
+
+    note("a zero threshold acts as one");
+    queue = 12;
+    write_queue(queue, REG_THRESH, 32'h0000_0000);
+    write_queue(queue, REG_CTRL, 32'h0000_0004);
+    void'(send(3, queue, 2));
+    settle();
+    check_read(ADDR_IRQ_STATUS);
+    drain(queue);
+    write_queue(queue, REG_THRESH, THRESH_RESET);
+
+    note("irq falls within two cycles of the last message's data");
+    queue = 14;
+    write_queue(queue, REG_CTRL, 32'h0000_000F);
+    for (int count_now = 1; count_now <= 4; count_now++) begin
+      for (int i = 0; i < count_now; i++) begin
+        void'(send(4 * i + 2, queue));
+      end
+      settle();
+      if (irq[queue] !== 1'b1) begin
+        fail($sformatf("irq[%0d] low with %0d message(s) waiting", queue, count_now));
+      end
+      pop(queue, count_now);
+      while (!agents_idle()) begin
+        tick();
+      end
+      last = last_dequeue[queue];
+      while (edge_count < last + IRQ_TAIL) begin
+        tick();
+      end
+      if (irq[queue] !== 1'b0) begin
+        fail($sformatf("irq[%0d] still high %0d cycles after the last message's data", queue, IRQ_TAIL));
+      end
+      settle();
+    end
+    write_queue(queue, REG_CTRL, 32'h0000_0000);
+
+    note("a pop and a new message on one queue at every offset, no count lost");
+    queue = 21;
+    write_queue(queue, REG_CTRL, 32'h0000_0002);
+    for (int offset = -6; offset <= 8; offset++) begin
+      void'(send(9, queue, 1));
+      settle();
+      if (offset >= 0) begin
+        pop(queue);
+        run_cycles(offset);
+        void'(send(26, queue, 1));
+      end else begin
+        void'(send(26, queue, 1));
+        run_cycles(-offset);
+        pop(queue);
+      end
+      settle(IRQ_LATENCY + 4);
+      expect_queue(queue, REG_LEVEL_COUNT);
+      drain(queue);
+      settle();
+    end
+    write_queue(queue, REG_CTRL, 32'h0000_0000);
+    wait_credits();
+
+    note("the error interrupt on its own");
+    queue = 30;
+    sender = 17;
+    write_queue(queue, REG_CTRL, 32'h0000_0100);
+    for (int i = 0; i < LIMIT_RESET + 1; i++) begin
+      void'(send(sender, queue));
+    end
+    settle();
+    check_read(ADDR_IRQ_STATUS);
+    write_queue(queue, REG_STATUS, 32'h0000_0001);
+    settle(REGISTER_SETTLE);
+    check_read(ADDR_IRQ_STATUS);
+    drain(queue);
+    wait_credits();
+    balance[sender][queue] = LIMIT_RESET;
+    write_queue(queue, REG_CTRL, 32'h0000_0000);
+
+    note("every level of every queue raises its interrupt");
+    for (int q = 0; q < QUEUES; q++) begin
+      write_queue(q, REG_CTRL, 32'h0000_000F);
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        void'(send((q + 8 * l) % SENDERS, q, l));
+      end
+      settle();
+      check_read(ADDR_IRQ_STATUS);
+      drain_all();
+      settle();
+    end
+    wait_credits();
+  endtask
+
+  // Registers
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [11:0] unmapped [] = '{12'h808, 12'h80C, 12'h810, 12'h900, 12'hA04, 12'hFFC};
+
+    note("reset value of every queue register");
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int offset = 0; offset < 64; offset += 4) begin
+        check_read(queue_address(q, 6'(offset)));
+      end
+    end
+
+    note("global registers and unmapped addresses");
+    check_read(ADDR_IRQ_STATUS);
+    check_read(ADDR_ID);
+    foreach (unmapped[i]) begin
+      check_read(unmapped[i]);
+    end
+
+    note("write and read back every field of every queue");
+    axi_random_ready = 1'b1;
+    for (int q = 0; q < QUEUES; q++) begin
+      write_queue(q, REG_THRESH, $urandom());
+      expect_queue(q, REG_THRESH);
+      write_queue(q, REG_CTRL, $urandom());
+      expect_queue(q, REG_CTRL);
+      write_queue(q, REG_INJECT, $urandom());
+      expect_queue(q, REG_INJECT);
+      write_queue(q, REG_INJECT, 32'h0000_0000);
+      write_queue(q, REG_CREDIT, {28'($urandom()), 4'($urandom_range(5, 15))});
+      expect_queue(q, REG_CREDIT);
+      write_queue(q, REG_CREDIT, 32'(LIMIT_RESET));
+      expect_queue(q, REG_CREDIT);
+      write_queue(q, REG_STATUS, 32'hFFFF_FFFF);
+      write_queue(q, REG_LEVEL_COUNT, $urandom());
+      for (int n = 0; n < 4; n++) begin
+        write_queue(q, REG_SENDER_COUNT + 6'(4 * n), $urandom());
+      end
+      write_queue(q, REG_RELEASE, 32'($urandom_range(31)));
+      write_queue(q, REG_FLUSH, 32'h0000_0000);
+      for (int offset = 6'h30; offset < 64; offset += 4) begin
+        write_queue(q, 6'(offset), $urandom());
+      end
+      for (int offset = 0; offset < 64; offset += 4) begin
+        check_read(queue_address(q, 6'(offset)));
+      end
+      write_queue(q, REG_CTRL, 32'h0000_0000);
+    end
+    write_queue(0, REG_THRESH, THRESH_RESET);
+    axi_write(ADDR_ID, $urandom());
+    axi_write(ADDR_IRQ_STATUS, $urandom());
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], $urandom());
+    end
+    check_read(ADDR_ID);
+    check_read(ADDR_IRQ_STATUS);
+    foreach (unmapped[i]) begin
+      check_read(unmapped[i]);
+    end
+
+    note("partial writes are ignored and address bits 1:0 are not decoded");
+    for (int q = 0; q < QUEUES; q += 13) begin
+      axi_write(queue_address(q, REG_THRESH), 32'h0403_0201, 4'b0111);
+      axi_write(queue_address(q, REG_CTRL), 32'h0000_010F, 4'b1110);
+      check_read(queue_address(q, REG_THRESH) | 12'h001);
+      check_read(queue_address(q, REG_CTRL) | 12'h002);
+      axi_write(queue_address(q, REG_THRESH) | 12'h003, 32'h0104_0302);
+      check_read(queue_address(q, REG_THRESH));
+      write_queue(q, REG_THRESH, THRESH_RESET);
+    end
+    check_read(ADDR_ID | 12'h003);
+
+    note("status, counts and IRQ_STATUS with messages waiting");
+    for (int q = 0; q < QUEUES; q += 3) begin
+      write_queue(q, REG_THRESH, 32'h0201_0101);
+      write_queue(q, REG_CTRL, ctrl_value(1'b1, 2'($urandom_range(3)), 4'($urandom_range(15))));
+      for (int i = 0; i < 1 + q % 5; i++) begin
+        void'(send((q + 5 * i) % SENDERS, q));
+      end
+    end
+    settle();
+    for (int q = 0; q < QUEUES; q += 3) begin
+      for (int offset = 0; offset < 48; offset += 4) begin
+        check_read(queue_address(q, 6'(offset)));
+      end
+    end
+    check_read(ADDR_IRQ_STATUS);
+    drain_all();
+    wait_credits();
+    settle();
+    check_read(ADDR_IRQ_STATUS);
+
+    note("a flush of an empty queue");
+    write_queue(6, REG_FLUSH, 32'h0000_0001);
+    run_cycles(4);
+    begin
+      bit busy;
+      wait_flush(6, busy);
+    end
+    expect_queue(6, REG_STATUS);
+    axi_random_ready = 1'b0;
+  endtask
+
+  // Resets
+
+  task automatic scramble_registers(int count);
+    int queue;
+    for (int i = 0; i < count; i++) begin
+      queue = $urandom_range(QUEUES - 1);
+      write_queue(queue, REG_THRESH, {8'($urandom_range(1, 3)), 8'($urandom_range(1, 3)), 8'($urandom_range(1, 3)), 8'($urandom_range(1, 3))});
+      write_queue(queue, REG_CTRL, ctrl_value(1'b0, 2'($urandom_range(3)), 4'($urandom_range(15))));
+    end
+  endtask
+
+  task automatic expect_registers(int first, int count);
+    for (int q = first; q < first + count; q++) begin
+      expect_queue(q, REG_CREDIT);
+      expect_queue(q, REG_THRESH);
+      expect_queue(q, REG_CTRL);
+    end
+  endtask
+
+  task automatic start_traffic();
+    contention_slack = 40;
+    set_traffic('1);
+    traffic_percent = 60;
+    pop_percent = 70;
+    pop_smart = 1'b1;
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+
+    note("core reset in the middle of traffic and register accesses");
+    scramble_registers(8);
+    start_traffic();
+    axi_background = 60;
+    for (int round = 0; round < 3; round++) begin
+      run_cycles(300 + $urandom_range(100));
+      note($sformatf("core reset %0d with %0d messages stored", round, model_messages()));
+      core_reset();
+      axi_read(queue_address(round, REG_THRESH), value);
+      run_cycles(200);
+      scramble_registers(4);
+    end
+    axi_background = 0;
+    expect_registers(0, 4);
+  endtask
+
+  task automatic test_reset_axi();
+    bit [31:0] value;
+
+    note("AXI reset in the middle of traffic and register accesses");
+    for (int q = 0; q < QUEUES; q++) begin
+      write_queue(q, REG_CTRL, 32'h0000_000F);
+    end
+    start_traffic();
+    axi_background = 80;
+    axi_random_ready = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      run_cycles(200 + $urandom_range(100));
+      note($sformatf("AXI reset %0d, write open %0b, read open %0b", round, write_active, read_active));
+      axi_reset();
+      axi_read(queue_address(round, REG_CTRL), value);
+      run_cycles(150);
+    end
+    axi_background = 0;
+    axi_random_ready = 1'b0;
+    expect_registers(0, 4);
+  endtask
+
+  function automatic int model_messages();
+    int total;
+    total = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      total += model.occupancy(q);
+    end
+    return total;
+  endfunction
+
+  // Apply one kind of reset a chosen number of cycles into a register access
+  task automatic reset_during_access(int kind, int offset, bit write);
+    axi_access_t   access;
+    int        queue;
+    int        sender;
+    int        waited;
+    bit [31:0] value;
+    int        seen;
+    int        owed;
+
+    queue = 3;
+    sender = 6;
+    lost_write = 1'b0;
+    lost_read = 1'b0;
+
+    // Prepare a credit release that a lost or repeated access would show
+    if (kind == 1 && write) begin
+      void'(send(sender, queue));
+      void'(send(sender, queue));
+      settle();
+    end
+    if (kind == 1 && !write) begin
+      write_queue(queue, REG_THRESH, 32'h0203_0102);
+    end
+
+    access.write = write;
+    access.strobe = 4'hF;
+    access.address = queue_address(queue, (kind == 1 && write) ? REG_RELEASE : REG_THRESH);
+    access.data = (kind == 1 && write) ? 32'(sender) : 32'h0302_0103;
+    access.check = 1'b1;
+    access.mask = '1;
+    axi_list.push_back(access);
+    axi_issued++;
+    waited = 0;
+    while (!(write ? write_active : read_active) && waited < 20) begin
+      tick();
+      waited++;
+    end
+    run_cycles(offset);
+
+    case (kind)
+      0: core_reset();
+      1: axi_reset();
+      default: both_resets();
+    endcase
+
+    // Access in the first cycle after the reset
+    axi_read(queue_address(queue, (kind == 1) ? count_offset(sender) : REG_THRESH), value, kind != 1);
+    while (axi_finished < axi_issued) begin
+      tick();
+    end
+    if (kind == 0 && (lost_write || lost_read)) begin
+      fail("an access was dropped by a core reset");
+    end
+    settle(20);
+
+    // Settle the fate of a lost credit release
+    if (kind == 1 && write) begin
+      seen = value[4 * (sender % 8) +: 4];
+      if (seen != int'(model.sender_count[queue][sender])) begin
+        if (lost_write && lost_write_applied && seen == int'(model.sender_count[queue][sender]) + 1
+            && model.credits_due[sender][queue] != 0) begin
+          model.sender_count[queue][sender]++;
+          model.credits_due[sender][queue]--;
+        end else begin
+          fail($sformatf("sender %0d count %0d after an AXI reset %0d cycles into a release, expected %0d",
+                         sender, seen, offset, model.sender_count[queue][sender]));
+        end
+      end
+      drain(queue);
+      wait_credits();
+      balance[sender][queue] = LIMIT_RESET;
+    end
+    expect_queue(queue, REG_THRESH);
+  endtask
+
+  task automatic test_reset_min();
+    int span;
+    string names [3] = '{"core", "AXI", "both"};
+
+    note("both resets together at their minimum length after random traffic");
+    scramble_registers(8);
+    start_traffic();
+    run_cycles(300);
+    both_resets();
+    expect_registers(0, 8);
+    run_cycles(200);
+
+    note("core reset alone at its minimum length after random traffic");
+    scramble_registers(8);
+    run_cycles(300);
+    core_reset();
+    expect_registers(0, 8);
+    run_cycles(200);
+
+    note("AXI reset alone at its minimum length after random traffic");
+    scramble_registers(8);
+    run_cycles(300);
+    axi_reset();
+    expect_registers(0, 8);
+    run_cycles(200);
+    stop_traffic();
+    drain_all();
+    wait_credits();
+    contention_slack = 8;
+
+    note("measure one register write");
+    write_queue(3, REG_THRESH, 32'h0102_0304);
+    span = int'(write_response_edge - write_start);
+    note($sformatf("a write takes %0d cycles from its start to its response", span));
+
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("%s reset in every cycle of a register write", names[kind]));
+      for (int offset = 0; offset <= span + 2; offset++) begin
+        reset_during_access(kind, offset, 1'b1);
+      end
+      note($sformatf("%s reset in every cycle of a register read", names[kind]));
+      for (int offset = 0; offset <= span + 2; offset++) begin
+        reset_during_access(kind, offset, 1'b0);
+      end
+    end
+  endtask
+
+  // Random traffic and register accesses
+
+  function automatic bit address_busy(bit [11:0] address);
+    if (write_active && write_access.address == address) begin
+      return 1'b1;
+    end
+    foreach (axi_list[i]) begin
+      if (axi_list[i].write && axi_list[i].address == address) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void random_access();
+    axi_access_t access;
+    int      queue;
+    queue = $urandom_range(QUEUES - 1);
+    access.check = 1'b1;
+    access.mask = '1;
+    access.data = '0;
+    access.strobe = 4'hF;
+    access.write = 1'b0;
+    case ($urandom_range(7))
+      0: begin
+        access.write = 1'b1;
+        access.address = queue_address(queue, REG_THRESH);
+        access.data = {8'($urandom_range(4)), 8'($urandom_range(4)), 8'($urandom_range(4)), 8'($urandom_range(4))};
+      end
+      1: begin
+        access.write = 1'b1;
+        access.address = queue_address(queue, REG_CTRL);
+        access.data = ctrl_value(1'($urandom_range(1)), 2'($urandom_range(3)), 4'($urandom_range(15)));
+      end
+      2: access.address = queue_address(queue, REG_CREDIT);
+      3: access.address = queue_address(queue, REG_THRESH);
+      4: access.address = queue_address(queue, REG_CTRL);
+      5: begin
+        access.address = queue_address(queue, REG_STATUS);
+        access.mask = 32'h0000_0003;
+      end
+      6: begin
+        access.address = queue_address(queue, 6'($urandom_range(15) * 4));
+        access.mask = '0;
+      end
+      default: begin
+        access.address = ($urandom_range(1)) ? ADDR_ID : ADDR_IRQ_STATUS;
+        access.mask = (access.address == ADDR_ID) ? '1 : '0;
+      end
+    endcase
+    if (!access.write && address_busy(access.address)) begin
+      access.mask = '0;
+    end
+    axi_list.push_back(access);
+    axi_issued++;
+  endfunction
+
+  task automatic test_random();
+    int queue;
+    int limit;
+
+    axi_random_ready = 1'b1;
+    axi_overlap = 1'b1;
+    contention_slack = 40;
+    set_traffic('1);
+    for (int phase = 0; phase < 6; phase++) begin
+      traffic_percent = $urandom_range(20, 90);
+      pop_percent = $urandom_range(40, 100);
+      pop_smart = 1'($urandom_range(1));
+      note($sformatf("phase %0d: traffic %0d%%, pops %0d%%, smart %0b", phase, traffic_percent, pop_percent, pop_smart));
+      for (int i = 0; i < 600; i++) begin
+        if (axi_list.size() == 0 && $urandom_range(99) < 20) begin
+          random_access();
+        end
+        tick();
+      end
+
+      // Compare every register of a few queues while nothing moves
+      traffic_percent = 0;
+      pop_percent = 0;
+      while (axi_finished < axi_issued) begin
+        tick();
+      end
+      settle(20);
+      for (int i = 0; i < 3; i++) begin
+        queue = $urandom_range(QUEUES - 1);
+        for (int offset = 0; offset < 48; offset += 4) begin
+          check_read(queue_address(queue, 6'(offset)));
+        end
+      end
+      check_read(ADDR_IRQ_STATUS);
+
+      // Raise one limit, and lower another by the procedure
+      queue = $urandom_range(QUEUES - 1);
+      limit = $urandom_range(5, 8);
+      if (limit > int'(model.limit_active[queue])) begin
+        set_limit(queue, limit);
+      end
+      queue = $urandom_range(QUEUES - 1);
+      drain(queue);
+      wait_credits();
+      set_limit(queue, $urandom_range(2, 4));
+      expect_queue(queue, REG_CREDIT);
+    end
+    axi_random_ready = 1'b0;
+    axi_overlap = 1'b0;
+  endtask
+
+  // Run control
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("failure_limit=%d", failure_limit));
+    model = new(VISIBLE_AFTER, POP_LATENCY);
+    for (int k = 0; k < LINKS; k++) begin
+      link_busy[k] = 1'b0;
+      link_accepts[k] = 0;
+      link_stalls[k] = 0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_busy[l] = 1'b0;
+      lane_queue[l] = '0;
+      lane_stalls[l] = 0;
+      lane_handshakes[l] = 0;
+      lane_beats[l] = 0;
+    end
+    for (int s = 0; s < SENDERS; s++) begin
+      link_deadline[s] = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        credits_seen[s][q] = 0;
+      end
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_slack[q] = -1;
+      irq_quiet[q] = 0;
+      irq_loose[q] = 1'b0;
+      flush_from[q] = RUN_LIMIT;
+      last_accept[q] = 0;
+      last_dequeue[q] = 0;
+    end
+    for (int s = 0; s < SENDERS; s++) begin
+      next_tag[s] = 16'($urandom());
+    end
+    for (int l = 0; l < LANES; l++) begin
+      poll[l] = -1;
+    end
+    reset_senders();
+    set_traffic('1);
+
+    // Both resets at their minimum length from the power-up state
+    core_reset_request = 1'b1;
+    axi_reset_request = 1'b1;
+    core_reset_edge = 0;
+    axi_reset_edge = 0;
+    run_cycles(CORE_RESET_ACT);
+    note($sformatf("start, clk period %0.4f ns", period_ns));
+    judging = 1'b1;
+    run_cycles(CORE_RESET_CYCLES - CORE_RESET_ACT);
+    core_reset_request = 1'b0;
+    axi_reset_request = 1'b0;
+    run_cycles(2);
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "ordering":   test_ordering();
+      "ecc":        test_ecc();
+      "overflow":   test_overflow();
+      "credit":     test_credit();
+      "doorbell":   test_doorbell();
+      "registers":  test_registers();
+      "reset_core": test_reset_core();
+      "reset_axi":  test_reset_axi();
+      "reset_min":  test_reset_min();
+      "random":     test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  // Drain everything and close the books
+  task automatic finish_run();
+    poll_off();
+    stop_traffic();
+    drain_all();
+    wait_credits();
+    settle(IRQ_LATENCY + 4);
+    for (int l = 0; l < LANES; l++) begin
+      if (pending[l].size() != 0) begin
+        fail($sformatf("lane %0d still waits for %0d answer(s)", l, pending[l].size()));
+      end
+    end
+    $display("[%s] %0d enqueued, %0d discarded, %0d dequeued, %0d empty answers, %0d cycles",
+             test_name, enqueued, discarded, dequeued, empty_answers, edge_count);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d error(s)", failures);
+    end
+    $finish;
+  endtask
+
+endmodule
