@@ -7,19 +7,20 @@ module mbx_ecc_decode (
   output logic         uncorrectable
 );
 
-  function automatic logic [119:0][6:0] positions();
+  // Give the Hamming position of data bit i, the i-th that is not a power of two
+  function automatic logic [6:0] position_of(input int bit_index);
     int index;
-    positions = '0;
+    position_of = '0;
     index = 0;
     for (int position = 3; position < 128; position++) begin
       if ((position & (position - 1)) != 0) begin
-        positions[index] = 7'(position);
+        if (index == bit_index) begin
+          position_of = 7'(position);
+        end
         index++;
       end
     end
   endfunction
-
-  localparam logic [119:0][6:0] POSITION = positions();
 
   logic [127:0] expected;
   logic [6:0]   syndrome;
@@ -41,10 +42,10 @@ module mbx_ecc_decode (
   assign syndrome_high = 8'd1 << syndrome[6:4];
   assign syndrome_low = 16'd1 << syndrome[3:0];
 
-  always_comb begin
-    for (int i = 0; i < 120; i++) begin
-      data[i] = code[i] ^ (parity && syndrome_high[POSITION[i][6:4]] && syndrome_low[POSITION[i][3:0]]);
-    end
+  for (genvar i = 0; i < 120; i++) begin : g_bit
+    localparam logic [6:0] POSITION = position_of(i);
+
+    assign data[i] = code[i] ^ (parity && syndrome_high[POSITION[6:4]] && syndrome_low[POSITION[3:0]]);
   end
 
   assign corrected = parity;

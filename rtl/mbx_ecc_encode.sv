@@ -5,8 +5,9 @@ module mbx_ecc_encode (
   output logic [127:0] code
 );
 
-  // Data bit i takes the i-th Hamming position that is not a power of two
-  function automatic logic [7:0][119:0] coverage();
+  // Mark the data bits that check j covers. Data bit i takes the i-th Hamming
+  // position that is not a power of two, and check 7 is the overall parity.
+  function automatic logic [119:0] coverage(input int check);
     int index;
     int weight;
     coverage = '0;
@@ -14,25 +15,26 @@ module mbx_ecc_encode (
     for (int position = 3; position < 128; position++) begin
       if ((position & (position - 1)) != 0) begin
         weight = 0;
-        for (int check = 0; check < 7; check++) begin
-          coverage[check][index] = ((position >> check) & 1) != 0;
-          weight += (position >> check) & 1;
+        for (int bit_number = 0; bit_number < 7; bit_number++) begin
+          weight += (position >> bit_number) & 1;
         end
-        coverage[7][index] = (weight % 2) == 0;
+        if (check == 7) begin
+          coverage[index] = (weight % 2) == 0;
+        end else begin
+          coverage[index] = ((position >> check) & 1) != 0;
+        end
         index++;
       end
     end
   endfunction
 
-  localparam logic [7:0][119:0] COVER = coverage();
-
   logic [7:0] check;
 
   // Form the Hamming checks and the overall parity
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      check[j] = ^(data & COVER[j]);
-    end
+  for (genvar j = 0; j < 8; j++) begin : g_check
+    localparam logic [119:0] COVER = coverage(j);
+
+    assign check[j] = ^(data & COVER);
   end
 
   assign code = {check, data};

@@ -55,7 +55,9 @@ module mbx_slice #(
   logic [1:0][3:0]   lookup_count;
   logic [1:0]        raise_valid;
   logic [1:0][7:0]   raise_index;
+  logic [1:0][3:0]   raise_count;
   logic [1:0]        lower_valid;
+  logic [1:0]        lower_nonzero;
   logic [1:0][7:0]   lower_index;
   logic [4:0]        group_index;
   logic [31:0]       group_count;
@@ -65,6 +67,7 @@ module mbx_slice #(
   logic [7:0][6:0]   tail;
   logic [7:0][7:0]   main_count;
   logic [7:0][7:0]   occupancy;
+  logic [7:0]        empty;
   logic [7:0][3:0]   overflow_write;
   logic [7:0][3:0]   overflow_read;
   logic [7:0][4:0]   overflow_count;
@@ -75,10 +78,12 @@ module mbx_slice #(
   logic [1:0]        admit_valid;
   logic [1:0]        discard_valid;
   logic [1:0]        inject_used;
+  logic [1:0]        main_offer;
   logic [1:0]        main_valid;
   logic [1:0][1:0]   main_bank;
   logic [1:0][7:0]   main_row;
   logic [1:0][127:0] main_word;
+  logic              spill_offer;
   logic              spill_valid;
   logic [2:0]        spill_queue;
   logic [3:0]        spill_entry;
@@ -112,7 +117,6 @@ module mbx_slice #(
   logic [1:0]        release_valid;
   logic [1:0]        release_queue;
   logic [4:0]        release_sender;
-  logic              release_nonzero;
   logic [1:0]        release_done;
 
   logic [7:0][3:0]   limit;
@@ -149,6 +153,7 @@ module mbx_slice #(
     .lookup_count    (lookup_count),
     .raise_valid     (raise_valid),
     .raise_index     (raise_index),
+    .raise_count     (raise_count),
     .lower_valid     (lower_valid),
     .lower_index     (lower_index),
     .tail            (tail),
@@ -168,10 +173,12 @@ module mbx_slice #(
     .admit_valid     (admit_valid),
     .discard_valid   (discard_valid),
     .inject_used     (inject_used),
+    .main_offer      (main_offer),
     .main_valid      (main_valid),
     .main_bank       (main_bank),
     .main_row        (main_row),
     .main_word       (main_word),
+    .spill_offer     (spill_offer),
     .spill_valid     (spill_valid),
     .spill_queue     (spill_queue),
     .spill_entry     (spill_entry),
@@ -181,10 +188,13 @@ module mbx_slice #(
   mbx_slice_credit_counters u_counters (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .raise_valid  (raise_valid),
     .raise_index  (raise_index),
+    .raise_count  (raise_count),
     .lower_valid  (lower_valid),
     .lower_index  (lower_index),
+    .lower_nonzero (lower_nonzero),
     .lookup_index (lookup_index),
     .lookup_count (lookup_count),
     .group_index  (group_index),
@@ -207,6 +217,7 @@ module mbx_slice #(
     .tail           (tail),
     .main_count     (main_count),
     .occupancy      (occupancy),
+    .empty          (empty),
     .overflow_write (overflow_write),
     .overflow_read  (overflow_read),
     .overflow_count (overflow_count)
@@ -216,6 +227,7 @@ module mbx_slice #(
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
+    .spill_offer     (spill_offer),
     .spill_valid     (spill_valid),
     .spill_queue     (spill_queue),
     .spill_entry     (spill_entry),
@@ -254,6 +266,7 @@ module mbx_slice #(
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
+    .admit_offer     (main_offer),
     .admit_valid     (main_valid),
     .admit_bank      (main_bank),
     .admit_row       (main_row),
@@ -282,6 +295,7 @@ module mbx_slice #(
       .pop_ready       (pop_ready[j]),
       .pop_queue       (pop_queue[2*j+1:2*j]),
       .occupancy       (occupancy[4*j+3:4*j]),
+      .empty           (empty[4*j+3:4*j]),
       .main_count      (main_count[4*j+3:4*j]),
       .head            (head[4*j+3:4*j]),
       .head_pending    (head_pending[4*j+3:4*j]),
@@ -298,6 +312,7 @@ module mbx_slice #(
       .dq_data         (dq_data[128*j+127:128*j]),
       .lower_valid     (lower_valid[j]),
       .lower_index     (lower_index[j]),
+      .lower_nonzero   (lower_nonzero[j]),
       .doorbell_valid  (doorbell_valid[j]),
       .doorbell_queue  (doorbell_queue[j]),
       .doorbell_level  (doorbell_level[j]),
@@ -306,7 +321,6 @@ module mbx_slice #(
       .release_valid   (release_valid[j]),
       .release_queue   (release_queue),
       .release_sender  (release_sender),
-      .release_nonzero (release_nonzero),
       .release_done    (release_done[j]),
       .cr_valid        (cr_valid[j]),
       .cr_ready        (cr_ready[j]),
@@ -324,7 +338,7 @@ module mbx_slice #(
     .lower_valid   (doorbell_valid),
     .lower_queue   (doorbell_queue),
     .lower_level   (doorbell_level),
-    .occupancy     (occupancy),
+    .empty         (empty),
     .awaiting      (awaiting),
     .threshold     (threshold),
     .level_enable  (level_enable),
@@ -353,13 +367,13 @@ module mbx_slice #(
     .inject_queue    (admit_queue),
     .queue_zero      (queue_zero),
     .occupancy       (occupancy),
+    .empty           (empty),
     .level_count     (level_count),
     .group_index     (group_index),
     .group_count     (group_count),
     .release_valid   (release_valid),
     .release_queue   (release_queue),
     .release_sender  (release_sender),
-    .release_nonzero (release_nonzero),
     .release_done    (release_done),
     .limit           (limit),
     .threshold       (threshold),

@@ -15,6 +15,7 @@ module mbx_slice_admission #(
   input  logic [1:0][3:0]   lookup_count,
   output logic [1:0]        raise_valid,
   output logic [1:0][7:0]   raise_index,
+  output logic [1:0][3:0]   raise_count,
   input  logic [1:0]        lower_valid,
   input  logic [1:0][7:0]   lower_index,
 
@@ -36,10 +37,12 @@ module mbx_slice_admission #(
   output logic [1:0]        admit_valid,
   output logic [1:0]        discard_valid,
   output logic [1:0]        inject_used,
+  output logic [1:0]        main_offer,
   output logic [1:0]        main_valid,
   output logic [1:0][1:0]   main_bank,
   output logic [1:0][7:0]   main_row,
   output logic [1:0][127:0] main_word,
+  output logic              spill_offer,
   output logic              spill_valid,
   output logic [2:0]        spill_queue,
   output logic [3:0]        spill_entry,
@@ -50,7 +53,8 @@ module mbx_slice_admission #(
   logic [1:0][122:0]  skid_data;
   logic [1:0]         advance;
   logic [1:0]         head_valid;
-  logic [1:0][122:0]  head_word;
+  logic [1:0][127:0]  skid_code;
+  logic [1:0][2:0]    head_queue;
   logic [1:0][3:0]    head_count;
   logic [1:0][127:0]  code;
 
@@ -63,15 +67,14 @@ module mbx_slice_admission #(
   logic [1:0]         raise_hit;
   logic [1:0]         lower_hit;
   logic [1:0][3:0]    count;
+  logic [1:0][7:0]    head_hot;
   logic [1:0][3:0]    head_limit;
   logic [1:0]         busy;
   logic [1:0][6:0]    tail_slot;
   logic [7:0]         queue_main;
-  logic [7:0]         queue_last;
   logic [7:0][1:0]    queue_bank;
   logic [7:0]         queue_room;
   logic [7:0]         queue_room_two;
-  logic [7:0]         queue_room_after;
   logic [7:0]         queue_spill;
   logic [1:0]         credit_ok;
   logic [1:0]         below;
@@ -79,21 +82,21 @@ module mbx_slice_admission #(
   logic [1:0]         below_lowered;
   logic [1:0]         to_main;
   logic [1:0]         room;
+  logic [1:0]         room_pair;
   logic [1:0]         spill_room;
   logic [1:0]         placed;
   logic [1:0]         spill;
-  logic [1:0][6:0]    slot;
+  logic [1:0]         waiting;
+  logic [1:0]         ready;
   logic [1:0][127:0]  inject_mask;
-  logic [1:0]         inject_allowed;
   logic [1:0]         inject_armed;
 
   logic               same_queue;
-  logic               same_index;
+  logic               conflict;
+  logic               port_one_turn;
   logic               same_bank;
-  logic               follow;
-  logic               behind_spill;
-  logic               collide;
-  logic               room_plain;
+  logic               bank_shared;
+  logic               spill_taken;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic head_clk;
@@ -137,19 +140,21 @@ module mbx_slice_admission #(
       .gated_clk   (head_clk)
     );
 
-    always_ff @(posedge head_clk) begin
-      head_word[p] <= skid_data[p];
-    end
-
-    // Encode the head
+    // Encode the next head before it is loaded, so that the decision and the word leave the head together
     mbx_ecc_encode u_encode (
-      .data (head_word[p][119:0]),
-      .code (code[p])
+      .data (skid_data[p][119:0]),
+      .code (skid_code[p])
     );
 
-    assign queue[p] = head_word[p][122:120];
-    assign level[p] = head_word[p][118:117];
-    assign index[p] = {head_word[p][122:120], head_word[p][116:112]};
+    always_ff @(posedge head_clk) begin
+      head_queue[p] <= skid_data[p][122:120];
+      code[p] <= skid_code[p];
+      head_hot[p] <= 8'd1 << skid_data[p][122:120];
+    end
+
+    assign queue[p] = head_queue[p];
+    assign level[p] = code[p][118:117];
+    assign index[p] = {head_queue[p], code[p][116:112]};
   end
 
   // Record the updates that the counters take at this edge
@@ -182,20 +187,34 @@ module mbx_slice_admission #(
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       queue_main[q] = !main_count[q][7] && (overflow_count[q] == '0);
-      queue_last[q] = (main_count[q] == 8'd127);
       queue_bank[q] = tail[q][1:0] + 2'(q);
       queue_room[q] = (bank_free[queue_bank[q]] != '0);
       queue_room_two[q] = (bank_free[queue_bank[q]] >= 2'd2);
-      queue_room_after[q] = (bank_free[queue_bank[q] + 2'd1] != '0);
       queue_spill[q] = !overflow_count[q][4] && spill_ready;
     end
   end
 
+  // Select the head's queue with one-hot terms
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      head_limit[p] = limit[queue[p]];
-      busy[p] = flush_busy[queue[p]];
-      tail_slot[p] = tail[queue[p]];
+      head_limit[p] = '0;
+      tail_slot[p] = '0;
+      main_bank[p] = '0;
+      busy[p] = 1'b0;
+      to_main[p] = 1'b0;
+      room[p] = 1'b0;
+      room_pair[p] = 1'b0;
+      spill_room[p] = 1'b0;
+      for (int q = 0; q < 8; q++) begin
+        head_limit[p] |= {4{head_hot[p][q]}} & limit[q];
+        tail_slot[p] |= {7{head_hot[p][q]}} & tail[q];
+        main_bank[p] |= {2{head_hot[p][q]}} & queue_bank[q];
+        busy[p] |= head_hot[p][q] && flush_busy[q];
+        to_main[p] |= head_hot[p][q] && queue_main[q];
+        room[p] |= head_hot[p][q] && queue_room[q];
+        room_pair[p] |= head_hot[p][q] && queue_room_two[q];
+        spill_room[p] |= head_hot[p][q] && queue_spill[q];
+      end
     end
   end
 
@@ -215,67 +234,71 @@ module mbx_slice_admission #(
     end
   end
 
-  // Decide port 0
-  assign to_main[0] = queue_main[queue[0]];
-  assign slot[0] = tail_slot[0];
-  assign main_bank[0] = queue_bank[queue[0]];
-  assign room[0] = queue_room[queue[0]];
-  assign spill_room[0] = queue_spill[queue[0]];
-  assign placed[0] = to_main[0] ? room[0] : spill_room[0];
-  assign admit_valid[0] = head_valid[0] && !busy[0] && credit_ok[0] && placed[0];
-  assign discard_valid[0] = head_valid[0] && !busy[0] && !credit_ok[0];
-  assign main_valid[0] = admit_valid[0] && to_main[0];
-  assign spill[0] = admit_valid[0] && !to_main[0];
+  // Let the heads take turns on one queue, so that the two decisions never depend on each other
+  assign same_queue = (head_hot[0] & head_hot[1]) != '0;
+  assign conflict = head_valid[0] && head_valid[1] && same_queue;
+  assign waiting[0] = conflict && port_one_turn;
+  assign waiting[1] = conflict && !port_one_turn;
 
-  // Let port 1 see port 0 on the same queue
-  assign same_queue = (queue[0] == queue[1]);
-  assign same_index = (index[0] == index[1]);
-  assign same_bank = (queue_bank[queue[0]] == queue_bank[queue[1]]);
-  assign follow = same_queue && main_valid[0];
-  assign behind_spill = same_queue && spill[0];
+  // Give port 0 the first turn of every conflict, so that heads that meet in one cycle keep the port order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_one_turn <= 1'b0;
+    end else begin
+      port_one_turn <= conflict && !port_one_turn;
+    end
+  end
 
-  // Hold port 1 for a cycle behind port 0 on the same counter, so that a counter rises by one at most
-  assign collide = same_index && admit_valid[0];
+  // Keep room for both ports in a shared bank, and one spill for port 0
+  assign ready = head_valid & ~waiting;
+  assign same_bank = (main_bank[0] == main_bank[1]);
+  assign bank_shared = ready[0] && to_main[0] && same_bank;
+  assign spill_taken = ready[0] && !to_main[0];
 
-  // Decide port 1, whose bank moves on by one behind port 0 in the same queue
-  assign to_main[1] = queue_main[queue[1]] && !behind_spill && !(follow && queue_last[queue[1]]);
-  assign slot[1] = tail_slot[1] + 7'(follow);
-  assign room_plain = (main_valid[0] && same_bank) ? queue_room_two[queue[1]] : queue_room[queue[1]];
-  assign room[1] = follow ? queue_room_after[queue[1]] : room_plain;
-  assign main_bank[1] = queue_bank[queue[1]] + 2'(follow);
-  assign spill_room[1] = queue_spill[queue[1]] && !spill[0];
-  assign placed[1] = to_main[1] ? room[1] : spill_room[1];
-  assign admit_valid[1] = head_valid[1] && !busy[1] && !collide && credit_ok[1] && placed[1];
-  assign discard_valid[1] = head_valid[1] && !busy[1] && !collide && !credit_ok[1];
-  assign main_valid[1] = admit_valid[1] && to_main[1];
-  assign spill[1] = admit_valid[1] && !to_main[1];
+  // Decide both ports
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (to_main[p]) begin
+        placed[p] = ((p == 1) && bank_shared) ? room_pair[p] : room[p];
+      end else begin
+        placed[p] = spill_room[p] && !((p == 1) && spill_taken);
+      end
+      admit_valid[p] = ready[p] && !busy[p] && credit_ok[p] && placed[p];
+      discard_valid[p] = ready[p] && !busy[p] && !credit_ok[p];
+      main_valid[p] = admit_valid[p] && to_main[p];
+      spill[p] = admit_valid[p] && !to_main[p];
+    end
+  end
 
   // Release the heads
   assign advance = ~head_valid | admit_valid | discard_valid;
 
   assign raise_valid = admit_valid;
   assign raise_index = index;
+  assign raise_count = count;
 
   // Flip the injected bits of the next word of each queue
-  assign inject_allowed[0] = 1'b1;
-  assign inject_allowed[1] = !(admit_valid[0] && same_queue);
-
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       inject_mask[p] = '0;
       inject_mask[p][inject_bit_a[queue[p]]] = inject_enable_a[queue[p]];
       inject_mask[p][inject_bit_b[queue[p]]] = inject_mask[p][inject_bit_b[queue[p]]] ^ inject_enable_b[queue[p]];
       inject_armed[p] = inject_enable_a[queue[p]] || inject_enable_b[queue[p]];
-      inject_used[p] = admit_valid[p] && inject_allowed[p] && inject_armed[p];
-      main_word[p] = code[p] ^ (inject_allowed[p] ? inject_mask[p] : '0);
-      main_row[p] = {queue[p], slot[p][6:2]};
+      inject_used[p] = admit_valid[p] && inject_armed[p];
+      main_word[p] = code[p] ^ inject_mask[p];
+      main_row[p] = {queue[p], tail_slot[p][6:2]};
     end
   end
 
-  // Send at most one spill a cycle
+  // Offer the words before the decision, so that the stages behind load them on early enables
+  assign main_offer[0] = ready[0] && to_main[0];
+  assign main_offer[1] = ready[1] && to_main[1];
+  assign spill_offer = spill_ready && ready != '0;
+
+  // Send at most one spill a cycle, port 1's only when port 0 has none to offer
   assign spill_valid = spill[0] || spill[1];
-  assign spill_queue = spill[0] ? queue[0] : queue[1];
+  assign spill_queue = spill_taken ? queue[0] : queue[1];
   assign spill_entry = overflow_write[spill_queue];
-  assign spill_word = spill[0] ? main_word[0] : main_word[1];
+  assign spill_word = spill_taken ? main_word[0] : main_word[1];
 
 endmodule

@@ -5,6 +5,7 @@ module mbx_slice_banks (
   input  logic              rst_n,
   input  logic              scan_en,
 
+  input  logic [1:0]        admit_offer,
   input  logic [1:0]        admit_valid,
   input  logic [1:0][1:0]   admit_bank,
   input  logic [1:0][7:0]   admit_row,
@@ -58,7 +59,8 @@ module mbx_slice_banks (
     end
   end
 
-  // Stage the admitted words, so that the admission decision does not drive the buffer entries
+  // Stage the admitted words, so that the admission decision does not drive the buffer entries. A word is
+  // loaded whenever it is offered, and only its valid bit waits for the decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -72,7 +74,7 @@ module mbx_slice_banks (
 
     mbx_clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (admit_valid[p]),
+      .enable      (admit_offer[p]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );

@@ -3,10 +3,13 @@
 module mbx_slice_credit_counters (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [1:0]      raise_valid,
   input  logic [1:0][7:0] raise_index,
+  input  logic [1:0][3:0] raise_count,
   input  logic [1:0]      lower_valid,
   input  logic [1:0][7:0] lower_index,
+  output logic [1:0]      lower_nonzero,
   input  logic [1:0][7:0] lookup_index,
   output logic [1:0][3:0] lookup_count,
   input  logic [4:0]      group_index,
@@ -15,7 +18,6 @@ module mbx_slice_credit_counters (
 );
 
   logic [255:0][3:0] count;
-  logic [255:0][3:0] count_next;
   logic [1:0][15:0]  raise_high;
   logic [1:0][15:0]  raise_low;
   logic [1:0][15:0]  lower_high;
@@ -23,16 +25,52 @@ module mbx_slice_credit_counters (
   logic [1:0][15:0]  lookup_high;
   logic [1:0][15:0]  lookup_low;
   logic [31:0]       group_hot;
-  logic [255:0]      raise;
-  logic [255:0]      fall;
-  logic [255:0][3:0] stay;
+  logic [1:0]        raise_live;
+  logic [1:0]        raise_lowered;
+  logic [1:0][3:0]   raise_value;
+  logic [1:0][3:0]   lower_count;
+  logic [1:0]        lower_write;
+  logic [1:0][3:0]   lower_value;
 
-  // Split each index into two one-hot halves, with the valid folded into the high half
+  // Read each lane's counter, which lies among the lane's own 128
+  for (genvar j = 0; j < 2; j++) begin : g_lower
+    logic [7:0][3:0] partial;
+
+    always_comb begin
+      lower_count[j] = '0;
+      for (int h = 0; h < 8; h++) begin
+        partial[h] = '0;
+        for (int l = 0; l < 16; l++) begin
+          partial[h] = partial[h] | ({4{lower_index[j][3:0] == 4'(l)}} & count[128*j+16*h+l]);
+        end
+        lower_count[j] = lower_count[j] | ({4{lower_index[j][6:4] == 3'(h)}} & partial[h]);
+      end
+    end
+  end
+
+  // Compute the new values centrally. A raise already knows its counter's value from the admission, and it
+  // takes in a lowering of the same counter in the same cycle, whose own write is then dropped.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      raise_high[p] = raise_valid[p] ? (16'd1 << raise_index[p][7:4]) : '0;
+      raise_live[p] = raise_valid[p] && rst_n;
+      raise_lowered[p] = lower_valid[raise_index[p][7]] && (lower_index[raise_index[p][7]] == raise_index[p]) && (raise_count[p] != '0);
+      raise_value[p] = raise_lowered[p] ? raise_count[p] : raise_count[p] + 4'd1;
+    end
+    for (int j = 0; j < 2; j++) begin
+      lower_nonzero[j] = (lower_count[j] != '0);
+      lower_write[j] = lower_valid[j] && lower_nonzero[j] && rst_n;
+      lower_write[j] = lower_write[j] && !(raise_valid[0] && (raise_index[0] == lower_index[j]));
+      lower_write[j] = lower_write[j] && !(raise_valid[1] && (raise_index[1] == lower_index[j]));
+      lower_value[j] = lower_count[j] - 4'd1;
+    end
+  end
+
+  // Split each index into two one-hot halves, with the write folded into the high half
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      raise_high[p] = raise_live[p] ? (16'd1 << raise_index[p][7:4]) : '0;
       raise_low[p] = 16'd1 << raise_index[p][3:0];
-      lower_high[p] = lower_valid[p] ? (16'd1 << lower_index[p][7:4]) : '0;
+      lower_high[p] = lower_write[p] ? (16'd1 << lower_index[p][7:4]) : '0;
       lower_low[p] = 16'd1 << lower_index[p][3:0];
       lookup_high[p] = 16'd1 << lookup_index[p][7:4];
       lookup_low[p] = 16'd1 << lookup_index[p][3:0];
@@ -41,22 +79,24 @@ module mbx_slice_credit_counters (
 
   assign group_hot = 32'd1 << group_index;
 
-  // Update every counter, ignoring a decrement at zero, and let the late admission select the increment,
-  // which is written bit by bit so that synthesis cannot move the select in front of an adder
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      raise[i] = (raise_high[0][i/16] && raise_low[0][i%16]) || (raise_high[1][i/16] && raise_low[1][i%16]);
-      fall[i] = (lower_high[0][i/16] && lower_low[0][i%16]) || (lower_high[1][i/16] && lower_low[1][i%16]);
-      stay[i] = count[i] - 4'(fall[i] && (count[i] != '0));
-      count_next[i] = raise[i] ? {stay[i][3] ^ (&stay[i][2:0]), stay[i][2] ^ (&stay[i][1:0]), stay[i][1] ^ stay[i][0], !stay[i][0]} : stay[i];
-    end
-  end
+  // Write each counter from one of three sources through its own clock gate, held open in reset to clear it
+  for (genvar i = 0; i < 256; i++) begin : g_counter
+    logic [2:0] source;
+    logic       counter_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      count <= count_next;
+    assign source[0] = raise_high[0][i/16] && raise_low[0][i%16];
+    assign source[1] = raise_high[1][i/16] && raise_low[1][i%16];
+    assign source[2] = lower_high[i/128][i/16] && lower_low[i/128][i%16];
+
+    mbx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((|source) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      count[i] <= ({4{source[0]}} & raise_value[0]) | ({4{source[1]}} & raise_value[1]) | ({4{source[2]}} & lower_value[i/128]);
     end
   end
 

@@ -9,7 +9,7 @@ module mbx_slice_doorbell (
   input  logic [1:0]       lower_valid,
   input  logic [1:0][1:0]  lower_queue,
   input  logic [1:0][1:0]  lower_level,
-  input  logic [7:0][7:0]  occupancy,
+  input  logic [7:0]       empty,
   input  logic [7:0]       awaiting,
   input  logic [7:0][31:0] threshold,
   input  logic [7:0][3:0]  level_enable,
@@ -20,61 +20,88 @@ module mbx_slice_doorbell (
   output logic [7:0]       irq
 );
 
-  // Build sums bit by bit, so that synthesis cannot share one adder behind the late select
-  function automatic logic [8:0] plus_one(input logic [7:0] value);
+  // Build sums bit by bit, so that synthesis cannot share one adder behind the late selects
+  function automatic logic [7:0] plus_one(input logic [7:0] value);
     logic carry;
     carry = 1'b1;
     for (int i = 0; i < 8; i++) begin
       plus_one[i] = value[i] ^ carry;
       carry = carry && value[i];
     end
-    plus_one[8] = carry;
   endfunction
+
+  function automatic logic [7:0] minus_one(input logic [7:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      minus_one[i] = value[i] ^ borrow;
+      borrow = borrow && !value[i];
+    end
+  endfunction
+
+  logic [1:0]      late_valid;
+  logic [1:0][2:0] late_queue;
+  logic [1:0][1:0] late_level;
+
+  // Apply admissions a cycle late, so that the admission decision does not drive the level counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid <= '0;
+    end else begin
+      late_valid <= raise_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_queue <= raise_queue;
+    late_level <= raise_level;
+  end
 
   for (genvar q = 0; q < 8; q++) begin : g_queue
     logic       admitted;
     logic       clear;
     logic [3:0] asserted;
 
-    assign admitted = (raise_valid[0] && (raise_queue[0] == 3'(q))) || (raise_valid[1] && (raise_queue[1] == 3'(q)));
+    assign admitted = (late_valid[0] && (late_queue[0] == 3'(q))) || (late_valid[1] && (late_queue[1] == 3'(q)));
 
-    // Clear only when nothing can still move the counts
-    assign clear = (occupancy[q] == '0) && !awaiting[q] && !admitted;
+    // Clear only when nothing can still move the counts. A message admitted in this cycle is counted after
+    // the clear.
+    assign clear = empty[q] && !awaiting[q] && !admitted;
 
     for (genvar l = 0; l < 4; l++) begin : g_level
-      logic [1:0] raise;
+      logic       raise;
       logic       lower;
+      logic       up;
+      logic       down;
       logic [7:0] count;
-      logic [7:0] lowered;
-      logic [8:0] one_sum;
-      logic [8:0] two_sum;
-      logic [7:0] plus_one_value;
-      logic [7:0] plus_two_value;
+      logic [7:0] next_count;
 
       assign count = level_count[q][8*l+7:8*l];
-      assign raise = 2'(raise_valid[0] && (raise_queue[0] == 3'(q)) && (raise_level[0] == 2'(l))) + 2'(raise_valid[1] && (raise_queue[1] == 3'(q)) && (raise_level[1] == 2'(l)));
-      assign lower = lower_valid[q/4] && (lower_queue[q/4] == 2'(q % 4)) && (lower_level[q/4] == 2'(l));
+      assign raise = admitted && (((late_queue[0] == 3'(q)) && late_valid[0]) ? (late_level[0] == 2'(l)) : (late_level[1] == 2'(l)));
+      assign lower = lower_valid[q/4] && (lower_queue[q/4] == 2'(q % 4)) && (lower_level[q/4] == 2'(l)) && (count != '0);
 
-      // Lower first, then let the late admission pick a saturated sum
-      assign lowered = count - 8'(lower && (count != '0));
-      assign one_sum = plus_one(lowered);
-      assign two_sum = plus_one(one_sum[7:0]);
-      assign plus_one_value = one_sum[8] ? 8'hFF : one_sum[7:0];
-      assign plus_two_value = (one_sum[8] || two_sum[8]) ? 8'hFF : two_sum[7:0];
+      // Count up with saturation and down to zero, one message each way a cycle
+      assign up = raise && !lower && (count != 8'hFF);
+      assign down = lower && !raise;
 
-      always_ff @(posedge clk) begin
+      always_comb begin
         if (!rst_n || clear) begin
-          level_count[q][8*l+7:8*l] <= '0;
-        end else if (raise == 2'd2) begin
-          level_count[q][8*l+7:8*l] <= plus_two_value;
-        end else if (raise == 2'd1) begin
-          level_count[q][8*l+7:8*l] <= plus_one_value;
+          next_count = '0;
+        end else if (up) begin
+          next_count = plus_one(count);
+        end else if (down) begin
+          next_count = minus_one(count);
         end else begin
-          level_count[q][8*l+7:8*l] <= lowered;
+          next_count = count;
         end
       end
 
-      assign asserted[l] = level_enable[q][l] && (2'(l) >= priority_mask[q]) && (count != '0) && (count >= threshold[q][8*l+7:8*l]);
+      always_ff @(posedge clk) begin
+        level_count[q][8*l+7:8*l] <= next_count;
+      end
+
+      // Judge the level on its next count, which wins back the cycle that the late admission costs
+      assign asserted[l] = level_enable[q][l] && (2'(l) >= priority_mask[q]) && (next_count != '0) && (next_count >= threshold[q][8*l+7:8*l]);
     end
 
     // Interrupt register

@@ -5,6 +5,7 @@ module mbx_slice_overflow (
   input  logic            rst_n,
   input  logic            scan_en,
 
+  input  logic            spill_offer,
   input  logic            spill_valid,
   input  logic [2:0]      spill_queue,
   input  logic [3:0]      spill_entry,
@@ -55,8 +56,6 @@ module mbx_slice_overflow (
   logic [1:0]               track_read;
   logic                     request_ready;
   logic [TRACKED-1:0]       next_valid;
-  logic [TRACKED-1:0][2:0]  next_queue;
-  logic [TRACKED-1:0][6:0]  next_slot;
   logic [7:0]               pending_same;
   logic [7:0]               pending_after;
   logic [7:0]               popped;
@@ -98,8 +97,9 @@ module mbx_slice_overflow (
   // Drains need a free tracker entry and yield to a staged spill
   assign drain_valid = (|wanted) && request_ready && !spill_pending && !track_valid[track_write];
 
-  // Take a new spill only when the channel will accept it next cycle
-  assign spill_ready = request_ready && !spill_pending && !drain_valid;
+  // Take a new spill only when the channel will accept it next cycle and no drain waits. The test uses the
+  // wanted flags rather than the drain choice, which would put the round robin ahead of the admission.
+  assign spill_ready = request_ready && !spill_pending && !(|wanted);
 
   // Stage the spill, so that the admission decision does not drive the channel
   always_ff @(posedge clk) begin
@@ -112,7 +112,7 @@ module mbx_slice_overflow (
 
   mbx_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (spill_valid),
+    .enable      (spill_offer),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -166,22 +166,21 @@ module mbx_slice_overflow (
     end
   end
 
-  // Register whether each queue's next head slot still waits for its drained word
+  // Register whether each queue's next head slot still waits for its drained word. A drain started in this
+  // cycle reserves the queue's tail, so its test needs no tracker entry and only the drain choice comes late.
   always_comb begin
     for (int e = 0; e < TRACKED; e++) begin
-      next_valid[e] = (track_valid[e] && !(response_accept && (track_read == 2'(e)))) || (drain_valid && (track_write == 2'(e)));
-      next_queue[e] = (drain_valid && (track_write == 2'(e))) ? drain_queue : track_queue[e];
-      next_slot[e] = (drain_valid && (track_write == 2'(e))) ? tail[drain_queue] : track_slot[e];
+      next_valid[e] = track_valid[e] && !(response_accept && (track_read == 2'(e)));
     end
   end
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      pending_same[q] = 1'b0;
-      pending_after[q] = 1'b0;
+      pending_same[q] = drain_valid && (drain_queue == 3'(q)) && (tail[q] == head[q]);
+      pending_after[q] = drain_valid && (drain_queue == 3'(q)) && (tail[q] == head[q] + 7'd1);
       for (int e = 0; e < TRACKED; e++) begin
-        pending_same[q] = pending_same[q] || (next_valid[e] && (next_queue[e] == 3'(q)) && (next_slot[e] == head[q]));
-        pending_after[q] = pending_after[q] || (next_valid[e] && (next_queue[e] == 3'(q)) && (next_slot[e] == head[q] + 7'd1));
+        pending_same[q] = pending_same[q] || (next_valid[e] && (track_queue[e] == 3'(q)) && (track_slot[e] == head[q]));
+        pending_after[q] = pending_after[q] || (next_valid[e] && (track_queue[e] == 3'(q)) && (track_slot[e] == head[q] + 7'd1));
       end
       popped[q] = pop_valid[q/4] && (pop_queue[q/4] == 2'(q % 4));
     end

@@ -12,6 +12,7 @@ module mbx_slice_pop_lane #(
   input  logic [1:0]      pop_queue,
 
   input  logic [3:0][7:0] occupancy,
+  input  logic [3:0]      empty,
   input  logic [3:0][7:0] main_count,
   input  logic [3:0][6:0] head,
   input  logic [3:0]      head_pending,
@@ -32,6 +33,7 @@ module mbx_slice_pop_lane #(
 
   output logic            lower_valid,
   output logic [7:0]      lower_index,
+  input  logic            lower_nonzero,
   output logic            doorbell_valid,
   output logic [1:0]      doorbell_queue,
   output logic [1:0]      doorbell_level,
@@ -41,7 +43,6 @@ module mbx_slice_pop_lane #(
   input  logic            release_valid,
   input  logic [1:0]      release_queue,
   input  logic [4:0]      release_sender,
-  input  logic            release_nonzero,
   output logic            release_done,
 
   output logic            cr_valid,
@@ -50,26 +51,27 @@ module mbx_slice_pop_lane #(
   output logic [2:0]      cr_queue
 );
 
-  // Credits that the stream can always take, four in the buffer and one at the port
-  localparam logic [2:0] RESERVE = 3'd5;
+  // Credits that the stream can always take, six in the buffer and one at the port
+  localparam logic [2:0] RESERVE = 3'd7;
 
   logic            request_valid;
   logic            request_ready;
-  logic [1:0]      request_queue;
+  logic [3:0]      request_hot;
   logic [3:0]      flush_ready;
-  logic [3:0]      queue_empty;
+  logic [3:0]      queue_open;
   logic [3:0]      queue_readable;
   logic [3:0][1:0] queue_bank;
   logic [3:0][7:0] queue_row;
   logic [3:0][2:0] queue_left;
   logic            flush_any;
-  logic [1:0]      flush_queue;
+  logic [3:0]      flush_hot;
   logic            flush_turn;
   logic            room;
   logic            external_empty;
   logic            external_read;
   logic            flush_read;
   logic            pick_flush;
+  logic [3:0]      read_hot;
   logic [1:0]      read_queue;
   logic            start_read;
   logic            start_empty;
@@ -96,17 +98,19 @@ module mbx_slice_pop_lane #(
   logic            uncorrectable;
   logic            dq_clk;
   logic            credit_pop;
-  logic            credit_word;
+  logic            pop_credit;
   logic            release_take;
-  logic            credit_push;
-  logic [7:0]      credit_data;
+  logic            release_credit;
+  logic            push_valid;
+  logic [1:0]      push_drop;
+  logic [7:0]      push_data;
   logic            stream_valid;
   logic [7:0]      stream_data;
   logic            stream_move;
 
-  // Pop input
+  // Pop input, holding the queue one-hot
   mbx_fifo #(
-    .WIDTH (2),
+    .WIDTH (4),
     .DEPTH (2)
   ) u_pop_input (
     .clk       (clk),
@@ -114,17 +118,17 @@ module mbx_slice_pop_lane #(
     .scan_en   (scan_en),
     .in_valid  (pop_valid),
     .in_ready  (pop_ready),
-    .in_data   (pop_queue),
+    .in_data   (4'd1 << pop_queue),
     .out_valid (request_valid),
     .out_ready (request_ready),
-    .out_data  (request_queue)
+    .out_data  (request_hot)
   );
 
   // Prepare every queue of the lane ahead of the choice
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      queue_empty[q] = (occupancy[q] == '0);
       queue_readable[q] = (main_count[q] != '0) && !head_pending[q];
+      queue_open[q] = !empty[q] && !flush_busy[q] && queue_readable[q];
       queue_bank[q] = head[q][1:0] + 2'(q);
       queue_row[q] = {1'(LANE), 2'(q), head[q][6:2]};
       queue_left[q] = (occupancy[q] > 8'd8) ? 3'd7 : 3'(occupancy[q] - 8'd1);
@@ -133,21 +137,29 @@ module mbx_slice_pop_lane #(
   end
 
   assign flush_any = |flush_ready;
-  assign flush_queue = flush_ready[0] ? 2'd0 : (flush_ready[1] ? 2'd1 : (flush_ready[2] ? 2'd2 : 2'd3));
+  assign flush_hot = flush_ready & ~(flush_ready - 4'd1);
 
   // Hold reads while a credit release waits for this lane
   assign room = (reserved < RESERVE) && !release_valid;
 
   // Choose the pop to start
-  assign external_empty = request_valid && queue_empty[request_queue];
-  assign external_read = request_valid && !queue_empty[request_queue] && !flush_busy[request_queue] && queue_readable[request_queue] && room;
+  assign external_empty = request_valid && ((request_hot & empty) != '0);
+  assign external_read = request_valid && ((request_hot & queue_open) != '0) && room;
   assign flush_read = flush_any && room;
-  assign pick_flush = flush_read && (flush_turn || !(external_read || external_empty));
+  assign pick_flush = flush_read && (flush_turn || !request_valid);
 
-  assign read_queue = pick_flush ? flush_queue : request_queue;
+  assign read_hot = pick_flush ? flush_hot : request_hot;
+  assign read_queue = {read_hot[3] || read_hot[2], read_hot[3] || read_hot[1]};
   assign read_valid = pick_flush || external_read;
-  assign read_bank = queue_bank[read_queue];
-  assign read_row = queue_row[read_queue];
+
+  always_comb begin
+    read_bank = '0;
+    read_row = '0;
+    for (int q = 0; q < 4; q++) begin
+      read_bank |= {2{read_hot[q]}} & queue_bank[q];
+      read_row |= {8{read_hot[q]}} & queue_row[q];
+    end
+  end
 
   assign start_read = read_valid && read_grant;
   assign start_empty = external_empty && !pick_flush;
@@ -155,14 +167,13 @@ module mbx_slice_pop_lane #(
   assign start_valid = start_read;
   assign start_queue = read_queue;
 
-  // Alternate flush pops with external pops
+  // Alternate flush pops with external pops, every cycle in which both wait, so that neither decision waits
+  // for the other
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_turn <= 1'b0;
-    end else if (start_read && pick_flush) begin
-      flush_turn <= 1'b0;
-    end else if (request_ready && flush_read) begin
-      flush_turn <= 1'b1;
+    end else if (flush_read && request_valid) begin
+      flush_turn <= !flush_turn;
     end
   end
 
@@ -236,16 +247,17 @@ module mbx_slice_pop_lane #(
     done_level <= decoded[118:117];
   end
 
-  // Return the credit of a good word as soon as it is corrected
-  assign credit_word = data_valid && data_read && !uncorrectable;
-
   // Lower counts for a good word, else use the free slot for a release
   assign credit_pop = done_valid && done_good;
-  assign release_take = release_valid && !credit_pop && !credit_word && (reserved < RESERVE);
+  assign release_take = release_valid && !credit_pop && (reserved < RESERVE);
   assign release_done = release_take;
 
   assign lower_valid = credit_pop || release_take;
   assign lower_index = credit_pop ? {1'(LANE), done_queue, done_sender} : {1'(LANE), release_queue, release_sender};
+
+  // Return a credit only where the count was not zero, so that credits never exceed the count
+  assign pop_credit = credit_pop && lower_nonzero;
+  assign release_credit = release_take && lower_nonzero;
 
   assign doorbell_valid = credit_pop;
   assign doorbell_queue = done_queue;
@@ -261,29 +273,41 @@ module mbx_slice_pop_lane #(
     end
   end
 
-  // Reserve stream room for every read in flight
+  // Push credits a cycle after the counters answer, keeping the count path short
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      push_drop <= '0;
+    end else begin
+      push_valid <= pop_credit || release_credit;
+      push_drop <= 2'(done_valid && !pop_credit) + 2'(release_take && !lower_nonzero);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data <= pop_credit ? {done_sender, 1'(LANE), done_queue} : {release_sender, 1'(LANE), release_queue};
+  end
+
+  // Reserve stream room for every read in flight and every release, and give back what returns no credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 3'(start_read) + 3'(release_take && release_nonzero) - 3'(data_valid && data_read && uncorrectable) - 3'(cr_valid && cr_ready);
+      reserved <= reserved + 3'(start_read) + 3'(release_take) - 3'(push_drop) - 3'(cr_valid && cr_ready);
     end
   end
 
   // Credit stream
-  assign credit_push = credit_word || (release_take && release_nonzero);
-  assign credit_data = credit_word ? {decoded[116:112], 1'(LANE), data_queue} : {release_sender, 1'(LANE), release_queue};
-
   mbx_fifo #(
     .WIDTH (8),
-    .DEPTH (4)
+    .DEPTH (6)
   ) u_credit (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (credit_push),
+    .in_valid  (push_valid),
     .in_ready  (),
-    .in_data   (credit_data),
+    .in_data   (push_data),
     .out_valid (stream_valid),
     .out_ready (!cr_valid || cr_ready),
     .out_data  (stream_data)

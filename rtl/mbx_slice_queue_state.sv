@@ -15,6 +15,7 @@ module mbx_slice_queue_state (
   output logic [7:0][6:0] tail,
   output logic [7:0][7:0] main_count,
   output logic [7:0][7:0] occupancy,
+  output logic [7:0]      empty,
   output logic [7:0][3:0] overflow_write,
   output logic [7:0][3:0] overflow_read,
   output logic [7:0][4:0] overflow_count
@@ -39,38 +40,35 @@ module mbx_slice_queue_state (
     end
   endfunction
 
-  function automatic logic [7:0] plus_two(input logic [7:0] value);
-    logic [7:0] upper;
-    upper = plus_one({1'b0, value[7:1]});
-    plus_two = {upper[6:0], value[0]};
-  endfunction
-
   for (genvar q = 0; q < 8; q++) begin : g_queue
-    logic [1:0] main_add;
-    logic [1:0] occupancy_add;
+    logic       main_add;
     logic       spill_add;
     logic       drain_add;
     logic       popped;
-    logic [6:0] tail_base;
-    logic [7:0] main_base;
+    logic [7:0] tail_one;
+    logic [7:0] tail_two;
+    logic [7:0] main_less;
+    logic [7:0] main_one;
+    logic [7:0] main_two;
 
-    // Count this cycle's events on the queue
-    assign main_add = 2'(main_valid[0] && (main_queue[0] == 3'(q))) + 2'(main_valid[1] && (main_queue[1] == 3'(q)));
+    // Count this cycle's events on the queue. The admission never places two words in one queue in a cycle.
+    assign main_add = (main_valid[0] && (main_queue[0] == 3'(q))) || (main_valid[1] && (main_queue[1] == 3'(q)));
     assign spill_add = spill_valid && (spill_queue == 3'(q));
-    assign occupancy_add = main_add + 2'(spill_add);
     assign drain_add = drain_valid && (drain_queue == 3'(q));
     assign popped = pop_valid[q/4] && (pop_queue[q/4] == 2'(q % 4));
 
-    // Apply the early drain first, so that admission and pops only select a sum at the end
-    assign tail_base = tail[q] + 7'(drain_add);
-    assign main_base = main_count[q] + 8'(drain_add);
+    // Form every possible sum ahead, so that drains, admissions and pops only select one at the end
+    assign tail_one = plus_one({1'b0, tail[q]});
+    assign tail_two = plus_one(tail_one);
+    assign main_less = minus_one(main_count[q]);
+    assign main_one = plus_one(main_count[q]);
+    assign main_two = plus_one(main_one);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head[q] <= '0;
         tail[q] <= '0;
         main_count[q] <= '0;
-        occupancy[q] <= '0;
         overflow_write[q] <= '0;
         overflow_read[q] <= '0;
         overflow_count[q] <= '0;
@@ -79,24 +77,17 @@ module mbx_slice_queue_state (
           head[q] <= head[q] + 7'd1;
         end
 
-        case (main_add)
-          2'd2: tail[q] <= 7'(plus_two({1'b0, tail_base}));
-          2'd1: tail[q] <= 7'(plus_one({1'b0, tail_base}));
-          default: tail[q] <= tail_base;
+        case ({drain_add, main_add})
+          2'b11: tail[q] <= tail_two[6:0];
+          2'b10, 2'b01: tail[q] <= tail_one[6:0];
+          default: tail[q] <= tail[q];
         endcase
 
-        case ({main_add, popped})
-          3'b100: main_count[q] <= plus_two(main_base);
-          3'b010, 3'b101: main_count[q] <= plus_one(main_base);
-          3'b001: main_count[q] <= minus_one(main_base);
-          default: main_count[q] <= main_base;
-        endcase
-
-        case ({occupancy_add, popped})
-          3'b100: occupancy[q] <= plus_two(occupancy[q]);
-          3'b010, 3'b101: occupancy[q] <= plus_one(occupancy[q]);
-          3'b001: occupancy[q] <= minus_one(occupancy[q]);
-          default: occupancy[q] <= occupancy[q];
+        case ({drain_add, main_add, popped})
+          3'b110: main_count[q] <= main_two;
+          3'b100, 3'b010, 3'b111: main_count[q] <= main_one;
+          3'b001: main_count[q] <= main_less;
+          default: main_count[q] <= main_count[q];
         endcase
 
         if (drain_add) begin
@@ -108,12 +99,16 @@ module mbx_slice_queue_state (
         end
 
         if (spill_add && !drain_add) begin
-          overflow_count[q] <= 5'(plus_one({3'd0, overflow_count[q]}));
+          overflow_count[q] <= overflow_count[q] + 5'd1;
         end else if (drain_add && !spill_add) begin
-          overflow_count[q] <= 5'(minus_one({3'd0, overflow_count[q]}));
+          overflow_count[q] <= overflow_count[q] - 5'd1;
         end
       end
     end
+
+    // Derive the occupancy, since a drain moves a message from the overflow count to the main count
+    assign occupancy[q] = main_count[q] + 8'(overflow_count[q]);
+    assign empty[q] = (main_count[q] == '0) && (overflow_count[q] == '0);
   end
 
 endmodule

@@ -20,6 +20,7 @@ module mbx_slice_registers (
   input  logic [1:0][2:0]  inject_queue,
   input  logic [7:0]       queue_zero,
   input  logic [7:0][7:0]  occupancy,
+  input  logic [7:0]       empty,
   input  logic [7:0][31:0] level_count,
   output logic [4:0]       group_index,
   input  logic [31:0]      group_count,
@@ -27,7 +28,6 @@ module mbx_slice_registers (
   output logic [1:0]       release_valid,
   output logic [1:0]       release_queue,
   output logic [4:0]       release_sender,
-  output logic             release_nonzero,
   input  logic [1:0]       release_done,
 
   output logic [7:0][3:0]  limit,
@@ -86,25 +86,19 @@ module mbx_slice_registers (
 
   for (genvar q = 0; q < 8; q++) begin : g_queue
     logic       selected;
-    logic [1:0] discard_count;
+    logic       discarded;
     logic       ecc_hit;
     logic       inject_hit;
     logic       clear_credit;
     logic       clear_ecc;
-    logic [7:0] discard_base;
-    logic [7:0] discard_one;
-    logic [7:0] discard_two;
     logic       threshold_clk;
 
     assign selected = request_valid && request_write && (request_queue == 3'(q));
-    assign discard_count = 2'(discard_valid[0] && (discard_queue[0] == 3'(q))) + 2'(discard_valid[1] && (discard_queue[1] == 3'(q)));
+    assign discarded = (discard_valid[0] && (discard_queue[0] == 3'(q))) || (discard_valid[1] && (discard_queue[1] == 3'(q)));
     assign ecc_hit = error_valid[q/4] && (error_queue[q/4] == 2'(q % 4));
     assign inject_hit = (inject_used[0] && (inject_queue[0] == 3'(q))) || (inject_used[1] && (inject_queue[1] == 3'(q)));
     assign clear_credit = selected && (request_register == STATUS) && request_data[0];
     assign clear_ecc = selected && (request_register == STATUS) && request_data[1];
-    assign discard_base = clear_credit ? 8'd0 : discards[q];
-    assign discard_one = (discard_base == 8'hFF) ? 8'hFF : discard_base + 8'd1;
-    assign discard_two = (discard_base >= 8'hFE) ? 8'hFF : discard_base + 8'd2;
 
     // Raise a limit at once, lower it once every counter of the queue is zero
     always_ff @(posedge clk) begin
@@ -157,9 +151,15 @@ module mbx_slice_registers (
         ecc_error[q] <= 1'b0;
         discards[q] <= '0;
       end else begin
-        credit_error[q] <= (credit_error[q] && !clear_credit) || (discard_count != '0);
+        credit_error[q] <= (credit_error[q] && !clear_credit) || discarded;
         ecc_error[q] <= (ecc_error[q] && !clear_ecc) || ecc_hit;
-        discards[q] <= (discard_count == 2'd2) ? discard_two : ((discard_count == 2'd1) ? discard_one : discard_base);
+
+        // Count a discard after the clear, one queue at most once a cycle
+        if (clear_credit) begin
+          discards[q] <= 8'(discarded);
+        end else if (discarded && (discards[q] != 8'hFF)) begin
+          discards[q] <= discards[q] + 8'd1;
+        end
       end
     end
 
@@ -169,7 +169,7 @@ module mbx_slice_registers (
         flush_busy[q] <= 1'b0;
       end else if (selected && (request_register == FLUSH) && request_data[0]) begin
         flush_busy[q] <= 1'b1;
-      end else if (occupancy[q] == '0) begin
+      end else if (empty[q]) begin
         flush_busy[q] <= 1'b0;
       end
     end
@@ -217,9 +217,8 @@ module mbx_slice_registers (
   assign release_valid[1] = release_pending && release_target[2];
   assign release_queue = release_target[1:0];
 
-  // Share the sender count read between register reads and releases
-  assign group_index = release_pending ? {release_target, release_sender[4:3]} : {request_queue, request_register[1:0]};
-  assign release_nonzero = (group_count[4*release_sender[2:0]+:4] != '0);
+  // Read eight sender counts for the registers
+  assign group_index = {request_queue, request_register[1:0]};
 
   // Read mux
   always_comb begin
