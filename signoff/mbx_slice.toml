@@ -17,3 +17,54 @@ sdc = ["constraints/mbx_slice/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Slice port budgets, from the top's routes (see the plan, Slice port budgets)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "irq*"
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "pop_*"
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "dq_*"
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "cr_*"
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "ov_*"
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]

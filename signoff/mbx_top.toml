@@ -23,3 +23,26 @@ name = "mbx_slice"
 lef = "build/mbx_slice/views/mbx_slice.lef"
 gds = "build/mbx_slice/6_final.gds"
 lib = { slow = "build/mbx_slice/views/mbx_slice_SS.lib", typical = "build/mbx_slice/views/mbx_slice_TT.lib", fast = "build/mbx_slice/views/mbx_slice_FF.lib" }
+
+# Scan ports: budgets of their own, since the locked limits name none
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

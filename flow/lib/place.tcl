@@ -1,0 +1,52 @@
+# Placement stage
+
+set level $::env(LEVEL)
+set out $::env(BUILD_DIR)/$level
+file mkdir $out/reports
+source flow/lib/platform.tcl
+source flow/lib/procs.tcl
+source flow/$level/setup.tcl
+set_thread_count $::env(THREADS)
+
+# Read the floorplan
+load_kit slow $place_vts $macro_masters
+read_db $out/2_floorplan.odb
+read_constraints [dict get $constraint_files func]
+set_routing $min_routing_layer $max_routing_layer
+check_constrained
+
+# Place globally
+set_dont_use $dont_use_cells
+progress place "start global placement"
+set timing_weights [expr {$place_timing_driven ? "-timing_driven" : ""}]
+global_placement {*}$timing_weights -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_stage 3_global_place
+
+# Repair slew, capacitance and fanout
+progress place "start design repair"
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup, unless the run only checks the placement
+if {$::env(REPAIR_TIMING)} {
+  progress place "start timing repair"
+  repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations
+  detailed_placement -max_displacement 20
+  progress place "timing repair done"
+}
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# Check the placed design
+check_macros
+check_supplies {VDD VSS}
+check_constrained
+report_stage 3_place
+
+# Write the database and the DEF
+write_db $out/3_place.odb
+write_def $out/3_place.def
+puts "place: wrote $out/3_place.odb and $out/3_place.def"

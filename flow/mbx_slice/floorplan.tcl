@@ -1,0 +1,101 @@
+# Slice floorplan
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
+set row_height [expr {[$site getHeight] / double($units)}]
+set site_width [expr {[$site getWidth] / double($units)}]
+
+# Match the top's slice pitch of 192 um less its 12 um channel
+set die_width 180.0
+set die_margin 1.08
+set core_width [expr {$die_width - 2 * $die_margin}]
+
+# Size the height from the utilization target, counting banks and scan flops
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_instances]]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_length [expr {[$bank_master getHeight] / double($units)}]
+set bank_depth [expr {[$bank_master getWidth] / double($units)}]
+set bank_area [expr {[llength $banks] * $bank_length * $bank_depth}]
+set cell_area [standard_cell_area]
+set core_height [expr {ceil(($bank_area + $cell_area) / $core_utilization / $core_width / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+puts [format "floorplan: cells %.0f um2, banks %.0f um2, die %.2f x %.2f um" $cell_area $bank_area $die_width $die_height]
+
+# Create rows and tracks
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the banks along the north edge in two rows, pins facing the channel
+# between the rows. The channel holds the SRAM hold buffers, about five on
+# every input pin, and the read registers.
+set bank_channel 10.8
+set core_top [expr {$die_height - $die_margin}]
+set north_y [expr {$die_margin + floor(($core_top - $bank_depth - $die_margin) / $row_height) * $row_height}]
+set south_y [expr {$die_margin + floor(($north_y - $bank_channel - $bank_depth - $die_margin) / $row_height) * $row_height}]
+set west_x $die_margin
+set east_x [expr {$die_margin + floor(($core_width - $bank_length) / $site_width) * $site_width}]
+set slots [list [list $west_x $south_y south] [list $east_x $south_y south] [list $west_x $north_y north] [list $east_x $north_y north]]
+foreach bank $banks slot $slots {
+  lassign $slot x y row
+  $bank setOrient [dict get $bank_orientations $row]
+  $bank setLocation 0 0
+  set box [$bank getBBox]
+  $bank setLocation [expr {round($x * $units) - [$box xMin]}] [expr {round($y * $units) - [$box yMin]}]
+  $bank setPlacementStatus FIRM
+  puts [format "floorplan: bank %s at %.2f %.2f, %s" [$bank getName] $x $y [dict get $bank_orientations $row]]
+}
+
+# Keep cells off the banks' edges, then add taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Place the lanes on the west edge, lane 0 lowest, in the rows below the banks
+set lanes {}
+foreach lane {0 1} {
+  lappend lanes [concat \
+    [port_bits pop_valid $lane $lane] [port_bits pop_ready $lane $lane] \
+    [port_bits pop_queue [expr {2 * $lane}] [expr {2 * $lane + 1}]] \
+    [port_bits dq_valid $lane $lane] [port_bits dq_data [expr {128 * $lane}] [expr {128 * $lane + 127}]]]
+}
+spread_pin_groups left 2.0 [expr {$south_y - $macro_halo}] $lanes
+
+# Place the rest on the south edge: ingress under the skids to the west,
+# then clock, reset and scan, then the ports to the top's hub to the east
+set south_groups {}
+foreach port {0 1} {
+  lappend south_groups [concat \
+    [port_bits in_valid $port $port] [port_bits in_ready $port $port] \
+    [port_bits in_data [expr {128 * $port}] [expr {128 * $port + 127}]]]
+}
+lappend south_groups [concat clk rst_n scan_en [port_bits scan_in 0 1] [port_bits scan_out 0 1]]
+lappend south_groups [concat cfg_valid cfg_write [port_bits cfg_addr 0 6] [port_bits cfg_wdata 0 31] cfg_rvalid [port_bits cfg_rdata 0 31]]
+lappend south_groups [concat [port_bits irq 0 7] [port_bits cr_valid 0 1] [port_bits cr_ready 0 1] [port_bits cr_sender 0 9] [port_bits cr_queue 0 5]]
+lappend south_groups [concat ov_rsp_valid ov_rsp_ready [port_bits ov_rsp_queue 0 2] [port_bits ov_rsp_slot 0 6] [port_bits ov_rsp_data 0 127]]
+lappend south_groups [concat ov_req_valid ov_req_ready ov_req_drain [port_bits ov_req_queue 0 2] [port_bits ov_req_entry 0 3] [port_bits ov_req_slot 0 6] [port_bits ov_req_data 0 127]]
+spread_pin_groups bottom 2.0 [expr {$die_width - 2.0}] $south_groups
+place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers south] -min_distance 2 -min_distance_in_tracks
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Build the grid: M1 and M2 rails, M5 and M6 straps, with the supply pins on M6
+define_pdn_grid -name core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Reach the banks' M4 supply pins, which run north to south in R90, from
+# the M6 straps that cross them
+define_pdn_grid -name banks -macro -cells [$bank_master getName] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid banks -layers {M4 M6}
+pdngen

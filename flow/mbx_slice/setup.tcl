@@ -1,0 +1,54 @@
+# Slice flow settings
+
+# Design
+set design_name mbx_slice
+set design_top_file rtl/mbx_slice.sv
+set macro_masters {fakeram_256x128}
+set constraint_files {func constraints/mbx_slice/func.sdc shift constraints/mbx_slice/shift.sdc}
+
+# Synthesis
+set clock_period_ps 943
+set synth_vts {LVT RVT}
+set abc_driver_cell BUFx2_ASAP7_75t_R
+set abc_load_ff 3.9
+set pass_buffer_cell {BUFx2_ASAP7_75t_R A Y}
+
+# Floorplan
+set scan_flop SDFHx1_ASAP7_75t_L
+set core_utilization 0.52
+set macro_halo 2.0
+set bank_orientations {north R90 south MYR90}
+set pin_sides {
+  pop_* west
+  dq_* west
+  in_* south
+  clk south
+  rst_n south
+  scan_* south
+  cfg_* south
+  irq* south
+  cr_* south
+  ov_rsp_* south
+  ov_req_* south
+}
+set pin_layers {west {M4 M6} south {M5}}
+
+# Power grid
+set supply_pin_layer M6
+
+# Placement
+set place_vts {LVT RVT}
+set place_density 0.62
+
+# Place without timing weights, which took global placement from 1 to 8
+# minutes at 52,000 cells, and leave the timing to the repair that follows
+set place_timing_driven 0
+
+# Bound the setup repair, since the first netlists fail at about 9,000
+# endpoints and an unbounded repair ran for 6 to 11 minutes
+set repair_tns_percent 100
+set repair_max_iterations 1000
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6

@@ -1,0 +1,229 @@
+# Floorplan and scan target check
+
+set level $::env(LEVEL)
+set settings_file $::env(SETTINGS)
+source flow/lib/platform.tcl
+source $settings_file
+read_db $::env(BUILD_DIR)/$level/3_place.odb
+puts "check_floorplan: $level, settings $settings_file"
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set misses 0
+
+# Record one check's outcome
+proc verdict {name ok detail} {
+  if {$ok} {
+    puts "check_floorplan: $name ok ($detail)"
+  } else {
+    puts "check_floorplan: $name FAIL ($detail)"
+    incr ::misses
+  }
+}
+
+# Targets of the plan
+set targets {
+  mbx_slice {
+    utilization 0.52
+    utilization_tolerance 0.05
+    min_halo 2.0
+    bank_orientations {north R90 south MYR90}
+    pin_sides {pop_* west dq_* west in_* south clk south rst_n south scan_* south cfg_* south irq* south cr_* south ov_rsp_* south ov_req_* south}
+    pin_layers {west {M4 M6} south {M5}}
+    max_routing_layer M6
+    supply_pin_layer M6
+  }
+}
+if {![dict exists $targets $level]} {
+  puts "check_floorplan: no targets for $level"
+  exit 1
+}
+set target [dict get $targets $level]
+
+# Compare the flow's settings with the targets
+verdict "setting utilization" [expr {abs($core_utilization - [dict get $target utilization]) < 1e-6}] "$core_utilization"
+verdict "setting halo" [expr {$macro_halo >= [dict get $target min_halo]}] "$macro_halo um"
+verdict "setting bank orientations" [expr {[list {*}$bank_orientations] eq [list {*}[dict get $target bank_orientations]]}] "$bank_orientations"
+verdict "setting pin sides" [expr {[list {*}$pin_sides] eq [list {*}[dict get $target pin_sides]]}] "[expr {[llength $pin_sides] / 2}] interfaces"
+verdict "setting pin layers" [expr {[list {*}$pin_layers] eq [list {*}[dict get $target pin_layers]]}] "$pin_layers"
+verdict "setting routing layers" [expr {$max_routing_layer eq [dict get $target max_routing_layer]}] "$min_routing_layer to $max_routing_layer"
+verdict "setting supply pins" [expr {$supply_pin_layer eq [dict get $target supply_pin_layer]}] "$supply_pin_layer"
+
+# Measure utilization: cells, taps and macros over the core
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {$used / $core_area}]
+verdict "utilization" [expr {abs($utilization - $core_utilization) <= [dict get $target utilization_tolerance]}] \
+  [format "%.1f%% against %.0f%% +/- %.0f" [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * [dict get $target utilization_tolerance]}]]
+
+# Sort the banks into rows by height
+set row_floor [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set row_ceiling [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+verdict "bank count" [expr {[llength $macros] == 4}] "[llength $macros] banks"
+verdict "bank rows" [expr {$row_floor < $row_ceiling}] "rows at [expr {$row_floor / double($units)}] and [expr {$row_ceiling / double($units)}] um"
+
+# Check each bank's orientation, its pins facing the channel and the north edge
+set channel_floor [tcl::mathfunc::max {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] == $row_floor ? [[$inst getBBox] yMax] : 0}}]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] == $row_ceiling ? "north" : "south"}]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pins [[$iterm getBBox] yMin]
+    }
+  }
+  set pin_y [expr {[tcl::mathop::+ {*}$pins] / double([llength $pins])}]
+  set facing [expr {$row eq "north" ? abs($pin_y - [$box yMin]) < $units : abs($pin_y - [$box yMax]) < $units}]
+  verdict "orientation [$inst getName]" [expr {[$inst getOrient] eq [dict get $bank_orientations $row]}] "$row row, [$inst getOrient]"
+  verdict "pins face the channel [$inst getName]" $facing "$row row, pins at [format %.2f [expr {$pin_y / $units}]] um"
+  if {$row eq "north"} {
+    verdict "north edge [$inst getName]" [expr {[$core yMax] - [$box yMax] < $units}] "top at [expr {[$box yMax] / double($units)}] um"
+  }
+}
+verdict "channel" [expr {$row_ceiling - $channel_floor >= 2 * $macro_halo * $units}] \
+  "[format %.2f [expr {($row_ceiling - $channel_floor) / double($units)}]] um between rows"
+
+# Check the keep-out around every bank
+set halo [expr {round($macro_halo * $units)}]
+set intruders 0
+foreach inst $cells {
+  set cell_box [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$cell_box xMax] > [$box xMin] - $halo && [$cell_box xMin] < [$box xMax] + $halo &&
+        [$cell_box yMax] > [$box yMin] - $halo && [$cell_box yMin] < [$box yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+verdict "keep-out" [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a bank"
+
+# Check each pin's edge and layer against its interface
+set wrong_side 0
+set wrong_layer 0
+set unmatched 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+          incr wrong_layer
+          puts "check_floorplan: supply pin $name on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  set side ""
+  foreach {pattern edge} $pin_sides {
+    if {[string match $pattern $name]} {
+      set side $edge
+      break
+    }
+  }
+  if {$side eq ""} {
+    incr unmatched
+    puts "check_floorplan: pin $name belongs to no interface"
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set edges {}
+      if {[$box xMin] <= [$die xMin]} { lappend edges west }
+      if {[$box xMax] >= [$die xMax]} { lappend edges east }
+      if {[$box yMin] <= [$die yMin]} { lappend edges south }
+      if {[$box yMax] >= [$die yMax]} { lappend edges north }
+      if {$side ni $edges} {
+        incr wrong_side
+        if {$wrong_side <= 10} {
+          puts "check_floorplan: pin $name on '$edges', wanted $side"
+        }
+      }
+      if {$layer ni [dict get $pin_layers $side]} {
+        incr wrong_layer
+        if {$wrong_layer <= 10} {
+          puts "check_floorplan: pin $name on $layer, wanted [dict get $pin_layers $side]"
+        }
+      }
+    }
+  }
+}
+verdict "pin interfaces" [expr {$unmatched == 0}] "$unmatched pins outside every interface"
+verdict "pin sides" [expr {$wrong_side == 0}] "$wrong_side pins on the wrong edge"
+verdict "pin layers" [expr {$wrong_layer == 0}] "$wrong_layer pins on the wrong layer"
+
+# Check that no supply wire lies above the top routing layer
+set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
+        incr high
+      }
+    }
+  }
+}
+verdict "routing layers" [expr {$high == 0}] "$high supply shapes above $max_routing_layer"
+
+# Check that every flop is a scan flop with its enable from the scan enable port
+set plain 0
+set scan 0
+set unenabled 0
+set enable_net [[$block findBTerm scan_en] getNet]
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+    incr plain
+    if {$plain <= 10} {
+      puts "check_floorplan: plain storage cell [$inst getName] ($master)"
+    }
+  }
+  if {[string match SDF* $master]} {
+    incr scan
+    set net [[$inst findITerm SE] getNet]
+    while {$net ne "NULL" && $net ne $enable_net} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set net NULL
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL"} {
+      incr unenabled
+    }
+  }
+}
+verdict "scan flops" [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain"
+verdict "scan enable" [expr {$unenabled == 0}] "$unenabled scan flops without scan_en on SE"
+
+if {$misses} {
+  puts "check_floorplan: FAIL, $misses checks missed"
+  exit 1
+}
+puts "check_floorplan: PASS"
