@@ -5,10 +5,16 @@ Shiner-MBX Design Review
 The plan was reviewed before any design work, against the requirements and the plan alone.
 The review worked concrete cases through the plan and recomputed its budgets, and it kept only
 faults that it could show with a failing case. The plan was then fixed. The tables below give
-each failing case, its severity, the fix now in the plan and the run that covers it. A run
-named ``+test=NAME`` is a run of the top-level testbench. Nothing has run yet, so every entry in
-the last column is planned. Once a run has been made, you will find its result in the runs
-table.
+each failing case, its severity, the fix now in the plan, the runs that cover it and their state
+on the current RTL.
+
+A run named ``+test=NAME`` is a run of the top-level testbench. The protocol model runs are
+those of ``make model`` (the message model's runs message-1 to message-3 and the admission
+model), and a named fault is one of the deliberate faults of ``make -C model faults``, each of
+which must give a counterexample. The model runs and faults all give their expected result.
+The bench runs ordering, ecc, overflow, doorbell, registers, reset_core, reset_axi, reset_min
+and random pass. The runs workload, credit and latency fail, and their findings are open. The
+runs table holds the figures of every run.
 
 
 Findings
@@ -16,13 +22,14 @@ Findings
 
 .. list-table:: Findings of the first review
    :header-rows: 1
-   :widths: 4 32 9 33 22
+   :widths: 4 28 8 26 18 16
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Covered by (planned)
+     - Covered by
+     - State
    * - 1
      - With registered ``ig_ready`` and registered full flags, a virtual output queue freed by a
        grant refills a cycle late, so eight saturated links deliver only about 1.47 messages a
@@ -31,6 +38,7 @@ Findings
      - Three-entry ingress buffers, from which any entry may move into its free virtual output
        queue (about 1.66 at saturation by estimate).
      - ``+test=workload`` (``enqueue_rate_milli`` at least 1500)
+     - Fails at a rate of about 1270. Open.
    * - 2
      - A message admitted into slot 40 of queue 3 (bank 3, row 106) still sits in the write buffer
        when a pop polling the empty queue reads row 106, so the pop returns the slot's previous
@@ -38,14 +46,16 @@ Findings
      - serious
      - A read compares its bank and row with the bank's buffered writes and takes the newest
        match.
-     - ``+test=ordering``, the admission-pipeline Murphi model
+     - ``+test=ordering``, ``+test=latency`` (pop visibility), admission model and its fault 2
+     - Ordering and the model pass. The pop-visibility case of ``+test=latency`` fails. Open.
    * - 3
      - One-entry stages with a registered ready pass a pop every second cycle, so a slice
        dequeues 1.0 words a cycle against 1.5.
      - serious
      - Two-entry top pop stages, slice pop inputs and lane credit streams, and the rule that
        every such stage holds two entries.
-     - ``+test=workload`` (``dequeue_rate_milli`` at least 1500, back-to-back pops on one lane)
+     - ``+test=workload`` (``dequeue_rate_milli`` at least 1500)
+     - The workload run fails. Open.
    * - 4
      - Four words from sender 5 to queue 9 with double-bit errors return no credit and lock the
        sender out at the limit of 4 until reset, and a priority-3 word with flipped priority bits
@@ -54,7 +64,8 @@ Findings
      - An uncorrectable word consumes its slot, lowers no count and sets ECC_ERR (with ERR_IE).
        Doorbell counts clear when the queue is empty, and RELEASE and FLUSH let software
        recover.
-     - ``+test=ecc``
+     - ``+test=ecc``, message model run message-1
+     - Passes.
    * - 5
      - With a limit of 5, both stores full and port 0 held, a pop frees a main slot, and while
        only the overflow is full the old rules release the port and demand a spill with no free
@@ -65,7 +76,8 @@ Findings
        only while its main store is full or undrained entries remain, admission holds when a
        spill finds no free entry, and a pop waits on a reserved slot. Spilled messages have no
        latency bound.
-     - The message Murphi model, ``+test=overflow``
+     - ``+test=overflow``, message model and its fault 1
+     - Passes.
    * - 6
      - The AXI clock divider was held in reset, so the AXI registers saw no clock edge during
        reset and kept their power-up state (a half-done write, ``bvalid`` high). Registers behind
@@ -73,8 +85,9 @@ Findings
      - serious
      - ``axi_clk`` is an input that runs during reset, ``axi_rst_n`` has its own synchronizer,
        and clock-gate enables are forced on during reset.
-     - The four-state Icarus run after reset, ``+test=reset_core``, ``+test=reset_axi``,
-       ``+test=reset_min``
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_min``, the four-state Icarus run
+       after reset
+     - The bench runs pass. The four-state run is not yet run.
    * - 7
      - An internal divider started by an asynchronous reset takes either of two phases, so a
        master on the other phase leaves the AXI ports 66 ps of their period after about half of
@@ -82,50 +95,59 @@ Findings
      - serious
      - ``axi_clk`` comes from the cluster's clock controller with a fixed phase that the SDC
        defines, and the master shares it.
-     - ``mbx_top`` sign-off timing of the ``s_axi_`` ports, every testbench run (both clocks at
-       the stated phase)
+     - ``+test=registers`` and every other bench run (both clocks at the stated phase),
+       ``mbx_top`` sign-off timing of the ``s_axi_`` ports
+     - The registers run passes. Sign-off timing is not yet run.
    * - 8
      - Counting the plan's own entries gives about 10,000 flops at the top, and port, SRAM hold
        and scan hold buffers bring it to about 25,000 cells against the 17,000 estimated.
      - serious
-     - The plan carries about 25,000 and says why. The first synthesis decides the figure, and
-       the ECO's 10% is taken on the measured count.
-     - First synthesis of ``mbx_top``, in the runs table
+     - The plan carries the measured count, which is 39,772 cells at the first synthesis, until
+       the next synthesis. The ECO's 10% is taken on the measured count.
+     - First synthesis of ``mbx_top`` (run T1)
+     - 39,772 cells, before the elastic buffer and mapping fixes.
    * - 9
      - SRAM hold, port and scan hold buffers add about 5,170 cells to a slice against 2,000
        allowed, and each ``SKID_DEPTH`` step costs about 440 cells, not 300.
      - moderate
-     - The sizes are restated at about 25,000 cells a slice. The 52% utilization still holds.
-     - First synthesis of ``mbx_slice`` and the ``SKID_DEPTH`` chosen from it
+     - The sizes are restated. The slice outline is derived from the measured cell area at 52%
+       utilization.
+     - First synthesis of ``mbx_slice`` (run S1) and the ``SKID_DEPTH`` chosen from it
+     - 55,815 cells, before the same fixes. ``SKID_DEPTH`` not yet chosen.
    * - 10
      - A 20 um margin under the notch has 728 tracks on M4 and M6, and after the ECO four lanes
        and the AXI, clock, reset and scan nets need about 660 of them before any power strap.
      - moderate
-     - The die is 590 x 320 um with the notch above y = 160 um, which makes the margin 30 um tall
-       with about 1,090 tracks.
+     - The margin under the notch is 30 um tall, with about 1,090 tracks. The notch height is
+       derived from the slice height so that the margin stays 30 um.
      - Global routing of revision B with no overflow in the margin
+     - Not yet run.
    * - 11
      - Port 0's credit check takes about 1,200 ps in RVT at the slow corner, and port 1's about
        1,310 ps, against 943 ps.
      - moderate
      - The next skid entries' counters are read a cycle ahead and the admission cycle forwards
-       the previous updates. SLVT on this logic is the fallback.
-     - ``mbx_slice`` placed timing at the slow corner, the admission-pipeline Murphi model
+       the previous updates. Heads that meet on one queue or counter take turns, so port 1 never
+       waits for port 0's result. SLVT on this logic is the fallback.
+     - ``mbx_slice`` placed timing at the slow corner, admission model and its fault 1
+     - The model passes. Placed timing of the admission paths is not yet recorded.
    * - 12
      - Sender 3 holds four credits for queue 2 when the limit is lowered to 2, and after the next
        pop its message finds a count of 3 and is discarded, and so is the next one.
      - moderate
      - A raised limit applies at once, and a lowered one waits until every counter of the queue
        is zero, shown as PENDING.
-     - ``+test=credit``
+     - ``+test=credit``, message model run message-3 and its fault 2
+     - The model passes. ``+test=credit`` fails on a pop during a flush. Open.
    * - 13
      - The doorbell count falls only when the popped word's priority is known, so ``irq`` stays
        high two cycles after the last data leaves, and a handler that pops while ``irq`` is high
        gets two empty answers.
      - moderate
-     - The interface specification states the two-cycle tail, and a handler stops on the
-       remaining count in ``dq_data``.
+     - The interface specification states the tail (1 cycle, at most 2), and a handler stops on
+       the remaining count in ``dq_data``.
      - ``+test=latency``
+     - Fails on its pop-visibility case. Open.
 
 The review found sound the message fields and the (128,120) code, the bank map, the main and
 overflow capacity against the credits, per-sender order, the credit merger's rate, the die and
@@ -138,25 +160,29 @@ Second review
 
 .. list-table:: Cases of the second review
    :header-rows: 1
-   :widths: 4 36 36 24
+   :widths: 4 30 28 20 18
 
    * - No.
      - Failing case
      - Fix
-     - Covered by (planned)
+     - Covered by
+     - State
    * - 1
      - Doorbell counts that clear whenever the queue is empty can be cleared in the cycle in
        which a new message is admitted, or before a pop's late decrement lands, and the new
        message's count is lost.
      - Counts clear only in a cycle in which the queue is empty, no pop waits for its word's
        priority and no message is admitted.
-     - ``+test=doorbell``
+     - ``+test=doorbell``, admission model fault 3
+     - Fixed. Both pass.
    * - 2
      - After a lowered limit applies, senders still hold their old balance, so lowering the
        limit under traffic can still discard messages.
      - The interface specification gives the software procedure for lowering a limit and says
        plainly that lowering without it can discard messages.
-     - ``+test=credit``
+     - ``+test=credit``, message model run message-3
+     - Fixed in the specification. The model passes. ``+test=credit`` fails on a pop during a
+       flush.
    * - 3
      - Dropping a queue's contents would strand the credits and doorbell counts of the dropped
        messages, leave its overflow entries behind, and let admissions and pops meet a
@@ -165,15 +191,30 @@ Second review
        like normal pops. Admission to the queue is held and external pops wait until the queue
        is empty.
      - ``+test=credit``
+     - Fixed in the specification. The RTL still fails on a pop during a flush. Open.
    * - 4
      - Skew between the ``clk`` and ``axi_clk`` pins eats into the timing of every path between
        the two clocks, and nothing bounded it.
      - The integration notes allow at most 20 ps of pin skew, and the SDC adds it to the setup
        and hold uncertainty of those paths.
      - ``mbx_top`` sign-off timing in ``func`` at the slow and fast corners
+     - Fixed. Not yet checked, because sign-off timing has not run after the clock tree.
    * - 5
      - A credit that is never returned (for example after an uncorrectable word) cannot be
        traced to its sender from a queue total.
-     - Every sender's count is readable in SENDER_COUNT0 to 3, RELEASE returns a credit, and a
-       release and a pop on one counter in one cycle both apply.
-     - ``+test=credit``
+     - Every sender's count is readable in SENDER_COUNT0 to 3, and RELEASE returns a credit and
+       is ignored at zero.
+     - ``+test=ecc``, ``+test=credit``
+     - Fixed. ``+test=ecc`` passes. ``+test=credit`` fails on a pop during a flush.
+
+
+Changes since the review
+========================
+
+Writing the RTL changed three points of the reviewed plan. The look-ahead register adds a
+cycle to the ingress path, which is now 7 cycles against the bound of 8 and keeps one spare
+cycle instead of two. The two slice ports no longer admit to one queue or counter in the same
+cycle but take turns. The credit merger uses one least-recently-granted order over the lanes
+instead of 32 arbiters. The first synthesis also made the slice 137.43 um tall instead of 95 um,
+and the die grew to 590.22 x 405 um with it. These changes have not yet had a review of their
+own.

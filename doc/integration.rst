@@ -3,10 +3,11 @@ Shiner-MBX Integration Notes
 ============================
 
 Shiner-MBX is delivered as one hardened block, ``mbx_top``, with four copies of the hardened
-slice ``mbx_slice`` inside it. It fills an L-shaped outline of 590 x 320 um whose northeast
-quarter (x above 295 um and y above 160 um) belongs to the cluster's NoC router. The behaviour
-at the pins is specified in the *Shiner-MBX Interface Specification*, and the design in the
-*Shiner-MBX Design Plan*.
+slice ``mbx_slice`` inside it. It fills an L-shaped outline of 590.22 x 405 um whose northeast
+quarter (x above 295.38 um and y above 202.5 um) belongs to the cluster's NoC router. The
+outline is derived from the slice's size at its first synthesis (see the *Shiner-MBX Design
+Plan*, section Areas), and it will change with the next synthesis. The behaviour at the pins is
+specified in the *Shiner-MBX Interface Specification*.
 
 
 Clocks
@@ -51,11 +52,15 @@ release them in any order and at any time relative to the clocks.
    ``axi_rst_n`` 4 ``axi_clk`` cycles  7.5 ns
    ============= ===================== ========================
 
-These are starting values that the top-level RTL has not yet confirmed, and they may rise.
+Each domain needs two cycles of its own clock, and the rest of each length is margin. The
+ready outputs after each reset are given in the interface specification, section Resets.
 
 A core-domain reset empties every queue and clears every credit count without returning the
 credits. After ``rst_n`` every sender must therefore set its credit balance for each queue back
-to the reset limit of 4. An AXI-domain reset leaves message traffic untouched.
+to the reset limit of 4. An AXI access in flight during a core reset still gets an OKAY
+response. An AXI-domain
+reset leaves message traffic untouched, and the AXI master must not expect a response to an
+access that was in flight when it began.
 
 
 Scan
@@ -98,19 +103,22 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, on an M8 and M9 mesh. Its IR-drop analysis assumes
-VDD and VSS bumps on a 50 um pitch, given as source points on the M9 straps.
+VDD and VSS bumps on a 50 um pitch, with the VSS lattice half a pitch off the VDD lattice. A
+bump is used where its 16 um pad lies wholly inside the L outline of 590.22 x 405 um.
 
-.. table:: Assumed bump sources (um)
+.. table:: Assumed bumps (um)
 
    ====== =========================================== ========
-   Net    Points                                      Count
+   Net    Bump centres                                Count
    ====== =========================================== ========
-   VDD    x = 25 + 50 *i*, y = 25 + 50 *j*            54
-   VSS    x = 50 + 50 *i*, y = 50 + 50 *j*            48
+   VDD    x = 25 + 50 *i*, y = 25 + 50 *j*            72
+   VSS    x = 50 + 50 *i*, y = 50 + 50 *j*            53
    ====== =========================================== ========
 
-Here *i* and *j* count up from 0, and only the points inside the L are used. The M9 straps of each net run through its points. If the
-cluster's bump map differs, the drop must be analysed again on the real one.
+Here *i* and *j* count up from 0. Each bump sits on an M9 strap of its own net and feeds it at
+five points spread along the strap under the pad (at the centre and 3 um and 6 um to either
+side). This map is an assumption. The chip team's real bump map replaces it, and the drop must
+then be analysed again.
 
 Each of the 18 SRAM macros is counted at 1.5 mW, 27 mW in all. The logic power is not yet
 measured. The static drop limit of 3% for each rail is split into 2.0% for the top and 1.0% for

@@ -14,7 +14,9 @@ Every functional port is on ``clk`` except the AXI4-Lite slave, which is on ``ax
 valid/ready pair transfers at a rising edge at which both are high. Cycle counts are ``clk``
 cycles. The edge that completes a handshake at the pins is edge 0. An output with a latency of
 *n* cycles changes just after edge *n*, so a testbench that samples at rising edges first sees
-the new value at edge *n* + 1. Data outputs are defined only while their valid is high.
+the new value at edge *n* + 1. ``dq_data`` keeps its last value while ``dq_valid`` is low,
+and ``cr_queue`` reads 0 while ``cr_valid`` is low. The AXI data outputs are defined only while
+their valid is high.
 
 
 Message word
@@ -37,7 +39,7 @@ An ingress link carries one 128-bit word a cycle.
    ========= ============== ==============================================================
 
 The queue stores bits [119:0] as one 128-bit code word of an extended Hamming (128,120) SEC-DED
-code. The destination is implied by the queue and is not stored. The code word is systematic.
+code. The destination and the reserved bits are not stored. The code word is systematic.
 
 .. table:: Stored code word
 
@@ -45,14 +47,15 @@ code. The destination is implied by the queue and is not stored. The code word i
    Bits      Content
    ========= =================================================================================
    [119:0]   Message bits [119:0].
-   [126:120] Check bits. Check bit *k* (code bit 120 + *k*) is the XOR of every message bit *i*
-             whose column *h(i)* has bit *k* set. The columns *h(0)*, *h(1)* and so on are the
-             7-bit values with at least two bits set, in increasing order (3, 5, 6, 7, 9 ...).
+   [126:120] Hamming check bits. Message bit *i* takes the *i*-th Hamming position from 3 to
+             127 that is not a power of two (3, 5, 6, 7, 9 ...), and check bit *k* (code bit
+             120 + *k*) is the XOR of every message bit whose position has bit *k* set.
    [127]     Even parity over code bits [126:0].
    ========= =================================================================================
 
 A code word with one flipped bit (at any of the 128 positions) is corrected. A code word with
-two flipped bits is reported as uncorrectable.
+two flipped bits is reported as uncorrectable. The bit numbers of INJECT refer to this code
+word.
 
 
 Queues, slices and lanes
@@ -145,8 +148,9 @@ Dequeue word
    [121]     corrected        A single-bit error was corrected.
    [122]     uncorrectable    A double-bit error was detected.
    [124:123] queue            Lane-local queue of the pop.
-   [127:125] remaining        Messages left in the queue after this pop (main and overflow),
-                              saturated at 7. Zero for an empty answer.
+   [127:125] remaining        The queue's occupancy (main and overflow) just before this pop,
+                              less one, saturated at 7. A message admitted in the same cycle
+                              is not counted. Zero for an empty answer.
    ========= ================ ============================================================
 
 A pop never reports a queue empty while the queue holds a message. When the head of a queue is
@@ -163,10 +167,18 @@ above the limit is discarded. DISCARDS in the queue's STATUS then counts up and 
 set. A limit of 0 admits nothing. The reset limit of 4 lets all 32 senders fill the 128 main
 slots of a queue.
 
+Admission decides on the queue's state at the start of its cycle. The two ports of a slice
+never admit to one queue, or raise one counter, in the same cycle, and the order in which they
+share a queue, a counter, a bank and the spill is given under `Where requests meet`_. A port
+also waits with its message, and nothing is discarded, while the write buffer of the message's
+bank is full, while the message must spill and cannot (see `Overflow`_), and while its queue is
+being flushed (see `Flush`_).
+
 When a correctable message is popped, its count is lowered by one and one credit returns to
 its sender. The credit appears as a ``cr_valid`` pulse on the sender's link with the queue
-number on ``cr_queue``. Credits from different lanes for one link are merged, and their order
-on the link is free. Credits from one lane for one link keep the order of the pops.
+number on ``cr_queue``. Each link carries at most one credit a cycle. Credits from different
+lanes for one link are merged, and their order on the link is free. Credits from one lane for
+one link keep the order of the pops.
 
 A pop whose counter is already zero (because software released that credit earlier) lowers
 nothing and returns no credit. The credits returned to a sender therefore never exceed its
@@ -174,15 +186,20 @@ count.
 
 Writing a sender number to RELEASE lowers that sender's count for the queue by one and returns
 one credit on the sender's link. A release that finds the count at zero is ignored and returns
-nothing. The SENDER_COUNT registers let you find a credit that was never returned.
+nothing. The SENDER_COUNT registers let you find a credit that was never returned. Release a
+credit only while the queue's senders are stopped and the queue is empty. Under traffic a count
+that you read as nonzero can belong to a message admitted between two register reads, and the
+release then gives the sender one credit too many.
 
 
 Doorbell
 ========
 
-Each queue has four levels, one for each priority. Level *l* keeps a pending count (8 bits,
-saturating at 255), which rises when a message of priority *l* is admitted and falls when a
-popped word turns out to have priority *l*. An uncorrectable word lowers no count.
+Each queue has four levels, one for each priority. Level *l* keeps a pending count (8 bits),
+which rises when a message of priority *l* is admitted and falls when a popped word turns out
+to have priority *l*. An uncorrectable word lowers no count. When both happen in one cycle, the
+decrement is applied first and stops at zero, and the increment is then added and saturates at
+255.
 
 Level *l* is asserted when all of the following hold:
 
@@ -196,8 +213,8 @@ CREDIT_ERR or ECC_ERR is set.
 
 The pending counts of a queue are cleared in a cycle in which the queue is empty, no pop of
 the queue still waits for its word's priority, and no message is admitted to the queue. Note
-that a count falls only once the popped word's priority is known, so ``irq`` stays high for a
-short tail after the ``dq_valid`` beat of the last message (see `Latency`_). An interrupt
+that a count falls only once the popped word's priority is known, so ``irq`` can stay high for
+a short tail after the ``dq_valid`` beat of the last message (see `Latency`_). An interrupt
 handler should stop popping when the remaining count in ``dq_data`` is zero, not when ``irq``
 falls.
 
@@ -207,9 +224,9 @@ Registers
 
 The AXI4-Lite slave decodes a 12-bit byte address with 32-bit data. Queue *c* owns the 64
 bytes starting at 0x040 × *c*. Address bit 11 clear selects queue space, with *c* =
-addr[10:6] and the register at addr[5:2]. Global registers start at 0x800. Address bits [1:0] are ignored. A write
-with all four byte strobes set writes all 32 bits of its register, and a write with any strobe
-low is ignored and still gets an OKAY response.
+addr[10:6] and the register at addr[5:2]. Global registers start at 0x800. Address bits [1:0]
+are ignored. A write with all four byte strobes set writes all 32 bits of its register, and a
+write with any strobe low has no effect and still gets an OKAY response.
 
 Unmapped addresses read 0 and ignore writes. Fields not listed read 0. Write-only registers
 read 0. Every response is OKAY. Reads have no side effects.
@@ -244,8 +261,9 @@ The offsets up to 0x2C are within the queue's 64 bytes.
    ============= ========== ============= ====== ================================================
    CREDIT        [3:0]      LIMIT         rw     Requested credit limit (reset 4).
    CREDIT        [7:4]      ACTIVE        ro     Limit that admission uses (reset 4).
-   CREDIT        [8]        PENDING       ro     LIMIT is below ACTIVE and waits for every
-                                                 counter of the queue to be zero.
+   CREDIT        [8]        PENDING       ro     LIMIT differs from ACTIVE. A lowered LIMIT
+                                                 waits for every counter of the queue to be
+                                                 zero.
    THRESH        [8l+7:8l]  THRESHOLD l   rw     Threshold of level *l* (reset 1 each).
    CTRL          [3:0]      LEVEL_EN      rw     Enable of each level.
    CTRL          [5:4]      PRIO_MASK     rw     Lowest level that can interrupt.
@@ -253,7 +271,7 @@ The offsets up to 0x2C are within the queue's 64 bytes.
    STATUS        [0]        CREDIT_ERR    w1c    A message was discarded. Writing 1 also clears
                                                  DISCARDS.
    STATUS        [1]        ECC_ERR       w1c    An uncorrectable word was popped.
-   STATUS        [2]        FLUSH_BUSY    ro     A flush is in progress.
+   STATUS        [2]        FLUSH_BUSY    ro     A flush is in progress (see `Flush`_).
    STATUS        [15:8]     DISCARDS      ro     Discarded messages, saturating at 255.
    STATUS        [23:16]    OCCUPANCY     ro     Messages held, main and overflow.
    RELEASE       [4:0]      SENDER        wo     Release one credit of this sender.
@@ -271,17 +289,19 @@ The offsets up to 0x2C are within the queue's 64 bytes.
    ============= ========== ============= ====== ================================================
 
 A raised LIMIT becomes ACTIVE for admissions from the cycle after the write reaches the slice.
-A LIMIT below ACTIVE leaves PENDING set until every counter of the queue is zero, and ACTIVE then
-takes the LIMIT value. Writing a LIMIT at or above ACTIVE while PENDING is set cancels the
-pending change.
+A LIMIT below ACTIVE leaves PENDING set, and ACTIVE takes the LIMIT value at the end of the first
+cycle in which all 32 counters of the queue are zero. Writing a LIMIT at or above ACTIVE while
+PENDING is set cancels the pending change.
 
 The "next word written for the queue" of INJECT is the next admitted message of that queue,
 whether it goes to the main store or to the overflow store. Bit numbers refer to the stored
 code word. When EN_A and EN_B are both set with equal bit numbers, the two flips cancel.
 
-The slave handles one access at a time. When a read and a write are both waiting, the order in
-which they are served is free. A register write takes effect in the slice before its write
-response is issued.
+The slave handles one access at a time. It raises a ready one ``axi_clk`` cycle after it sees
+the matching valid, and when a read and a write are both waiting it serves them in turn. A
+register write takes effect in the slice before its write response is issued. With ``rready``
+high, the R handshake comes 4 ``clk`` cycles after the AR handshake for ID and IRQ_STATUS and 6
+``clk`` cycles after it for a queue register.
 
 
 Latency
@@ -300,16 +320,18 @@ credit competes for the credit-return link.
                                                           its level's count to the threshold. The
                                                           level is enabled and not masked.
    ``pop`` handshake to ``dq_valid``           5 (max 7)  The message was visible to the pop.
-   ``pop`` handshake to ``cr_valid``           max 12     A correctable message.
-   Last message's ``dq_valid`` to ``irq`` low  max 2      No new message for the queue.
+   ``pop`` handshake to ``cr_valid``           max 12     A correctable message whose count was
+                                                          not zero.
+   Last message's ``dq_valid`` to ``irq`` low  1 (max 2)  No new message for the queue.
    ``s_axi_bvalid`` of RELEASE to ``cr_valid`` max 12     The count was not zero. The credit may
                                                           also come before ``s_axi_bvalid``.
    AXI address handshake to response           max 16     Counted in ``axi_clk`` cycles. The core
                                                           domain is out of reset.
    =========================================== ========== ======================================
 
-The first two rows are the bounds of the requirements. Messages that spill to the overflow
-store are contention and have no latency bound.
+The first two rows are the bounds of the requirements, and the figure in front of each bound
+is what the design is built for. Messages that spill to the overflow store are contention and
+have no latency bound.
 
 A message is visible to a pop from the cycle after the edge that admits it. Without
 contention, a pop of an empty queue whose handshake comes at least 4 cycles after the message's
@@ -330,12 +352,16 @@ then waits with its message, which blocks the links behind it, and nothing is di
 A queue leaves spill mode once its main store has room and its last overflow entry has been
 requested for draining. Admissions then go straight to the main store again.
 
+A slice makes at most one spill a cycle. Its drains go ahead of its spills, and a spill waits
+while any queue of the slice has a drain that is due but not yet requested. The port is held
+during such a wait as it is for a missing entry.
+
 
 Uncorrectable words
 ===================
 
 A popped word with an uncorrectable error consumes its slot and is returned with the
-uncorrectable flag and its raw message bits. It lowers no credit count and no doorbell count,
+uncorrectable flag and the stored bits [119:0], uncorrected. It lowers no credit count and no doorbell count,
 because its sender and priority fields cannot be trusted, and it sets ECC_ERR. You recover its
 credit with RELEASE (find the sender through the SENDER_COUNT registers). A corrected word is
 handled like any other word and carries the corrected flag.
@@ -351,7 +377,8 @@ external pops. An uncorrectable word met by a flush sets ECC_ERR and returns no 
 While FLUSH_BUSY is set, admission to the queue is held (the slice port waits and nothing is
 discarded), and an external pop of the queue waits until the queue is empty and then returns
 empty. FLUSH_BUSY clears when the queue holds nothing, drains in flight included. Writing FLUSH
-while FLUSH_BUSY is set has no further effect.
+to an empty queue sets FLUSH_BUSY for one cycle. Writing FLUSH while FLUSH_BUSY is set has no
+further effect.
 
 
 Changing the credit limit
@@ -364,7 +391,8 @@ messages, since senders keep their old balance after the new limit applies. To l
 safely:
 
 1. Stop every sender of the queue.
-2. Let the queue drain and wait until all credits have returned.
+2. Let the queue drain and wait until all credits have returned. This step also makes sure
+   that no message is still on a link, which the counters cannot see.
 3. Write the new LIMIT and wait until PENDING reads 0.
 4. Set every sender's credit balance for the queue to the new limit.
 5. Restart the senders.
@@ -379,18 +407,24 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - Both slice ports admit to one queue or one counter in one cycle
-     - Port 0 (links 0 to 3) is decided first and port 1 (links 4 to 7) sees its effect on occupancy, slot and count. Port 0's message is stored first.
+   * - The heads of both slice ports reach one queue or one counter in one cycle
+     - Port 0 (links 0 to 3) is admitted first and port 1 (links 4 to 7) waits a cycle and then sees port 0's effect on occupancy, slot and count. A head that has waited goes before a newer head of the other port.
+   * - Both slice ports write one bank in one cycle
+     - Port 1 waits a cycle unless the bank's write buffer has two free entries.
+   * - Both slice ports must spill in one cycle
+     - Port 0 spills and port 1 waits a cycle, since a slice makes one spill a cycle.
+   * - A pop frees a slot of a full queue in the cycle of an admission to it
+     - The admission sees the queue as full in that cycle. The freed slot is used from the next cycle.
    * - Messages from links of one half (0 to 3, or 4 to 7) to one slice
      - Round-robin arbitration. The order is free.
    * - A pop and an admission on one slot
      - The pop sees the admission from the cycle after the admitting edge, and it returns the new word, never the slot's older content.
    * - A spill and a drain on one queue
-     - Served in order on the slice's overflow channel, so a drain never overtakes an earlier spill. Whether an entry freed by a drain request can take a spill in that same cycle is free. It changes only when a held port resumes, never the order.
+     - Served in order on the slice's overflow channel, so a drain never overtakes an earlier spill. Drains go ahead of spills, and no spill is made in the cycle of a drain request, so an entry freed by a drain is taken by a spill one cycle later at the earliest.
    * - An AXI write of 1 to a STATUS w1c bit and a hardware set of that bit in one cycle
      - The bit stays set.
    * - CREDIT_ERR clear and a discard in one cycle
-     - CREDIT_ERR stays set and DISCARDS becomes 1.
+     - CREDIT_ERR stays set and DISCARDS becomes the number of messages discarded in that cycle (1 or 2).
    * - An INJECT write and the use of INJECT in one cycle
      - The word takes the old setting. The register then holds the written value.
    * - Other register writes and hardware updates
@@ -403,10 +437,14 @@ Where requests meet
      - Messages admitted before the write lands are flushed. Later ones wait and are admitted after the flush. Which messages in flight fall on either side is free.
    * - Clearing the doorbell counts and an admission to the queue in one cycle
      - The counts are not cleared in that cycle, so the new message's count survives.
+   * - A doorbell decrement and increment on one level in one cycle
+     - The decrement is applied first and stops at zero, then the increment, which saturates at 255.
+   * - Two lanes of a slice reading one bank in one cycle
+     - One lane reads and the other waits a cycle. The lanes take priority in turn.
    * - Credits of several lanes for one link
-     - One credit a cycle. The order between lanes is free.
+     - One credit a cycle. The lanes are served in least-recently-granted order, so a waiting credit is passed over at most 7 times.
    * - An AXI read and write waiting together
-     - Served one at a time. The order is free.
+     - Served one at a time, in turn.
 
 
 Resets
@@ -414,8 +452,10 @@ Resets
 
 Both resets are asynchronous and active low at the pins. Each is synchronized in its own domain
 and acts there as a synchronous reset. Both clocks must run while either reset is low. No port
-accepts a transfer while the logic behind it is in reset. When both resets are low together,
-each acts as below, and they may end in either order.
+accepts a transfer while the logic behind it is in reset. ``ig_ready``, ``pop_ready`` and the
+AXI readies are low in the cycle whose closing edge first resets the logic behind them, so no
+transfer completes on that edge. When both resets are low together, each acts as below, and
+they may end in either order.
 
 .. table:: Effect of each reset alone
 
@@ -428,12 +468,13 @@ each acts as below, and they may end in either order.
                  ``dq_valid``, ``cr_valid`` and ``irq`` are low. Pops accepted before the reset may
                  get no ``dq_valid`` beat. The AXI slave holds ``s_axi_awready``,
                  ``s_axi_wready`` and ``s_axi_arready`` low. An AXI access in flight when the core
-                 domain enters reset still completes with an OKAY response, and a read returns 0.
+                 domain enters reset still completes with an OKAY response. A read returns 0, and
+                 a write whose address and data arrive on either side of the reset has no effect.
    ``axi_rst_n`` Resets the AXI domain. The slave issues no response and holds every ready low. A
-                 core-side register access in flight is abandoned. Whether a write in flight took
-                 effect is free, but no register access takes place after the reset ends that the
-                 master did not issue after it. Message traffic, pops, credits and interrupts carry
-                 on untouched.
+                 register access that the core side has already taken still finishes in the slice
+                 (a write takes effect), and one that it has not taken never reaches the slice. No
+                 register access takes place after the reset ends that the master did not issue
+                 after it. Message traffic, pops, credits and interrupts carry on untouched.
    ============= ===================================================================================
 
 .. table:: Minimum reset lengths
@@ -441,30 +482,30 @@ each acts as below, and they may end in either order.
    ============= =============================== ===================================================
    Reset         Minimum low time                Ready outputs after the reset ends
    ============= =============================== ===================================================
-   ``rst_n``     8 ``clk`` cycles                ``ig_ready`` and ``pop_ready`` rise within 12
-                                                 ``clk`` cycles of the rising edge of ``rst_n``.
+   ``rst_n``     8 ``clk`` cycles                ``ig_ready`` and ``pop_ready`` rise about 6 ``clk``
+                                                 edges after the rising edge of ``rst_n``, and
+                                                 within 12 cycles.
    ``axi_rst_n`` 4 ``axi_clk`` cycles            The AXI readies rise within 12 ``clk`` cycles of
-                                                 the later of the two resets' rising edges.
+                                                 the later of the two resets' rising edges, once
+                                                 every slice has left reset.
    ============= =============================== ===================================================
 
-These lengths are the starting values. They are derived from the planned reset path and have
-not yet been confirmed against the top-level RTL, which may raise them. The derivation is as
-follows. The pin is sampled by a two-stage synchronizer, which can lose up to one cycle of the
-pulse. Every later stage of the reset path (the top's registered copy for the slices and the
-slice boundary register) delays the start and the end of the reset alike and shortens nothing.
-The core domain needs its internal reset for at least two ``clk`` cycles, so that at least one
-``axi_clk`` edge sees it and the AXI slave can finish an access in flight. The AXI domain needs
-one ``axi_clk`` cycle of internal reset, after which the core side sees it at the next ``clk``
-edge. Three ``clk`` cycles and two ``axi_clk`` cycles would therefore do, and the starting
-values leave margin for reset stages that the top-level RTL adds.
+These lengths are final. Each domain needs its reset for two cycles of its own clock: one edge
+that samples the pin through the synchronizer, and one more because an asynchronous pin can
+miss the first. The core domain gets 8 cycles and the AXI domain 4 ``axi_clk`` cycles, and the
+rest is margin. The later stages of the reset path (a two-cycle delay in the top, which lets
+the AXI slave close its channels before any core register is cleared, the registered copy for
+each slice and the slice's own reset register) delay the start and the end of the reset alike
+and shorten nothing. After an AXI reset the slave takes no new access until the core side has
+dropped its acknowledge of the last one.
 
 
 Ports of mbx_slice
 ==================
 
 The slice is hardened once and placed four times with no parameter overridden (``SKID_DEPTH``
-keeps its default of 4). Every input and output is registered at the slice boundary. All ports
-are on ``clk``.
+keeps its default of 4). Every input and output is registered at the slice boundary, and the
+slice registers ``rst_n`` once more inside. All ports are on ``clk``.
 
 .. table:: mbx_slice ports
 
@@ -479,8 +520,10 @@ are on ``clk``.
    ``scan_out``      out   2      Scan chain outputs, tied low in the RTL until chains are
                                   stitched.
    ``in_valid``      in    2      Port *p* offers a message.
-   ``in_ready``      out   2      Port *p* can accept a message (registered).
-   ``in_data``       in    256    Port *p* at [128\ *p*\ +127:128\ *p*], the raw ingress word.
+   ``in_ready``      out   2      Port *p* can accept a message (registered). A port holds up to
+                                  ``SKID_DEPTH`` + 1 words.
+   ``in_data``       in    256    Port *p* at [128\ *p*\ +127:128\ *p*], the ingress word with
+                                  [127:125] zero and the slice's own number on [124:123].
    ``pop_valid``     in    2      Lane *j* requests a pop.
    ``pop_ready``     out   2      Lane *j* can accept a pop.
    ``pop_queue``     in    4      Lane *j* at [2\ *j*\ +1:2\ *j*], lane-local queue.
@@ -496,8 +539,10 @@ are on ``clk``.
    ``ov_req_drain``  out   1      1 for a drain read, 0 for a spill write.
    ``ov_req_queue``  out   3      Local queue.
    ``ov_req_entry``  out   4      Overflow entry of the queue.
-   ``ov_req_slot``   out   7      Main slot that a drain has reserved.
-   ``ov_req_data``   out   128    Code word of a spill.
+   ``ov_req_slot``   out   7      Main slot that a drain has reserved. A spill carries the
+                                  queue's tail pointer here, which the top ignores.
+   ``ov_req_data``   out   128    Code word of a spill. A drain repeats the last spill word here,
+                                  which the top ignores.
    ``ov_rsp_valid``  in    1      Drained word returned.
    ``ov_rsp_ready``  out   1      The slice takes the drained word.
    ``ov_rsp_queue``  in    3      Local queue, echoed from the request.
@@ -508,14 +553,19 @@ are on ``clk``.
    ``cfg_addr``      in    7      {local queue[2:0], register[3:0]}, register = AXI addr[5:2].
    ``cfg_wdata``     in    32     Write data.
    ``cfg_rvalid``    out   1      One-cycle completion, for every read and write.
-   ``cfg_rdata``     out   32     Read data, in the completion cycle of a read.
+   ``cfg_rdata``     out   32     Read data in the completion cycle of a read, 0 for a write.
    ================= ===== ====== ===============================================================
 
 Slice *k*'s ``irq[i]`` drives the top's ``irq[8k+i]``, and its ``cr_queue`` local queue *q*
-becomes the global queue 8\ *k* + *q* on the top's ``cr_queue``. The top issues at most one
-``cfg`` request to a slice at a time and waits for its ``cfg_rvalid``. Completions come in
-request order.
+becomes the global queue 8\ *k* + *q* on the top's ``cr_queue``. Only one ``cfg`` access may
+be outstanding, so the top waits for each ``cfg_rvalid`` before the next request. A completion
+comes two cycles after ``cfg_valid``, except for a RELEASE, which completes in the cycle in
+which it is applied. A release is applied in a cycle in which its lane has no credit of a pop
+to return.
 
 The overflow store serves each slice's requests in order. It writes and reads macro *k*\[1] at
 row {*k*\[0], queue[2:0], entry[3:0]} and answers every drain with one ``ov_rsp_valid`` beat that
-echoes the queue and the reserved slot. A spill gets no response.
+echoes the queue and the reserved slot. A spill gets no response. A slice can have up to 4
+drains in flight, and their responses come back in request order. The store keeps at most one
+drain read of each slice in its macro pipeline and holds one response register for each slice,
+and it serves the two slices that share a macro in turn.

@@ -10,8 +10,8 @@ ingress buffers, the crossbar to the slices, the shared overflow store, the cred
 merger, the AXI4-Lite slave and the output stages next to the pins.
 
 What you see at the pins and registers, and every number that verification checks, is given in
-the *Shiner-MBX Interface Specification*. The sizes in this plan are planning estimates until
-the first synthesis and placement replace them.
+the *Shiner-MBX Interface Specification*. The sizes in this plan are planning estimates except
+where they are marked as measured.
 
 
 Units
@@ -36,15 +36,20 @@ pins on the north edge.
    Transport             A two-entry elastic stage on each of the eight slice ports.          Along the route.
    Overflow store        Two ``mbx_sram_256x128``, 16 entries for each queue (macro 0 holds   Hub.
                          queues 0 to 15). One ordered request channel from each slice and one
-                         response channel back.
-   Credit-return merger  A round-robin arbiter for each of the 32 links over the eight lane   Hub.
-                         credit streams.
-   AXI4-Lite slave       On ``axi_clk``, with a register bus to the slices on ``clk``.        Hub, at the notch
-                                                                                              corner.
+                         response channel back. At most one drain read of each slice in the
+                         macro pipeline and one response register for each slice. The two
+                         slices of a macro are served in turn.
+   Credit-return merger  A two-entry buffer on each lane's credit stream and one              Hub.
+                         least-recently-granted order over the eight lanes. A lane asks only
+                         for the link of its head credit, so the lanes of every link are
+                         served in turn.
+   AXI4-Lite slave       On ``axi_clk``, with a register bus to the slices on ``clk``. An     Hub, at the notch
+                         access crosses as a request held until its acknowledge is seen.      corner.
    Output stages         A two-entry stage on every pop request, and a register on every      Next to their pins.
                          dequeue lane, interrupt and credit-return link.
-   Reset                 One synchronizer for each domain and a registered ``rst_n`` for each Hub.
-                         slice.
+   Reset                 One synchronizer for each domain, a two-cycle delay of the core      Hub.
+                         reset, and registered copies for each slice and each group of
+                         link and lane pins.
    ===================== ==================================================================== ========================
 
 .. table:: Units of mbx_slice
@@ -52,22 +57,23 @@ pins on the north edge.
    ================= =========================================================================================
    Unit              Contents
    ================= =========================================================================================
-   Input skid        ``SKID_DEPTH`` entries on each port (planned 4, accepted 2 to 6), registered ready.
+   Input skid        An ``mbx_fifo`` of ``SKID_DEPTH`` entries on each port (planned 4, accepted 2 to 6) and one
+                     look-ahead register, so a port holds ``SKID_DEPTH`` + 1 words. The ready is registered.
    Admission         For both port heads in one cycle: the credit check, the choice of main store, spill or
-                     hold, slot allocation, and the updates of the credit counters, the occupancy and the
-                     doorbell counts. Port 1 sees port 0's effect.
+                     hold, slot allocation, and the updates of the credit counters and the occupancy. Heads
+                     that meet on one queue or counter take turns, port 0 first.
    Credit counters   One 4-bit count for each local queue and sender (256 counters).
    Write buffers     Three entries for each bank. Reads have priority at a bank, and writes use the free
-                     cycles.
+                     cycles. The two lanes take turns when they read one bank.
    Banks             Four ``mbx_sram_256x128``. Slot *i* of local queue *q* is in bank (*i* + *q*) mod 4 at
                      row 32\ *q* + *i*/4, so a busy queue spreads over every bank. Each queue has 128 main
                      slots.
-   Pop path          Two lanes of four queues, each with a two-entry pop input, ECC correction and a two-entry
-                     credit stream.
+   Pop path          Two lanes of four queues, each with a two-entry pop input, ECC correction and a credit
+                     stream.
    Doorbell          Four levels for each queue, with counts, thresholds, enables and a priority mask.
    Registers         The queue registers, reached over the ``cfg`` bus.
    Overflow control  The pointers of each queue's 16 overflow entries. Spills and drain requests leave on one
-                     ordered channel.
+                     ordered channel, drains first, with one spill a cycle and up to 4 drains in flight.
    ================= =========================================================================================
 
 Every stage that must pass one word a cycle behind a registered ready holds at least two
@@ -75,14 +81,22 @@ entries, because a one-entry stage with a registered ready passes one word every
 The virtual output queues are the exception. Each carries about 0.19 words a cycle under
 uniform traffic, and the three-entry ingress buffer covers its refill bubble.
 
-Admission must finish in one cycle for both ports, because a decision spread over two cycles
-would let two messages through on one credit. A full 256-way counter read, compare and update
-takes about 1,200 ps in RVT at the slow corner, against 943 ps. The counters of the next skid
-entries are therefore read a cycle ahead, and the admission cycle forwards the updates of the
-cycle before. SLVT on this logic is the fallback, within the 35% limit.
+Admission must decide and update in one cycle, because a decision spread over two cycles would
+let two messages through on one credit. A full 256-way counter read, compare and update takes
+about 1,200 ps in RVT at the slow corner, against 943 ps. The counters of the next skid entries
+are therefore read a cycle ahead into the look-ahead register, and the admission cycle forwards
+the updates of the cycle before. Heads of the two ports that meet on one queue or counter take
+turns, so port 1's decision never waits for port 0's result in the same cycle. Port 1 also
+waits a cycle when port 0 takes the cycle's one spill, or writes the same bank while the bank's
+write buffer has fewer than two free entries. A port whose bank buffer is full is held. SLVT on
+the admission logic is the fallback, within the 35% limit.
 
 A read compares its bank and row with the bank's buffered writes and takes the newest match,
 so a pop never returns a stale word while the new message still sits in a write buffer.
+
+The doorbell applies an admission to its level count one cycle after the admission edge, so
+that the admission decision does not drive the level counts. The slice interrupt register is
+judged on the count's next value, which wins that cycle back.
 
 
 Pipeline and latency
@@ -100,9 +114,10 @@ each edge loads.
    1    Virtual output queue
    2    Transport stage
    3    Slice input skid (slice boundary)
-   4    Admission (counters, occupancy, doorbell counts)
-   5    Slice interrupt register (slice boundary)
-   6    Top interrupt register, next to the pin
+   4    Look-ahead register, with the head's counter read
+   5    Admission (counters, occupancy, slot)
+   6    Level count and slice interrupt register
+   7    Top interrupt register, next to the pin
    ==== ================================================
 
 .. table:: Pop to dequeue data
@@ -118,33 +133,29 @@ each edge loads.
    5    Top lane register, next to the pin
    ==== ================================================
 
-.. table:: Pop to credit return
-
-   ==== ================================================
-   Edge Loads
-   ==== ================================================
-   4    Corrected lane register, sender known
-   5    Credit counter and credit stream
-   6    Slice credit register (slice boundary)
-   7    Merger register in the hub
-   8    Top credit-return register, next to the pin
-   ==== ================================================
+A credit leaves the corrected lane register at edge 4. It lowers its counter, passes the lane's
+credit stream, the slice boundary register and the merger's lane buffer, and reaches the top's
+credit-return register about 9 edges after the pop.
 
 .. table:: Latency budgets
 
    ========================= ======= ===== =====
    Path                      Planned Bound Spare
    ========================= ======= ===== =====
-   Ingress to interrupt      6       8     2
+   Ingress to interrupt      7       8     1
    Pop to dequeue data       5       7     2
-   Pop to credit return      8       12    4
+   Pop to credit return      9       12    3
    ========================= ======= ===== =====
 
-The spare cycles are kept for the interface ECO. The doorbell count falls at pop edge 5, the
-slice interrupt register follows at edge 6 and the pin at edge 7, while the data leaves at edge
-5. This is the two-cycle tail of ``irq`` after the last message. The pop chooses its slot in the
-cycle before edge 2 and sees an occupancy that admission wrote at an earlier edge, which gives
-the three-cycle visibility rule of the interface specification.
+The look-ahead register costs the ingress path one cycle, which leaves it one spare cycle. The
+use of the spare cycles is described under `Interface ECO`_.
+
+The popped word's level count falls at edge 5, and the slice interrupt register, judged on the
+next count, loads at the same edge. The pin follows at edge 6, one cycle after the last data
+leaves at edge 5, which is the ``irq`` tail of the interface specification. A pop chooses its
+slot in the cycle after its slice pop input loads, from the occupancy at that edge, so it sees a
+message that was admitted at ingress edge 5 only if its own handshake came at least 4 cycles
+after the message's. This is the visibility rule of the interface specification.
 
 The bank read uses the fakeram model, which has one typical view (218 ps from clock to data,
 50 ps setup and hold). The read stage and the correction stage each fit well within a cycle on
@@ -162,8 +173,10 @@ capacity, and the three-entry write buffers absorb the cycles in which a read ta
 With registered ready and registered full flags, a virtual output queue freed by a grant is
 refilled one cycle later. A saturation estimate of the crossbar gave 1.47 messages a slice a
 cycle with two-entry ingress buffers and 1.66 with three, against 1.5 needed, and the credit
-merger reached 0.89 credits a lane a cycle against 0.75. These are model estimates. The
-testbench's workload run measures the rates that count.
+merger reached 0.89 credits a lane a cycle against 0.75. These are model estimates. They leave
+out the admission waits described under `Units`_ (ports taking turns on one queue, port 1
+waiting on a shared bank or spill). The workload run of the testbench decides whether the
+design sustains 1.5, and its present result is given in the *Shiner-MBX Design Review*.
 
 
 Ordering, credits and overflow
@@ -171,8 +184,8 @@ Ordering, credits and overflow
 
 A sender's messages to one queue always cross one link, one virtual output queue and one slice
 port, so they stay in order. Messages to one slice keep their order inside the ingress buffer,
-which is all the queues need. Admission stores port 0's message first when both ports reach
-one queue in one cycle.
+which is all the queues need. When both ports reach one queue in one cycle, port 0's message is
+admitted first and port 1's a cycle later.
 
 A queue spills while its main store is full or while it has overflow entries not yet requested
 for draining. An overflow entry is freed when its drain is requested, and the drain reserves
@@ -183,16 +196,17 @@ the credit limit beyond 4. With the default limit, 32 senders times 4 credits fi
 128 main slots, and 32 queues times 16 entries fill both overflow macros.
 
 The spill and drain requests of one slice share one ordered channel, so a drain never
-overtakes the spill of the entry that it reads. The overflow store writes and reads macro
-*k*\[1] at row {*k*\[0], queue, entry} for slice *k*.
+overtakes the spill of the entry that it reads. Drains take the channel ahead of spills, and a
+spill waits while any queue of the slice has a drain due. The overflow store writes and reads
+macro *k*\[1] at row {*k*\[0], queue, entry} for slice *k*.
 
-Two Murphi models check this protocol before the admission and overflow RTL is written, and
-``make model`` runs them. The message model has two senders, two queues, two main slots, one
-overflow slot and a limit of 2, and it includes a spill that arrives while the overflow is full
-and a drain is in flight. The pipeline model follows the admission pipeline cycle by cycle
-with both ports, the look-ahead counter read and its forwarding, and the write buffers with
-read forwarding. Both check order, loss, duplication, the credit bound and deadlock. They have
-not been run yet.
+Two Murphi models check this protocol, and ``make model`` runs them. The message model has two
+senders, two queues, two main slots, one overflow slot and a limit of 2, and it includes a
+spill that arrives while the overflow is full and a drain is in flight. The pipeline model
+follows the admission pipeline cycle by cycle with both ports, the look-ahead counter read and
+its forwarding, and the write buffers with read forwarding. Both check order, loss,
+duplication, the credit bound and deadlock. Their results, the deliberate faults run by
+``make -C model faults`` and what the models leave out are given in *Protocol models*.
 
 
 Clocks, resets and modes
@@ -213,17 +227,22 @@ Clocks, resets and modes
 The SDC defines ``axi_clk`` as synchronous to ``clk`` with that phase, so paths between the
 two clocks are timed and not synchronized, and the AXI master shares ``axi_clk``. Those paths
 carry the allowed pin skew between the two clocks as extra setup and hold uncertainty (see the
-*Shiner-MBX Integration Notes*, section Clocks). Each tree is built from its own port, and the
-AXI tree is balanced to the core tree at the registers that cross between them. In shift mode
-``test_mode`` makes the ``mbx_clock_mux`` select ``clk`` for the AXI tree, so every chain
-shifts on one clock.
+*Shiner-MBX Integration Notes*, section Clocks). A register access crosses as a request that
+stays high until the acknowledge from the other side is seen, so each access moves exactly
+once whatever the phase. Each tree is built from its own port, and the AXI tree is balanced to
+the core tree at the registers that cross between them. In shift mode ``test_mode`` makes the
+``mbx_clock_mux`` select ``clk`` for the AXI tree, so every chain shifts on one clock.
 
 Both resets are asynchronous at the pins and pass through an ``mbx_sync`` in their own domain.
 Every functional flop uses a synchronous reset, because the ASAP7 scan flops have no
-asynchronous reset. Each slice receives a registered copy of the core reset from the hub, and
-the slice registers it again at its boundary. Both clocks run during reset, and every clock
-gate's enable is forced on while its domain is in reset so that gated registers see the reset.
-The effect of each reset and the minimum lengths are given in the interface specification.
+asynchronous reset. The core reset is delayed by two cycles after its synchronizer, and the
+AXI slave watches the undelayed reset, so it closes its channels before any core register is
+cleared. Registered copies of the delayed reset sit next to the link pins, the lane pins and
+each slice, and the slice registers its copy again. ``ig_ready``, ``pop_ready`` and the AXI
+readies are their registered values gated by the reset register, so none of them is high on
+the first reset edge. Both clocks run during reset, and every clock gate's enable is forced on
+while its domain is in reset so that gated registers see the reset. The effect of each reset
+and the minimum lengths are given in the interface specification.
 
 The modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and ``scan_en`` are low.
 
@@ -238,41 +257,44 @@ top passes the slice chain outputs to its own ``scan_out``. The chains are stitc
 placement by script. Clock gates are ASAP7 ICG cells behind ``mbx_clock_gate``, with the test
 enable on ``scan_en``.
 
-With about 5,500 flops a slice and 10,600 at the top, the eight chains hold about 4,100 flops
-each (a slice chain of about 2,750 and about 1,330 top flops), and one load takes about 41 us
-at 10 ns. The ASAP7 scan flop has only an inverted output, so a chain may invert its data, and
-the scan shift test allows for that. No chain ends on the first stage of a synchronizer.
+With about 5,500 flops a slice and 10,600 at the top (planning figures), the eight chains hold
+about 4,100 flops each (a slice chain of about 2,750 and about 1,330 top flops), and one load
+takes about 41 us at 10 ns. The ASAP7 scan flop has only an inverted output, so a chain may
+invert its data, and the scan shift test allows for that. No chain ends on the first stage of a
+synchronizer.
 
 
 Floorplan
 =========
 
-The die is an L: a 590 x 320 um box with the router's quarter (x above 295 um and y above
-160 um) removed. Three slices stand in a row on the south half and the fourth stands above the
-west slice, with 12 um channels between neighbours.
+The die is an L: a 590.22 x 405 um box with the router's quarter (x above 295.38 um and y above
+202.5 um) removed. Three slices stand in a row on the south half and the fourth stands above the
+west slice, with 12 um channels between neighbours. The outline follows the slice's size, which
+is taken from the first synthesis (see `Areas`_), so every coordinate below moves when the next
+synthesis changes the slice.
 
 .. table:: Placement (coordinates in um)
 
-   ======================= ==================== =========== ==============================================
-   Object                  Area                 Orientation Reason
-   ======================= ==================== =========== ==============================================
-   Ingress strip           0,0 to 590,35                    Link pins, ingress buffers, virtual output
-                                                            queues, crossbar halves.
-   Slice 0                 10,35 to 190,130     R0          Lanes 0 and 1 on the west edge.
-   Slice 1                 10,142 to 190,237    MX          Lanes 2 and 3 on the west edge. Its other ports
-                                                            face the north margin.
-   Slice 2                 202,35 to 382,130    MY          Lanes 4 and 5 reach the east edge through the
-                                                            channel to slice 3 and the margin under the
-                                                            notch.
-   Slice 3                 394,35 to 574,130    MY          Lanes 6 and 7 on the east edge.
-   Hub                     190,130 to 295,320               Overflow store, credit merger, AXI slave at the
-                                                            notch corner, ECO band along the notch's
-                                                            vertical edge.
-   North margin            0,237 to 190,320                 Slice 1's port routing, credit-return and
-                                                            interrupt pins.
-   Margin under the notch  295,130 to 590,160               Slice 2's lanes now, lanes 4 to 7 after the
-                                                            ECO, the AXI and clock nets into the hub.
-   ======================= ==================== =========== ==============================================
+   ======================= ============================== =========== ==============================================
+   Object                  Area                           Orientation Reason
+   ======================= ============================== =========== ==============================================
+   Ingress strip           0,0 to 590.22,35                           Link pins, ingress buffers, virtual output
+                                                                      queues, crossbar halves.
+   Slice 0                 10,35 to 190,172.43            R0          Lanes 0 and 1 on the west edge.
+   Slice 1                 10,184.43 to 190,321.86        MX          Lanes 2 and 3 on the west edge. Its other ports
+                                                                      face the north margin.
+   Slice 2                 202,35 to 382,172.43           MY          Lanes 4 and 5 reach the east edge through the
+                                                                      channel to slice 3 and the margin under the
+                                                                      notch.
+   Slice 3                 394,35 to 574,172.43           MY          Lanes 6 and 7 on the east edge.
+   Hub                     190,172.43 to 295.38,405                   Overflow store, credit merger, AXI slave at the
+                                                                      notch corner, ECO band along the notch's
+                                                                      vertical edge.
+   North margin            0,321.86 to 190,405                        Slice 1's port routing, credit-return and
+                                                                      interrupt pins.
+   Margin under the notch  295.38,172.43 to 590.22,202.5              Slice 2's lanes now, lanes 4 to 7 after the
+                                                                      ECO, the AXI and clock nets into the hub.
+   ======================= ============================== =========== ==============================================
 
 In its own frame a slice has its lanes and pops on the west edge and every other port on the
 south edge. Its four banks stand along the north edge in two rows of two, each placed R90. The
@@ -281,17 +303,17 @@ the upper row's pins face the channel between the rows and the lower row's pins 
 
 .. table:: Pin edges
 
-   ============================ ========================== ====== ===== ==========================
-   Edge                         Ports                      Layers Pins  Share of the edge's tracks
-   ============================ ========================== ====== ===== ==========================
-   South, 590 um                Ingress links, link 0 west M5     1,040 8%
-   West, 320 um                 Lanes 0 to 3 and pops      M4, M6 532   5%
-   East below the notch, 160 um Lanes 4 to 7 and pops      M4, M6 532   9%
-   North, 295 um                Credit returns, interrupts M5     224   4%
-   Notch, horizontal, 295 um    AXI4-Lite, clocks, resets, M5     128   2%
-                                test and scan
-   Notch, vertical, 160 um      Lanes 4 to 7 after the ECO M4, M6 532   9%
-   ============================ ========================== ====== ===== ==========================
+   ============================== ========================== ====== ===== ==========================
+   Edge                           Ports                      Layers Pins  Share of the edge's tracks
+   ============================== ========================== ====== ===== ==========================
+   South, 590.22 um               Ingress links, link 0 west M5     1,040 8%
+   West, 405 um                   Lanes 0 to 3 and pops      M4, M6 532   4%
+   East below the notch, 202.5 um Lanes 4 to 7 and pops      M4, M6 532   7%
+   North, 295.38 um               Credit returns, interrupts M5     224   4%
+   Notch, horizontal, 294.84 um   AXI4-Lite, clocks, resets, M5     128   2%
+                                  test and scan
+   Notch, vertical, 202.5 um      Lanes 4 to 7 after the ECO M4, M6 532   7%
+   ============================== ========================== ====== ===== ==========================
 
 A lane with its pop request has 133 pins (129 dequeue, 2 pop queue, pop valid and ready). A
 link has 130 and a credit-return link 6. The AXI4-Lite slave has 106 pins, and the clocks,
@@ -299,8 +321,9 @@ resets, test and scan ports 22.
 
 The slices route M1 to M6 and bring their power pins out on M6. The top routes M1 to M7 and
 keeps M8 and M9 for power. M7 runs vertically over the slices, so the top runs east and west
-only in the strip, the margins and the channels. The longest route, from link 7 to slice 1, is
-about 830 um, which is why the transport stage exists.
+only in the strip, the margins and the channels. The longest route runs from link 7 to slice 1.
+It was about 830 um with the planned 95 um slice and is about 85 um longer with the measured
+one, and it is the reason for the transport stage.
 
 Power grid
 ----------
@@ -319,18 +342,22 @@ Sizes and margins
 Areas
 -----
 
-The four banks of a slice take 4 x 16.72 x 84 um, or 5,618 um2. The planned 5,500 flops at
-0.29 um2 (DFFHQNx1) and 19,500 other cells at about 0.087 um2 (a NAND2) take about 3,300 um2.
-At 52% utilization the slice needs 8,928 / 0.52 = 17,170 um2, and 180 x 95 um gives 17,100 um2
-(52.2%). The width of 180 um holds two R90 banks side by side (168 um). Note that scan
-insertion replaces every flop with the larger SDFHx1 (0.36 um2), which raises the utilization
-to about 55% before the tree and the repairs.
+The four banks of a slice take 4 x 16.72 x 84 um, or 5,618 um2. The plan first estimated
+3,300 um2 of cells (25,000 cells) and a slice of 180 x 95 um. The first synthesis of the slice
+(run S1) gave 6,885 um2 of cells, so at 52% utilization the core needs (6,885 + 5,618) / 0.52 =
+24,044 um2. The width is fixed at 180 um, which holds two R90 banks side by side (168 um) and
+leaves a core 177.84 um wide inside a 1.08 um margin. The core height is then 24,044 / 177.84 =
+135.20 um, rounded up to 501 rows of 0.27 um (135.27 um), and the slice is 180 x 137.43 um.
+Note that scan insertion replaces every flop with the larger SDFHx1, which raises the
+utilization before the tree and the repairs.
 
 The die width is 10 um of west margin, three slices of 180 um, two channels of 12 um and 16 um
-of east margin, which is 590 um. Its height is the 35 um strip, two slices of 95 um, one channel
-of 12 um and an 83 um north margin, which is 320 um. The notch starts above the 35 um strip, the
-95 um slice and the 30 um margin, at y = 160 um, and at half the width, x = 295 um. The die area
-is 590 x 320 - 295 x 160 = 141,600 um2, of which the four slices take 68,400 um2.
+of east margin, which is 590 um, rounded up to whole row pairs of 0.54 um (590.22 um). The notch
+starts above the 35 um strip, the 137.43 um slice and the 30 um margin under the notch, at
+y = 202.43 um, rounded up to 202.5 um, and at half the width, rounded up to x = 295.38 um. The
+die height is twice that, 405 um, which leaves an 83 um north margin above slice 1. The
+die area is 590.22 x 405 - 294.84 x 202.5 = 179,334 um2, of which the four slices take
+98,950 um2. All of these figures follow the slice's size, which the next synthesis will change.
 
 Routing tracks
 --------------
@@ -390,70 +417,66 @@ the mean clock arrival at the registers. Drivers are ``BUFx4_ASAP7_75t_R`` and l
 Port budgets of the slice
 -------------------------
 
-Every slice port is registered at the slice boundary, so the slice needs only a port buffer and
-a short wire on its side, and the budget gives the rest to the top's route. A repeated route
-at the slow corner with ``BUFx4_ASAP7_75t_R`` costs about 75 ps per 100 um on M7, 85 ps on M6
-and 105 ps on M4, from the kit's Liberty and the flow's layer resistance and capacitance. The
-budgets use 90 ps per 100 um and add 5% for derating. The top's part of an input is then
-95 ps + 1.05 x 0.9 ps/um x length, and of an output 1.05 x 0.9 ps/um x length + 35 ps.
+Every slice port is registered at the slice boundary, and the top launches and captures each
+slice port in a register of its own. The budget of a slice port is therefore that register's
+clock-to-output at the slow corner (80 ps for ``DFFHQNx1_ASAP7_75t_R``, or its setup of 15 ps
+for an output) plus the top's route. A repeated M7 route at the slow corner costs about 70 ps per
+100 um (``BUFx4_ASAP7_75t_R`` into 15 fF, 60 ps, and 9 ps of wire), from the kit's Liberty and
+the flow's layer resistance and capacitance. The routes are measured on the floorplan of the first
+synthesis, with a 131 um slice.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
-   :widths: 34 22 9 13 9 13
+   :widths: 34 36 10 10 10
 
    * - Ports
      - Longest top route
      - Length
-     - Top's part
      - Budget
      - Slice's part
-   * - ``in_*``, ``cr_*``, ``ov_req_*``, ``ov_rsp_*``, ``cfg_*``, ``rst_n``
-     - From the transport stage, or from the hub to slice 1 or slice 3
-     - 420 um
-     - 492 ps in, 432 ps out
-     - 540 ps
-     - 375 ps
-   * - ``pop_*``, ``dq_*``
-     - Slice 2 to the east pins
+   * - ``in_*``, ``rst_n``, ``scan_*``, ``irq``
+     - From the transport stage, the reset and scan registers, or to the interrupt registers at
+       the north pins
+     - 415 um
+     - 370 ps
+     - 545 ps
+   * - ``pop_*``, ``dq_*``, ``cr_*``, ``cfg_*``, ``ov_*``
+     - From slice 2's lanes to the east pins, or from slice 3 to the hub
      - 300 um
-     - 379 ps in, 319 ps out
-     - 420 ps
-     - 495 ps
-   * - ``irq``
-     - Slice 3 to the north pins
-     - 570 um
-     - 574 ps out
-     - 620 ps
-     - 295 ps
+     - 290 ps
+     - 625 ps
 
-The budget is the slice's input or output delay, with a minimum of 0. The slice's part is
-915 ps less the budget, and it must hold a port buffer, a short wire and either the setup or the
-clock-to-output of the boundary register. The scan ports are timed in the shift mode only.
+The budget is the slice's input or output delay, with a minimum of 0, and the same in both
+modes. The slice's part is 915 ps less the budget, and it must hold a port buffer, a short wire
+and either the setup or the clock-to-output of the boundary register.
 
 Figures from the first synthesis
 --------------------------------
 
-The sizes above are planning figures (25,000 cells a slice and 25,000 at the top, against the
-requirements' estimates of 22,000 and 17,000), raised for the buffering that throughput needs
-and for the hold and port buffers that the kit forces. The first synthesis decides the figures
-that this plan carries, and the ECO's allowance of 10% of the top's cells is taken on the
-measured count.
+The sizes above began as planning figures (25,000 cells a slice and 25,000 at the top, against
+the requirements' estimates of 22,000 and 17,000), raised for the buffering that throughput
+needs and for the hold and port buffers that the kit forces. The first flow synthesis counted
+55,815 cells in the slice (run S1) and 39,772 in the top (run T1). These are the first counts,
+made before the fixes to the elastic buffer and to the cell mapping, and the next synthesis will
+change them. Until then the specification carries 39,772 cells as the top's planned size. Both
+counts are within the synthesis size limits of sign-off (66,000 cells for the slice and 51,000
+for the top). The ECO's allowance of 10% of the top's cells is taken on the measured count.
 
 .. table:: Measured at the first synthesis
 
-   ==================================== ==================
+   ==================================== ==========================
    Figure                               Value
-   ==================================== ==================
-   ``mbx_slice`` cells                  not yet measured
+   ==================================== ==========================
+   ``mbx_slice`` cells                  55,815 (run S1)
    ``mbx_slice`` flops                  not yet measured
-   ``mbx_slice`` cell area              not yet measured
+   ``mbx_slice`` cell area              6,885 um2 (run S1)
    Cells for each ``SKID_DEPTH`` step   not yet measured
    ``SKID_DEPTH`` chosen                not yet measured
-   ``mbx_top`` cells                    not yet measured
+   ``mbx_top`` cells                    39,772 (run T1)
    ``mbx_top`` flops                    not yet measured
    ``mbx_top`` cell area                not yet measured
    Cells the ECO may add or move (10%)  not yet measured
-   ==================================== ==================
+   ==================================== ==========================
 
 
 Interface ECO
@@ -461,8 +484,10 @@ Interface ECO
 
 Revision B raises the ingress input delay to 500 ps and the dequeue output delay to 470 ps, and
 moves lanes 4 to 7 with their pops to the notch's vertical edge. The base design is built for
-it. The ingress buffers sit within 20 um of their pins, and the top's lane registers sit next to
-theirs. The hub's east band is kept sparse, with clock leaves that have room for more sinks, and
-the margin under the notch is 30 um tall so that it can carry four lanes west. Each path keeps
-its spare cycles. The slices and the clock tree stay frozen, and the ECO is a script on the
-routed top.
+it. The ingress buffers sit within 20 um of their pins, so the raised input delay lands on the
+ingress buffer register and costs no cycle, and the ingress path keeps its one spare cycle. The
+top's lane registers sit next to their pins, and the dequeue path keeps two spare cycles for the
+longer route to the new edge. The hub's east band is kept sparse, with clock leaves that have
+room for more sinks, and the margin under the notch is 30 um tall so that it can carry four
+lanes west. The slices and the clock tree stay frozen, and the ECO is a script on the routed
+top.
