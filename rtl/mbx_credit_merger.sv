@@ -22,24 +22,55 @@ module mbx_credit_merger (
   logic [31:0]      link_valid;
   logic [31:0][4:0] link_queue;
 
-  // Buffer each lane stream
+  // Receive each lane stream straight into a two-entry buffer. The ready offers an entry only
+  // when one is free even if the offer of this cycle is taken, so the slice stream needs no
+  // logic of the top between its register and ours.
   for (genvar l = 0; l < 8; l++) begin : g_lane
-    logic [2:0] local_queue;
+    logic [1:0]      entry_valid;
+    logic [1:0]      entry_kept;
+    logic [1:0][7:0] entry;
+    logic            write_index;
+    logic            read_index;
+    logic            arrival;
+    logic [2:0]      local_queue;
 
-    mbx_fifo #(
-      .WIDTH (8),
-      .DEPTH (2)
-    ) u_stage (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (lane_valid[l]),
-      .in_ready  (lane_ready[l]),
-      .in_data   ({lane_sender[l], lane_queue[l]}),
-      .out_valid (head_valid[l]),
-      .out_ready (head_taken[l]),
-      .out_data  ({head_sender[l], local_queue})
-    );
+    assign arrival = lane_valid[l] && lane_ready[l];
+
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic entry_clk;
+
+      assign entry_kept[i] = entry_valid[i] && !(head_taken[l] && (read_index == 1'(i)));
+
+      mbx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_ready[l] && (write_index == 1'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= {lane_sender[l], lane_queue[l]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid <= '0;
+        write_index <= 1'b0;
+        read_index <= 1'b0;
+        lane_ready[l] <= 1'b0;
+      end else begin
+        entry_valid[0] <= entry_kept[0] || (arrival && !write_index);
+        entry_valid[1] <= entry_kept[1] || (arrival && write_index);
+        write_index <= write_index ^ arrival;
+        read_index <= read_index ^ head_taken[l];
+        lane_ready[l] <= (entry_kept == '0) || (!(&entry_kept) && !lane_ready[l]);
+      end
+    end
+
+    // Present the older entry
+    assign head_valid[l] = entry_valid[read_index];
+    assign {head_sender[l], local_queue} = entry[read_index];
 
     // Form the global queue from the lane's slice
     assign head_queue[l] = {2'(l / 2), local_queue};

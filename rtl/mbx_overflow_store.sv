@@ -18,50 +18,89 @@ module mbx_overflow_store (
   output logic [1:0][127:0] response_data
 );
 
-  logic [1:0]   eligible;
-  logic [1:0]   grant;
-  logic [1:0]   read_landing;
-  logic         access;
+  logic [1:0]   safe;
+  logic [1:0]   accepted;
+  logic [1:0]   access_read;
+  logic [1:0]   landing;
+  logic [1:0]   held;
+  logic [1:0]   held_next;
+  logic [1:0]   ready_seen;
+  logic [1:0]   valid_before;
+  logic         access_valid;
   logic         access_write;
+  logic         access_target;
   logic [7:0]   access_address;
+  logic [2:0]   access_queue;
+  logic [6:0]   access_slot;
   logic [127:0] access_data;
+  logic         access_clk;
   logic         read_pending;
   logic         read_target;
   logic [2:0]   read_queue;
   logic [6:0]   read_slot;
-  logic [2:0]   granted_queue;
-  logic [6:0]   granted_slot;
   logic [127:0] read_data;
 
-  // Allow a drain only when its response has room on arrival
-  for (genvar i = 0; i < 2; i++) begin : g_eligible
-    assign read_landing[i] = read_pending && (read_target == 1'(i));
-    assign eligible[i] = request_valid[i] && (!request_drain[i] || (!read_landing[i] && (!response_valid[i] || response_ready[i])));
+  // Offer a slice the port only when a drain taken now finds its response entry free on arrival,
+  // three edges later. The offer is made before the request is seen, so every in-flight read
+  // for the slice and the previous offer count against it.
+  for (genvar i = 0; i < 2; i++) begin : g_safe
+    assign landing[i] = read_pending && (read_target == 1'(i));
+    assign held_next[i] = landing[i] || (held[i] && !response_valid[i]);
+    assign access_read[i] = access_valid && !access_write && (access_target == 1'(i));
+    assign safe[i] = !request_ready[i] && !access_read[i] && !held_next[i];
   end
 
-  mbx_round_robin #(
-    .WIDTH (2)
-  ) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (eligible),
-    .advance (1'b1),
-    .grant   (grant)
+  // Prefer slice 0. It is never safe in the cycle after its own offer, so slice 1 still gets
+  // every other cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_ready <= '0;
+    end else begin
+      request_ready[0] <= safe[0];
+      request_ready[1] <= safe[1] && !safe[0];
+    end
+  end
+
+  // Capture the accepted request next to the macro
+  assign accepted = request_valid & request_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= (accepted != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_target <= request_ready[1];
+    if (request_ready[1]) begin
+      access_write <= !request_drain[1];
+      access_address <= {1'b1, request_queue[1], request_entry[1]};
+      access_queue <= request_queue[1];
+      access_slot <= request_slot[1];
+    end else begin
+      access_write <= !request_drain[0];
+      access_address <= {1'b0, request_queue[0], request_entry[0]};
+      access_queue <= request_queue[0];
+      access_slot <= request_slot[0];
+    end
+  end
+
+  mbx_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (request_ready != '0),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
   );
 
-  assign request_ready = grant;
-
-  // Select the granted request
-  assign access = (grant != '0);
-  assign access_write = grant[1] ? !request_drain[1] : !request_drain[0];
-  assign access_address = grant[1] ? {1'b1, request_queue[1], request_entry[1]} : {1'b0, request_queue[0], request_entry[0]};
-  assign access_data = grant[1] ? request_data[1] : request_data[0];
-  assign granted_queue = grant[1] ? request_queue[1] : request_queue[0];
-  assign granted_slot = grant[1] ? request_slot[1] : request_slot[0];
+  always_ff @(posedge access_clk) begin
+    access_data <= request_ready[1] ? request_data[1] : request_data[0];
+  end
 
   mbx_sram_256x128 u_sram (
     .clk        (clk),
-    .enable     (access),
+    .enable     (access_valid),
     .write      (access_write),
     .address    (access_address),
     .write_data (access_data),
@@ -73,31 +112,41 @@ module mbx_overflow_store (
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= access && !access_write;
+      read_pending <= access_valid && !access_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_target <= grant[1];
-    read_queue <= granted_queue;
-    read_slot <= granted_slot;
+    read_target <= access_target;
+    read_queue <= access_queue;
+    read_slot <= access_slot;
   end
 
-  // Hold each response until its slice takes it
+  // Hold each drained word until its slice is sure to take it. The slice ready is sampled one
+  // edge late, and it can only fall after a transfer, so a word is offered when the sampled
+  // ready was high and the two edges since then carried no transfer.
   for (genvar i = 0; i < 2; i++) begin : g_response
     logic response_clk;
 
     always_ff @(posedge clk) begin
+      ready_seen[i] <= response_ready[i];
+    end
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
+        held[i] <= 1'b0;
         response_valid[i] <= 1'b0;
+        valid_before[i] <= 1'b0;
       end else begin
-        response_valid[i] <= read_landing[i] || (response_valid[i] && !response_ready[i]);
+        held[i] <= held_next[i];
+        response_valid[i] <= held_next[i] && ready_seen[i] && !response_valid[i] && !valid_before[i];
+        valid_before[i] <= response_valid[i];
       end
     end
 
     mbx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (read_landing[i]),
+      .enable      (landing[i]),
       .test_enable (scan_en),
       .gated_clk   (response_clk)
     );

@@ -39,13 +39,15 @@ module mbx_register_bus (
   logic [8:0]  global_offset;
   logic        wdata_clk;
   logic        answer_clk;
+  logic [3:0]  slice_rvalid;
+  logic [3:0][31:0] slice_rdata;
 
   // Read the AXI registers directly. The AXI clock is synchronous to clk, so these paths are
   // timed, and the request stays high until the acknowledge is seen, which moves each access
   // exactly once whatever the clock phase.
   assign start = (state == IDLE) && request;
   assign global_access = request_address[11];
-  assign completion = (state == BUSY) && cfg_rvalid[target];
+  assign completion = (state == BUSY) && slice_rvalid[target];
 
   // Decode the global registers
   assign global_offset = request_address[10:2];
@@ -125,9 +127,34 @@ module mbx_register_bus (
     cfg_wdata <= request_wdata;
   end
 
+  // Capture each slice answer before the select. The data register of the target slice loads in
+  // every busy cycle, so it holds the completion's data in the cycle that the flag is seen.
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    logic rdata_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_rvalid[k] <= 1'b0;
+      end else begin
+        slice_rvalid[k] <= cfg_rvalid[k];
+      end
+    end
+
+    mbx_clock_gate u_rdata_gate (
+      .clk         (clk),
+      .enable      ((state == BUSY) && (target == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
+      slice_rdata[k] <= cfg_rdata[k];
+    end
+  end
+
   // Capture the read answer
   assign answer_load = (start && global_access) || completion;
-  assign answer = (state == IDLE) ? global_data : cfg_rdata[target];
+  assign answer = (state == IDLE) ? global_data : slice_rdata[target];
 
   mbx_clock_gate u_answer_gate (
     .clk         (clk),

@@ -49,6 +49,9 @@ module mbx_top (
   logic        core_reset_sync_n;
   logic [1:0]  core_reset_delay_n;
   logic        core_rst_n;
+  logic        south_rst_n;
+  logic        west_rst_n;
+  logic        east_rst_n;
   logic [3:0]  slice_rst_n;
   logic        core_available;
   logic        axi_tree_clk;
@@ -61,9 +64,6 @@ module mbx_top (
   logic [3:0][1:0][3:0]   port_queue_valid;
   logic [3:0][1:0][3:0]   port_queue_grant;
   logic [3:0][1:0][3:0][122:0] port_queue_data;
-  logic [3:0][1:0]        transport_in_valid;
-  logic [3:0][1:0]        transport_in_ready;
-  logic [3:0][1:0][122:0] transport_in_data;
 
   // Slice ports
   logic [3:0][1:0]        slice_in_valid;
@@ -115,9 +115,8 @@ module mbx_top (
   logic [7:0][2:0] lane_cr_queue;
   logic [31:0][4:0] link_cr_queue;
 
-  // Readys before the reset gate
+  // Ready before the reset gate
   logic [7:0]      link_ready;
-  logic [7:0]      pop_stage_ready;
 
   // Synchronize the core reset
   mbx_sync #(
@@ -130,11 +129,20 @@ module mbx_top (
 
   // Delay the core reset by two cycles. The AXI slave watches the undelayed reset and closes its
   // channels before any core register is cleared.
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     core_reset_delay_n <= {core_reset_delay_n[0], core_reset_sync_n};
   end
 
   assign core_rst_n = core_reset_delay_n[1];
+
+  // Copy the core reset next to the link pins and each group of lane pins. The copies load from
+  // the same stage as core_rst_n and match it cycle for cycle. Both blocks carry keep, because
+  // synthesis would otherwise merge the copies back into one flop.
+  (* keep *) always_ff @(posedge clk) begin
+    south_rst_n <= core_reset_delay_n[0];
+    west_rst_n <= core_reset_delay_n[0];
+    east_rst_n <= core_reset_delay_n[0];
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_slice_reset
     always_ff @(posedge clk) begin
@@ -165,7 +173,7 @@ module mbx_top (
   for (genvar link = 0; link < 8; link++) begin : g_link
     mbx_ingress_buffer u_ingress (
       .clk         (clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (south_rst_n),
       .scan_en     (scan_en),
       .link_valid  (ig_valid[link]),
       .link_ready  (link_ready[link]),
@@ -176,10 +184,9 @@ module mbx_top (
     );
   end
 
-  // Hold the readys low in every cycle whose closing edge resets the stage behind them. The
-  // registered readys alone would still be high for the first reset edge.
-  assign ig_ready = link_ready & {8{core_rst_n}};
-  assign pop_ready = pop_stage_ready & {8{core_rst_n}};
+  // Hold the link readys low in every cycle whose closing edge resets the buffer behind them.
+  // The registered readys alone would still be high for the first reset edge.
+  assign ig_ready = link_ready & {8{south_rst_n}};
 
   // Route output queues to slice ports
   for (genvar k = 0; k < 4; k++) begin : g_route
@@ -192,33 +199,19 @@ module mbx_top (
     end
   end
 
-  // Crossbar ports and transport stages
+  // Crossbar ports with their transport stages
   for (genvar k = 0; k < 4; k++) begin : g_port_slice
     for (genvar p = 0; p < 2; p++) begin : g_port
       mbx_crossbar_port u_crossbar (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (south_rst_n),
+        .scan_en     (scan_en),
         .queue_valid (port_queue_valid[k][p]),
         .queue_data  (port_queue_data[k][p]),
         .queue_grant (port_queue_grant[k][p]),
-        .out_valid   (transport_in_valid[k][p]),
-        .out_ready   (transport_in_ready[k][p]),
-        .out_data    (transport_in_data[k][p])
-      );
-
-      mbx_fifo #(
-        .WIDTH (123),
-        .DEPTH (2)
-      ) u_transport (
-        .clk       (clk),
-        .rst_n     (core_rst_n),
-        .scan_en   (scan_en),
-        .in_valid  (transport_in_valid[k][p]),
-        .in_ready  (transport_in_ready[k][p]),
-        .in_data   (transport_in_data[k][p]),
-        .out_valid (slice_in_valid[k][p]),
-        .out_ready (slice_in_ready[k][p]),
-        .out_data  (slice_in_message[k][p])
+        .out_valid   (slice_in_valid[k][p]),
+        .out_ready   (slice_in_ready[k][p]),
+        .out_data    (slice_in_message[k][p])
       );
 
       // Restore the destination slice and the reserved bits
@@ -228,25 +221,51 @@ module mbx_top (
 
   // Pop stages and dequeue registers
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    logic dq_clk;
+    logic       lane_rst_n;
+    logic       head_valid;
+    logic [1:0] head_queue;
+    logic       spare_valid;
+    logic [1:0] spare_queue;
+    logic       take;
+    logic       advance;
+    logic       dq_clk;
 
-    mbx_fifo #(
-      .WIDTH (2),
-      .DEPTH (2)
-    ) u_pop_stage (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (pop_valid[lane]),
-      .in_ready  (pop_stage_ready[lane]),
-      .in_data   (pop_queue[2*lane +: 2]),
-      .out_valid (slice_pop_valid[lane/2][lane%2]),
-      .out_ready (slice_pop_ready[lane/2][lane%2]),
-      .out_data  (slice_pop_queue[lane/2][2*(lane%2) +: 2])
-    );
+    assign lane_rst_n = (lane < 4) ? west_rst_n : east_rst_n;
+
+    // Keep the slice pop input in the head register, with a spare entry behind it. The ready
+    // is gated with the lane reset like the link readys.
+    assign pop_ready[lane] = !spare_valid && lane_rst_n;
+    assign take = pop_valid[lane] && pop_ready[lane];
+    assign advance = !head_valid || slice_pop_ready[lane/2][lane%2];
 
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!lane_rst_n) begin
+        head_valid <= 1'b0;
+        spare_valid <= 1'b0;
+      end else if (advance) begin
+        head_valid <= spare_valid || take;
+        spare_valid <= 1'b0;
+      end else if (take) begin
+        spare_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance && spare_valid) begin
+        head_queue <= spare_queue;
+      end else if (advance) begin
+        head_queue <= pop_queue[2*lane +: 2];
+      end
+      if (take && !advance) begin
+        spare_queue <= pop_queue[2*lane +: 2];
+      end
+    end
+
+    assign slice_pop_valid[lane/2][lane%2] = head_valid;
+    assign slice_pop_queue[lane/2][2*(lane%2) +: 2] = head_queue;
+
+    always_ff @(posedge clk) begin
+      if (!lane_rst_n) begin
         dq_valid[lane] <= 1'b0;
       end else begin
         dq_valid[lane] <= slice_dq_valid[lane/2][lane%2];
