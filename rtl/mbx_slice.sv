@@ -108,6 +108,7 @@ module mbx_slice #(
   logic [1:0]        start_valid;
   logic [1:0][1:0]   start_queue;
   logic [7:0]        awaiting;
+  logic [7:0]        pop_waiting;
   logic [1:0]        doorbell_valid;
   logic [1:0][1:0]   doorbell_queue;
   logic [1:0][1:0]   doorbell_level;
@@ -308,6 +309,7 @@ module mbx_slice #(
       .start_valid     (start_valid[j]),
       .start_queue     (start_queue[j]),
       .awaiting        (awaiting[4*j+3:4*j]),
+      .pop_waiting     (pop_waiting[4*j+3:4*j]),
       .dq_valid        (dq_valid[j]),
       .dq_data         (dq_data[128*j+127:128*j]),
       .lower_valid     (lower_valid[j]),
@@ -368,6 +370,7 @@ module mbx_slice #(
     .queue_zero      (queue_zero),
     .occupancy       (occupancy),
     .empty           (empty),
+    .pop_waiting     (pop_waiting),
     .level_count     (level_count),
     .group_index     (group_index),
     .group_count     (group_count),

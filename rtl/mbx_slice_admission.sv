@@ -184,38 +184,36 @@ module mbx_slice_admission #(
   end
 
   // Judge every queue before the heads select one
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      queue_main[q] = !main_count[q][7] && (overflow_count[q] == '0);
-      queue_bank[q] = tail[q][1:0] + 2'(q);
-      queue_room[q] = (bank_free[queue_bank[q]] != '0);
-      queue_room_two[q] = (bank_free[queue_bank[q]] >= 2'd2);
-      queue_spill[q] = !overflow_count[q][4] && spill_ready;
-    end
+  for (genvar q = 0; q < 8; q++) begin : g_queue
+    assign queue_main[q] = !main_count[q][7] && (overflow_count[q] == '0);
+    assign queue_bank[q] = tail[q][1:0] + 2'(q);
+    assign queue_room[q] = (bank_free[queue_bank[q]] != '0);
+    assign queue_room_two[q] = (bank_free[queue_bank[q]] >= 2'd2);
+    assign queue_spill[q] = !overflow_count[q][4] && spill_ready;
   end
 
   // Select the head's queue with one-hot terms
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
+  for (genvar p = 0; p < 2; p++) begin : g_select
+    logic [7:0] hot;
+
+    assign hot = head_hot[p];
+
+    always_comb begin
       head_limit[p] = '0;
       tail_slot[p] = '0;
       main_bank[p] = '0;
-      busy[p] = 1'b0;
-      to_main[p] = 1'b0;
-      room[p] = 1'b0;
-      room_pair[p] = 1'b0;
-      spill_room[p] = 1'b0;
       for (int q = 0; q < 8; q++) begin
-        head_limit[p] |= {4{head_hot[p][q]}} & limit[q];
-        tail_slot[p] |= {7{head_hot[p][q]}} & tail[q];
-        main_bank[p] |= {2{head_hot[p][q]}} & queue_bank[q];
-        busy[p] |= head_hot[p][q] && flush_busy[q];
-        to_main[p] |= head_hot[p][q] && queue_main[q];
-        room[p] |= head_hot[p][q] && queue_room[q];
-        room_pair[p] |= head_hot[p][q] && queue_room_two[q];
-        spill_room[p] |= head_hot[p][q] && queue_spill[q];
+        head_limit[p] |= {4{hot[q]}} & limit[q];
+        tail_slot[p] |= {7{hot[q]}} & tail[q];
+        main_bank[p] |= {2{hot[q]}} & queue_bank[q];
       end
     end
+
+    assign busy[p] = |(hot & flush_busy);
+    assign to_main[p] = |(hot & queue_main);
+    assign room[p] = |(hot & queue_room);
+    assign room_pair[p] = |(hot & queue_room_two);
+    assign spill_room[p] = |(hot & queue_spill);
   end
 
   // Compare each possible forwarded count with the limit while the forwarding resolves
@@ -278,16 +276,23 @@ module mbx_slice_admission #(
   assign raise_count = count;
 
   // Flip the injected bits of the next word of each queue
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      inject_mask[p] = '0;
-      inject_mask[p][inject_bit_a[queue[p]]] = inject_enable_a[queue[p]];
-      inject_mask[p][inject_bit_b[queue[p]]] = inject_mask[p][inject_bit_b[queue[p]]] ^ inject_enable_b[queue[p]];
-      inject_armed[p] = inject_enable_a[queue[p]] || inject_enable_b[queue[p]];
-      inject_used[p] = admit_valid[p] && inject_armed[p];
-      main_word[p] = code[p] ^ inject_mask[p];
-      main_row[p] = {queue[p], tail_slot[p][6:2]};
-    end
+  for (genvar p = 0; p < 2; p++) begin : g_inject
+    logic [6:0] bit_a;
+    logic [6:0] bit_b;
+    logic       enable_a;
+    logic       enable_b;
+
+    assign bit_a = inject_bit_a[queue[p]];
+    assign bit_b = inject_bit_b[queue[p]];
+    assign enable_a = inject_enable_a[queue[p]];
+    assign enable_b = inject_enable_b[queue[p]];
+
+    // Equal bit numbers cancel
+    assign inject_mask[p] = ({127'd0, enable_a} << bit_a) ^ ({127'd0, enable_b} << bit_b);
+    assign inject_armed[p] = enable_a || enable_b;
+    assign inject_used[p] = admit_valid[p] && inject_armed[p];
+    assign main_word[p] = code[p] ^ inject_mask[p];
+    assign main_row[p] = {queue[p], tail_slot[p][6:2]};
   end
 
   // Offer the words before the decision, so that the stages behind load them on early enables

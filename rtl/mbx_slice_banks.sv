@@ -42,14 +42,16 @@ module mbx_slice_banks (
   logic [2:0][7:0]   write_row;
   logic [2:0][127:0] write_word;
   logic [3:0][1:0]   used_total;
+  logic [3:0]        full;
   logic [3:0][127:0] bank_word;
   logic [1:0]        lane_read;
   logic [1:0][1:0]   lane_bank;
 
-  // Arbitrate the lanes' reads, alternating on a conflict
+  // Arbitrate the lanes' reads, alternating on a conflict. A bank whose buffer fills with this cycle's staged
+  // words takes no read, so that it writes one and admission does not wait on a run of reads.
   assign conflict = read_valid[0] && read_valid[1] && (read_bank[0] == read_bank[1]);
-  assign read_grant[0] = read_valid[0] && !(conflict && lane_one_first);
-  assign read_grant[1] = read_valid[1] && !(conflict && !lane_one_first);
+  assign read_grant[0] = read_valid[0] && !(conflict && lane_one_first) && !full[read_bank[0]];
+  assign read_grant[1] = read_valid[1] && !(conflict && !lane_one_first) && !full[read_bank[1]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,8 +122,10 @@ module mbx_slice_banks (
     logic [1:0]        pick;
     logic              forward_hit;
     logic [1:0]        forward_entry;
-    logic [2:0]        chosen;
-    logic [127:0]      chosen_word;
+    logic [2:0]        oldest;
+    logic [2:0]        forwarded;
+    logic [127:0]      oldest_word;
+    logic [127:0]      forward_word;
     logic [127:0]      sram_word;
 
     // Find the writes and reads of this bank
@@ -141,12 +145,13 @@ module mbx_slice_banks (
 
     // Count the entries that this cycle's staged words will take
     assign used_total[b] = used + 2'(push[0]) + 2'(push[1]);
+    assign full[b] = (used_total[b] == 2'd3);
 
     // Leave room for the staged words, and for a waiting drained word in any bank, before admitting more
-    assign bank_free[b] = (used_total[b] == 2'd3) ? 2'd0 : 2'd3 - used_total[b] - 2'(response_valid);
+    assign bank_free[b] = full[b] ? 2'd0 : 2'd3 - used_total[b] - 2'(response_valid);
 
-    // Write the oldest entry when the bank and its entry mux are free
-    assign drain = !read_any && !forward_hit && (used != '0);
+    // Write the oldest entry whenever the bank is not read
+    assign drain = !read_any && (used != '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -197,7 +202,8 @@ module mbx_slice_banks (
       assign lane_match[1][e] = entry_valid[e] && (entry_row[e] == read_row[1]);
       assign stage_match[0][e] = (push[0] && (target[0] == 2'(e)) && (stage_row[0] == read_row[0])) || (push[1] && (target[1] == 2'(e)) && (stage_row[1] == read_row[0]));
       assign stage_match[1][e] = (push[0] && (target[0] == 2'(e)) && (stage_row[0] == read_row[1])) || (push[1] && (target[1] == 2'(e)) && (stage_row[1] == read_row[1]));
-      assign chosen[e] = forward_hit ? (forward_entry == 2'(e)) : (read_pointer == 2'(e));
+      assign oldest[e] = (read_pointer == 2'(e));
+      assign forwarded[e] = (forward_entry == 2'(e));
     end
 
     // Take the newest write of the row being read, a staged word ahead of the buffered ones
@@ -221,19 +227,21 @@ module mbx_slice_banks (
       forward_entry <= pick;
     end
 
-    // Share one entry mux between the SRAM write and the forwarded read
-    assign chosen_word = ({128{chosen[0]}} & entry_word[0]) | ({128{chosen[1]}} & entry_word[1]) | ({128{chosen[2]}} & entry_word[2]);
+    // Give the forwarded read its own entry mux, so that it never holds up a write. The entry that it names
+    // cannot be reloaded before the forwarding cycle, since a read cycle drains nothing.
+    assign oldest_word = ({128{oldest[0]}} & entry_word[0]) | ({128{oldest[1]}} & entry_word[1]) | ({128{oldest[2]}} & entry_word[2]);
+    assign forward_word = ({128{forwarded[0]}} & entry_word[0]) | ({128{forwarded[1]}} & entry_word[1]) | ({128{forwarded[2]}} & entry_word[2]);
 
     mbx_sram_256x128 u_sram (
       .clk        (clk),
       .enable     (read_any || drain),
       .write      (!read_any),
       .address    (read_any ? row : entry_row[read_pointer]),
-      .write_data (chosen_word),
+      .write_data (oldest_word),
       .read_data  (sram_word)
     );
 
-    assign bank_word[b] = ({128{forward_hit}} & chosen_word) | ({128{!forward_hit}} & sram_word);
+    assign bank_word[b] = ({128{forward_hit}} & forward_word) | ({128{!forward_hit}} & sram_word);
   end
 
   // Register each lane's word after the bank mux

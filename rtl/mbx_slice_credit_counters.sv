@@ -25,6 +25,7 @@ module mbx_slice_credit_counters (
   logic [1:0][15:0]  lookup_high;
   logic [1:0][15:0]  lookup_low;
   logic [31:0]       group_hot;
+  logic [31:0][31:0] group_term;
   logic [1:0]        raise_live;
   logic [1:0]        raise_lowered;
   logic [1:0][3:0]   raise_value;
@@ -50,31 +51,38 @@ module mbx_slice_credit_counters (
 
   // Compute the new values centrally. A raise already knows its counter's value from the admission, and it
   // takes in a lowering of the same counter in the same cycle, whose own write is then dropped.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      raise_live[p] = raise_valid[p] && rst_n;
-      raise_lowered[p] = lower_valid[raise_index[p][7]] && (lower_index[raise_index[p][7]] == raise_index[p]) && (raise_count[p] != '0);
-      raise_value[p] = raise_lowered[p] ? raise_count[p] : raise_count[p] + 4'd1;
-    end
-    for (int j = 0; j < 2; j++) begin
-      lower_nonzero[j] = (lower_count[j] != '0);
-      lower_write[j] = lower_valid[j] && lower_nonzero[j] && rst_n;
-      lower_write[j] = lower_write[j] && !(raise_valid[0] && (raise_index[0] == lower_index[j]));
-      lower_write[j] = lower_write[j] && !(raise_valid[1] && (raise_index[1] == lower_index[j]));
-      lower_value[j] = lower_count[j] - 4'd1;
-    end
+  for (genvar p = 0; p < 2; p++) begin : g_raise
+    logic [7:0] target;
+    logic       lane;
+
+    assign target = raise_index[p];
+    assign lane = target[7];
+    assign raise_live[p] = raise_valid[p] && rst_n;
+    assign raise_lowered[p] = lower_valid[lane] && (lower_index[lane] == target) && (raise_count[p] != '0);
+    assign raise_value[p] = raise_lowered[p] ? raise_count[p] : raise_count[p] + 4'd1;
+
+    // Split each index into two one-hot halves, with the write folded into the high half
+    assign raise_high[p] = raise_live[p] ? (16'd1 << target[7:4]) : '0;
+    assign raise_low[p] = 16'd1 << target[3:0];
   end
 
-  // Split each index into two one-hot halves, with the write folded into the high half
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      raise_high[p] = raise_live[p] ? (16'd1 << raise_index[p][7:4]) : '0;
-      raise_low[p] = 16'd1 << raise_index[p][3:0];
-      lower_high[p] = lower_write[p] ? (16'd1 << lower_index[p][7:4]) : '0;
-      lower_low[p] = 16'd1 << lower_index[p][3:0];
-      lookup_high[p] = 16'd1 << lookup_index[p][7:4];
-      lookup_low[p] = 16'd1 << lookup_index[p][3:0];
-    end
+  for (genvar j = 0; j < 2; j++) begin : g_lower_write
+    logic [7:0] target;
+
+    assign target = lower_index[j];
+    assign lower_nonzero[j] = (lower_count[j] != '0);
+    assign lower_write[j] = lower_valid[j] && lower_nonzero[j] && rst_n && !(raise_valid[0] && (raise_index[0] == target)) && !(raise_valid[1] && (raise_index[1] == target));
+    assign lower_value[j] = lower_count[j] - 4'd1;
+    assign lower_high[j] = lower_write[j] ? (16'd1 << target[7:4]) : '0;
+    assign lower_low[j] = 16'd1 << target[3:0];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_lookup_split
+    logic [7:0] target;
+
+    assign target = lookup_index[p];
+    assign lookup_high[p] = 16'd1 << target[7:4];
+    assign lookup_low[p] = 16'd1 << target[3:0];
   end
 
   assign group_hot = 32'd1 << group_index;
@@ -117,10 +125,14 @@ module mbx_slice_credit_counters (
   end
 
   // Read eight senders for the registers
+  for (genvar g = 0; g < 32; g++) begin : g_group
+    assign group_term[g] = {32{group_hot[g]}} & count[8*g+7:8*g];
+  end
+
   always_comb begin
     group_count = '0;
     for (int g = 0; g < 32; g++) begin
-      group_count = group_count | ({32{group_hot[g]}} & count[8*g+:8]);
+      group_count = group_count | group_term[g];
     end
   end
 

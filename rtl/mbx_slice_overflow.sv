@@ -69,10 +69,8 @@ module mbx_slice_overflow (
   logic [137:0]             response;
 
   // Pick a queue to drain, round robin
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      wanted[q] = (overflow_count[q] != '0) && !main_count[q][7];
-    end
+  for (genvar q = 0; q < 8; q++) begin : g_wanted
+    assign wanted[q] = (overflow_count[q] != '0) && !main_count[q][7];
   end
 
   always_comb begin

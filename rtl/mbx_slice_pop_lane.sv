@@ -27,6 +27,7 @@ module mbx_slice_pop_lane #(
   output logic            start_valid,
   output logic [1:0]      start_queue,
   output logic [3:0]      awaiting,
+  output logic [3:0]      pop_waiting,
 
   output logic            dq_valid,
   output logic [127:0]    dq_data,
@@ -76,6 +77,8 @@ module mbx_slice_pop_lane #(
   logic            start_read;
   logic            start_empty;
   logic [2:0]      reserved;
+  logic [3:0][1:0] queued;
+  logic            ready_before;
 
   logic            address_valid;
   logic            address_read;
@@ -124,16 +127,37 @@ module mbx_slice_pop_lane #(
     .out_data  (request_hot)
   );
 
-  // Prepare every queue of the lane ahead of the choice
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      queue_readable[q] = (main_count[q] != '0) && !head_pending[q];
-      queue_open[q] = !empty[q] && !flush_busy[q] && queue_readable[q];
-      queue_bank[q] = head[q][1:0] + 2'(q);
-      queue_row[q] = {1'(LANE), 2'(q), head[q][6:2]};
-      queue_left[q] = (occupancy[q] > 8'd8) ? 3'd7 : 3'(occupancy[q] - 8'd1);
-      flush_ready[q] = flush_busy[q] && queue_readable[q];
+  // Count the pops of each queue held in the pop input
+  for (genvar q = 0; q < 4; q++) begin : g_queued
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queued[q] <= '0;
+      end else begin
+        queued[q] <= queued[q] + 2'(pop_valid && pop_ready && (pop_queue == 2'(q))) - 2'(request_ready && request_hot[q]);
+      end
     end
+
+    // Report a pop of the queue anywhere before the lane's choice. The top's pop stage can hide a second pop
+    // only while this input was not ready in the cycle before, so that case counts for every queue.
+    assign pop_waiting[q] = (queued[q] != '0) || (pop_valid && (pop_queue == 2'(q))) || !ready_before;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_before <= 1'b0;
+    end else begin
+      ready_before <= pop_ready;
+    end
+  end
+
+  // Prepare every queue of the lane ahead of the choice
+  for (genvar q = 0; q < 4; q++) begin : g_queue
+    assign queue_readable[q] = (main_count[q] != '0) && !head_pending[q];
+    assign queue_open[q] = !empty[q] && !flush_busy[q] && queue_readable[q];
+    assign queue_bank[q] = head[q][1:0] + 2'(q);
+    assign queue_row[q] = {1'(LANE), 2'(q), head[q][6:2]};
+    assign queue_left[q] = (occupancy[q] > 8'd8) ? 3'd7 : 3'(occupancy[q] - 8'd1);
+    assign flush_ready[q] = flush_busy[q] && queue_readable[q];
   end
 
   assign flush_any = |flush_ready;

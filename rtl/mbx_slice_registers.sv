@@ -21,6 +21,7 @@ module mbx_slice_registers (
   input  logic [7:0]       queue_zero,
   input  logic [7:0][7:0]  occupancy,
   input  logic [7:0]       empty,
+  input  logic [7:0]       pop_waiting,
   input  logic [7:0][31:0] level_count,
   output logic [4:0]       group_index,
   input  logic [31:0]      group_count,
@@ -163,13 +164,13 @@ module mbx_slice_registers (
       end
     end
 
-    // Flush
+    // Flush, which ends only once every external pop that met it has been answered empty
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         flush_busy[q] <= 1'b0;
       end else if (selected && (request_register == FLUSH) && request_data[0]) begin
         flush_busy[q] <= 1'b1;
-      end else if (empty[q]) begin
+      end else if (empty[q] && !pop_waiting[q]) begin
         flush_busy[q] <= 1'b0;
       end
     end

@@ -1433,17 +1433,18 @@ module mbx_tb;
       irq_loose[queue] = 1'b0;
     end
 
-    note("a pop 2 cycles after the ingress handshake finds the queue empty, 3 cycles after finds the message");
+    note($sformatf("a pop %0d cycles after the ingress handshake finds the queue empty, %0d cycles after finds the message",
+                   VISIBLE_AFTER - 1, VISIBLE_AFTER));
     contention_slack = 1000;
     for (int i = 0; i < 8; i++) begin
       queue = (9 * i + 2) % QUEUES;
       sender = (11 * i + 1) % SENDERS;
-      for (int offset = 2; offset <= 3; offset++) begin
+      for (int offset = VISIBLE_AFTER - 1; offset <= VISIBLE_AFTER; offset++) begin
         void'(send(sender, queue));
         run_cycles(offset);
         pop(queue);
         settle();
-        if (model.occupancy(queue) != ((offset == 2) ? 1 : 0)) begin
+        if (model.occupancy(queue) != ((offset < VISIBLE_AFTER) ? 1 : 0)) begin
           visibility_misses++;
         end
         drain(queue);
@@ -1473,8 +1474,8 @@ module mbx_tb;
                      POP_LATENCY, pop_misses, 2 * QUEUES, pop_worst));
     end
     if (visibility_misses != 0) begin
-      fail($sformatf("%0d of 16 pops 2 or 3 cycles after the ingress handshake did not see the message as specified",
-                     visibility_misses));
+      fail($sformatf("%0d of 16 pops %0d or %0d cycles after the ingress handshake did not see the message as specified",
+                     visibility_misses, VISIBLE_AFTER - 1, VISIBLE_AFTER));
     end
     if (irq_worst > IRQ_BOUND || pop_worst > POP_BOUND) begin
       fail("latency bound exceeded");
