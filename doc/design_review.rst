@@ -12,9 +12,10 @@ A run named ``+test=NAME`` is a run of the top-level testbench. The protocol mod
 those of ``make model`` (the message model's runs message-1 to message-3 and the admission
 model), and a named fault is one of the deliberate faults of ``make -C model faults``, each of
 which must give a counterexample. The model runs and faults all give their expected result.
-The bench runs ordering, ecc, overflow, doorbell, registers, reset_core, reset_axi, reset_min
-and random pass. The runs workload, credit and latency fail, and their findings are open. The
-runs table holds the figures of every run.
+All twelve bench runs pass on the current RTL (workload, credit, latency, ordering, ecc,
+overflow, doorbell, registers, reset_core, reset_axi, reset_min and random). Three checks are
+not yet run: the four-state Icarus run, sign-off timing after the clock tree, and global
+routing of revision B. The runs table holds the figures of every run.
 
 
 Findings
@@ -38,7 +39,7 @@ Findings
      - Three-entry ingress buffers, from which any entry may move into its free virtual output
        queue (about 1.66 at saturation by estimate).
      - ``+test=workload`` (``enqueue_rate_milli`` at least 1500)
-     - Fails at a rate of about 1270. Open.
+     - Passes with 1518.
    * - 2
      - A message admitted into slot 40 of queue 3 (bank 3, row 106) still sits in the write buffer
        when a pop polling the empty queue reads row 106, so the pop returns the slot's previous
@@ -47,7 +48,7 @@ Findings
      - A read compares its bank and row with the bank's buffered writes and takes the newest
        match.
      - ``+test=ordering``, ``+test=latency`` (pop visibility), admission model and its fault 2
-     - Ordering and the model pass. The pop-visibility case of ``+test=latency`` fails. Open.
+     - Passes.
    * - 3
      - One-entry stages with a registered ready pass a pop every second cycle, so a slice
        dequeues 1.0 words a cycle against 1.5.
@@ -55,7 +56,7 @@ Findings
      - Two-entry top pop stages, slice pop inputs and lane credit streams, and the rule that
        every such stage holds two entries.
      - ``+test=workload`` (``dequeue_rate_milli`` at least 1500)
-     - The workload run fails. Open.
+     - Passes with 1512.
    * - 4
      - Four words from sender 5 to queue 9 with double-bit errors return no credit and lock the
        sender out at the limit of 4 until reset, and a priority-3 word with flipped priority bits
@@ -87,7 +88,8 @@ Findings
        and clock-gate enables are forced on during reset.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_min``, the four-state Icarus run
        after reset
-     - The bench runs pass. The four-state run is not yet run.
+     - The bench runs pass. The slice compiles in Icarus 13, but the four-state run is not yet
+       run.
    * - 7
      - An internal divider started by an asynchronous reset takes either of two phases, so a
        master on the other phase leaves the AXI ports 66 ps of their period after about half of
@@ -97,7 +99,7 @@ Findings
        defines, and the master shares it.
      - ``+test=registers`` and every other bench run (both clocks at the stated phase),
        ``mbx_top`` sign-off timing of the ``s_axi_`` ports
-     - The registers run passes. Sign-off timing is not yet run.
+     - The registers run passes. Sign-off timing after the clock tree is not yet run.
    * - 8
      - Counting the plan's own entries gives about 10,000 flops at the top, and port, SRAM hold
        and scan hold buffers bring it to about 25,000 cells against the 17,000 estimated.
@@ -112,8 +114,9 @@ Findings
      - moderate
      - The sizes are restated. The slice outline is derived from the measured cell area at 52%
        utilization.
-     - First synthesis of ``mbx_slice`` (run S1) and the ``SKID_DEPTH`` chosen from it
-     - 55,815 cells, before the same fixes. ``SKID_DEPTH`` not yet chosen.
+     - Synthesis of ``mbx_slice`` (runs S1 and S10) and the ``SKID_DEPTH`` chosen from it
+     - ``SKID_DEPTH`` stays 4. The slice is 47,358 cells (run S10), about twice the plan's
+       25,000, and no depth from 2 to 6 comes near the 22,000 estimated.
    * - 10
      - A 20 um margin under the notch has 728 tracks on M4 and M6, and after the ECO four lanes
        and the AXI, clock, reset and scan nets need about 660 of them before any power strap.
@@ -138,7 +141,7 @@ Findings
      - A raised limit applies at once, and a lowered one waits until every counter of the queue
        is zero, shown as PENDING.
      - ``+test=credit``, message model run message-3 and its fault 2
-     - The model passes. ``+test=credit`` fails on a pop during a flush. Open.
+     - Passes.
    * - 13
      - The doorbell count falls only when the popped word's priority is known, so ``irq`` stays
        high two cycles after the last data leaves, and a handler that pops while ``irq`` is high
@@ -147,7 +150,7 @@ Findings
      - The interface specification states the tail (1 cycle, at most 2), and a handler stops on
        the remaining count in ``dq_data``.
      - ``+test=latency``
-     - Fails on its pop-visibility case. Open.
+     - Passes.
 
 The review found sound the message fields and the (128,120) code, the bank map, the main and
 overflow capacity against the credits, per-sender order, the credit merger's rate, the die and
@@ -181,8 +184,7 @@ Second review
      - The interface specification gives the software procedure for lowering a limit and says
        plainly that lowering without it can discard messages.
      - ``+test=credit``, message model run message-3
-     - Fixed in the specification. The model passes. ``+test=credit`` fails on a pop during a
-       flush.
+     - Fixed. Both pass.
    * - 3
      - Dropping a queue's contents would strand the credits and doorbell counts of the dropped
        messages, leave its overflow entries behind, and let admissions and pops meet a
@@ -191,21 +193,21 @@ Second review
        like normal pops. Admission to the queue is held and external pops wait until the queue
        is empty.
      - ``+test=credit``
-     - Fixed in the specification. The RTL still fails on a pop during a flush. Open.
+     - Fixed. Passes.
    * - 4
      - Skew between the ``clk`` and ``axi_clk`` pins eats into the timing of every path between
        the two clocks, and nothing bounded it.
      - The integration notes allow at most 20 ps of pin skew, and the SDC adds it to the setup
        and hold uncertainty of those paths.
      - ``mbx_top`` sign-off timing in ``func`` at the slow and fast corners
-     - Fixed. Not yet checked, because sign-off timing has not run after the clock tree.
+     - Fixed. Not yet run, because sign-off timing has not run after the clock tree.
    * - 5
      - A credit that is never returned (for example after an uncorrectable word) cannot be
        traced to its sender from a queue total.
      - Every sender's count is readable in SENDER_COUNT0 to 3, and RELEASE returns a credit and
        is ignored at zero.
      - ``+test=ecc``, ``+test=credit``
-     - Fixed. ``+test=ecc`` passes. ``+test=credit`` fails on a pop during a flush.
+     - Fixed. Both pass.
 
 
 Changes since the review
@@ -216,5 +218,12 @@ cycle to the ingress path, which is now 7 cycles against the bound of 8 and keep
 cycle instead of two. The two slice ports no longer admit to one queue or counter in the same
 cycle but take turns. The credit merger uses one least-recently-granted order over the lanes
 instead of 32 arbiters. The first synthesis also made the slice 137.43 um tall instead of 95 um,
-and the die grew to 590.22 x 405 um with it. These changes have not yet had a review of their
-own.
+and the die grew to 590.22 x 405 um with it.
+
+The bank rule has changed as well. The reviewed plan gave reads priority at a bank and let
+writes use the free cycles. Now a bank whose write buffer would be full with the cycle's staged
+words takes a write instead of a read for that cycle, at most every other cycle, and a
+forwarded read uses its own entry mux so that it no longer blocks a write. The contention-free
+pop latency is unchanged at 5 cycles. The change raised the workload run to the required rate.
+
+None of these changes has yet had a review of its own.

@@ -300,7 +300,7 @@ code word. When EN_A and EN_B are both set with equal bit numbers, the two flips
 The slave handles one access at a time. It raises a ready one ``axi_clk`` cycle after it sees
 the matching valid, and when a read and a write are both waiting it serves them in turn. A
 register write takes effect in the slice before its write response is issued. With ``rready``
-high, the R handshake comes 4 ``clk`` cycles after the AR handshake for ID and IRQ_STATUS and 6
+high, the R handshake comes 4 ``clk`` cycles after the AR handshake for ID and IRQ_STATUS and 7
 ``clk`` cycles after it for a queue register.
 
 
@@ -325,7 +325,7 @@ credit competes for the credit-return link.
    Last message's ``dq_valid`` to ``irq`` low  1 (max 2)  No new message for the queue.
    ``s_axi_bvalid`` of RELEASE to ``cr_valid`` max 12     The count was not zero. The credit may
                                                           also come before ``s_axi_bvalid``.
-   AXI address handshake to response           max 16     Counted in ``axi_clk`` cycles. The core
+   AXI address handshake to response           6 (max 16) Counted in ``axi_clk`` cycles. The core
                                                           domain is out of reset.
    =========================================== ========== ======================================
 
@@ -375,10 +375,19 @@ overflow entries too, and they lower credit and doorbell counts and return credi
 external pops. An uncorrectable word met by a flush sets ECC_ERR and returns no credit.
 
 While FLUSH_BUSY is set, admission to the queue is held (the slice port waits and nothing is
-discarded), and an external pop of the queue waits until the queue is empty and then returns
-empty. FLUSH_BUSY clears when the queue holds nothing, drains in flight included. Writing FLUSH
-to an empty queue sets FLUSH_BUSY for one cycle. Writing FLUSH while FLUSH_BUSY is set has no
-further effect.
+discarded). Every external pop of the queue that is handshaken at the slice's pop input while
+FLUSH_BUSY is set waits until the queue is empty and then returns empty.
+
+FLUSH_BUSY clears at the end of the first cycle that meets all of these conditions:
+
+- the queue holds nothing, drains in flight included,
+- no external pop of the queue is waiting in the slice,
+- the slice's ``pop_ready`` for the queue's lane was high in the cycle before.
+
+The last condition covers a pop that the top still holds in its pop stage while the slice is
+not ready. Pops of the queue that arrive every cycle therefore keep FLUSH_BUSY set, and
+admission held, until they stop. Writing FLUSH to an empty queue while its lane is idle sets
+FLUSH_BUSY for one cycle. Writing FLUSH while FLUSH_BUSY is set has no further effect.
 
 
 Changing the credit limit
@@ -441,6 +450,8 @@ Where requests meet
      - The decrement is applied first and stops at zero, then the increment, which saturates at 255.
    * - Two lanes of a slice reading one bank in one cycle
      - One lane reads and the other waits a cycle. The lanes take priority in turn.
+   * - A pop's bank read and a write to that bank, when the bank's write buffer would be full with the cycle's staged words
+     - The write takes the bank and the read waits a cycle, which is contention for the latency figures. A bank does this at most every other cycle, so reads are never starved. In every other case the read goes first.
    * - Credits of several lanes for one link
      - One credit a cycle. The lanes are served in least-recently-granted order, so a waiting credit is passed over at most 7 times.
    * - An AXI read and write waiting together
@@ -482,9 +493,9 @@ they may end in either order.
    ============= =============================== ===================================================
    Reset         Minimum low time                Ready outputs after the reset ends
    ============= =============================== ===================================================
-   ``rst_n``     8 ``clk`` cycles                ``ig_ready`` and ``pop_ready`` rise about 6 ``clk``
-                                                 edges after the rising edge of ``rst_n``, and
-                                                 within 12 cycles.
+   ``rst_n``     8 ``clk`` cycles                ``ig_ready`` rises about 6 ``clk`` edges after the
+                                                 rising edge of ``rst_n`` and ``pop_ready`` about
+                                                 5, both within 12 cycles.
    ``axi_rst_n`` 4 ``axi_clk`` cycles            The AXI readies rise within 12 ``clk`` cycles of
                                                  the later of the two resets' rising edges, once
                                                  every slice has left reset.
@@ -525,17 +536,19 @@ slice registers ``rst_n`` once more inside. All ports are on ``clk``.
    ``in_data``       in    256    Port *p* at [128\ *p*\ +127:128\ *p*], the ingress word with
                                   [127:125] zero and the slice's own number on [124:123].
    ``pop_valid``     in    2      Lane *j* requests a pop.
-   ``pop_ready``     out   2      Lane *j* can accept a pop.
+   ``pop_ready``     out   2      Lane *j* can accept a pop (registered).
    ``pop_queue``     in    4      Lane *j* at [2\ *j*\ +1:2\ *j*], lane-local queue.
    ``dq_valid``      out   2      Lane *j* answers one pop.
    ``dq_data``       out   256    Lane *j* at [128\ *j*\ +127:128\ *j*], the dequeue word.
    ``cr_valid``      out   2      Lane *j* credit stream offers a credit.
-   ``cr_ready``      in    2      The top takes lane *j*'s credit.
+   ``cr_ready``      in    2      The top takes lane *j*'s credit (registered in the top). It can be
+                                  low for a cycle while the top has room.
    ``cr_sender``     out   10     Lane *j* at [5\ *j*\ +4:5\ *j*], the sender to credit.
    ``cr_queue``      out   6      Lane *j* at [3\ *j*\ +2:3\ *j*], the local queue.
    ``irq``           out   8      Interrupt of local queue *i*.
    ``ov_req_valid``  out   1      Overflow request offered.
-   ``ov_req_ready``  in    1      The overflow store takes the request.
+   ``ov_req_ready``  in    1      The overflow store takes the request (registered in the top).
+                                  Never high in two cycles in a row.
    ``ov_req_drain``  out   1      1 for a drain read, 0 for a spill write.
    ``ov_req_queue``  out   3      Local queue.
    ``ov_req_entry``  out   4      Overflow entry of the queue.
@@ -543,8 +556,9 @@ slice registers ``rst_n`` once more inside. All ports are on ``clk``.
                                   queue's tail pointer here, which the top ignores.
    ``ov_req_data``   out   128    Code word of a spill. A drain repeats the last spill word here,
                                   which the top ignores.
-   ``ov_rsp_valid``  in    1      Drained word returned.
-   ``ov_rsp_ready``  out   1      The slice takes the drained word.
+   ``ov_rsp_valid``  in    1      Drained word returned. Every beat is a transfer.
+   ``ov_rsp_ready``  out   1      The slice takes the drained word. Falls only in the cycle after
+                                  a transfer.
    ``ov_rsp_queue``  in    3      Local queue, echoed from the request.
    ``ov_rsp_slot``   in    7      Reserved main slot, echoed from the request.
    ``ov_rsp_data``   in    128    Code word read from the overflow store.
@@ -563,9 +577,18 @@ comes two cycles after ``cfg_valid``, except for a RELEASE, which completes in t
 which it is applied. A release is applied in a cycle in which its lane has no credit of a pop
 to return.
 
+The top drives the slice's ``in_valid`` and ``pop_valid`` from a head register and uses
+``in_ready`` and ``pop_ready`` in the same cycle to advance it. These two readies must
+therefore come straight from a register in the slice.
+
 The overflow store serves each slice's requests in order. It writes and reads macro *k*\[1] at
 row {*k*\[0], queue[2:0], entry[3:0]} and answers every drain with one ``ov_rsp_valid`` beat that
-echoes the queue and the reserved slot. A spill gets no response. A slice can have up to 4
-drains in flight, and their responses come back in request order. The store keeps at most one
-drain read of each slice in its macro pipeline and holds one response register for each slice,
-and it serves the two slices that share a macro in turn.
+echoes the queue and the reserved slot. A spill gets no response. The store offers
+``ov_req_ready`` to one slice at most every other cycle, and it serves the two slices that share
+a macro in turn. After it takes a drain, it makes that slice no further offer until the drained
+word has been delivered, so a slice has at most one drain in flight at the store although the
+slice itself allows up to 4. A drained word comes back on the fourth edge after the request was
+taken at the earliest. The store raises ``ov_rsp_valid`` only when the slice is certain to take
+the word, so every beat is a transfer, and a slice receives at most one drained word every third
+cycle. In return the slice may lower ``ov_rsp_ready`` only in the cycle after a transfer. All of
+this is contention, and no latency bound applies to it.

@@ -33,23 +33,28 @@ pins on the north edge.
                          oldest first.
    Crossbar              A four-way round-robin allocator on each slice port. Port 0 of every Ingress strip.
                          slice takes links 0 to 3 and port 1 takes links 4 to 7.
-   Transport             A two-entry elastic stage on each of the eight slice ports.          Along the route.
+   Transport             A head register with one spare entry inside each crossbar port, on   Along the route.
+                         each of the eight slice ports. The slice input always comes from
+                         the head register.
    Overflow store        Two ``mbx_sram_256x128``, 16 entries for each queue (macro 0 holds   Hub.
                          queues 0 to 15). One ordered request channel from each slice and one
-                         response channel back. At most one drain read of each slice in the
-                         macro pipeline and one response register for each slice. The two
+                         response channel back. The ready to each slice is a register, and
+                         accepted requests are captured next to the macro. One drain of each
+                         slice in flight and one response register for each slice. The two
                          slices of a macro are served in turn.
-   Credit-return merger  A two-entry buffer on each lane's credit stream and one              Hub.
-                         least-recently-granted order over the eight lanes. A lane asks only
-                         for the link of its head credit, so the lanes of every link are
-                         served in turn.
+   Credit-return merger  A two-entry buffer with a registered ready on each lane's credit     Hub.
+                         stream and one least-recently-granted order over the eight lanes. A
+                         lane asks only for the link of its head credit, so the lanes of
+                         every link are served in turn.
    AXI4-Lite slave       On ``axi_clk``, with a register bus to the slices on ``clk``. An     Hub, at the notch
                          access crosses as a request held until its acknowledge is seen.      corner.
-   Output stages         A two-entry stage on every pop request, and a register on every      Next to their pins.
-                         dequeue lane, interrupt and credit-return link.
+                         Each slice's completion and read data are registered before the
+                         4:1 select.
+   Output stages         A head register with one spare entry on every pop request, and a     Next to their pins.
+                         register on every dequeue lane, interrupt and credit-return link.
    Reset                 One synchronizer for each domain, a two-cycle delay of the core      Hub.
-                         reset, and registered copies for each slice and each group of
-                         link and lane pins.
+                         reset, a registered copy for each slice, and three local copies for
+                         the south links, the west lanes and the east lanes.
    ===================== ==================================================================== ========================
 
 .. table:: Units of mbx_slice
@@ -57,14 +62,14 @@ pins on the north edge.
    ================= =========================================================================================
    Unit              Contents
    ================= =========================================================================================
-   Input skid        An ``mbx_fifo`` of ``SKID_DEPTH`` entries on each port (planned 4, accepted 2 to 6) and one
+   Input skid        An ``mbx_fifo`` of ``SKID_DEPTH`` entries on each port (4, see `Skid depth`_) and one
                      look-ahead register, so a port holds ``SKID_DEPTH`` + 1 words. The ready is registered.
    Admission         For both port heads in one cycle: the credit check, the choice of main store, spill or
                      hold, slot allocation, and the updates of the credit counters and the occupancy. Heads
                      that meet on one queue or counter take turns, port 0 first.
    Credit counters   One 4-bit count for each local queue and sender (256 counters).
-   Write buffers     Three entries for each bank. Reads have priority at a bank, and writes use the free
-                     cycles. The two lanes take turns when they read one bank.
+   Write buffers     Three entries for each bank. Reads have priority at a bank, with the one exception given
+                     below. The two lanes take turns when they read one bank.
    Banks             Four ``mbx_sram_256x128``. Slot *i* of local queue *q* is in bank (*i* + *q*) mod 4 at
                      row 32\ *q* + *i*/4, so a busy queue spreads over every bank. Each queue has 128 main
                      slots.
@@ -92,7 +97,16 @@ write buffer has fewer than two free entries. A port whose bank buffer is full i
 the admission logic is the fallback, within the 35% limit.
 
 A read compares its bank and row with the bank's buffered writes and takes the newest match,
-so a pop never returns a stale word while the new message still sits in a write buffer.
+so a pop never returns a stale word while the new message still sits in a write buffer. The
+forwarded word has its own entry mux, so a bank can write in every cycle in which it is not
+read. A bank whose write buffer would be full with the cycle's staged words takes a write
+instead of a read for that cycle, and the read waits one cycle. This happens at most every
+other cycle, so reads are never starved. The rule keeps a run of reads from holding up
+admission, and it leaves the contention-free pop latency unchanged.
+
+The top drives each slice input from a head register and uses the slice's ``in_ready`` and
+``pop_ready`` in the same cycle to advance that register. Both readies must therefore stay
+registered inside the slice.
 
 The doorbell applies an admission to its level count one cycle after the admission edge, so
 that the admission decision does not drive the level counts. The slice interrupt register is
@@ -112,7 +126,7 @@ each edge loads.
    ==== ================================================
    0    Ingress buffer
    1    Virtual output queue
-   2    Transport stage
+   2    Transport head register
    3    Slice input skid (slice boundary)
    4    Look-ahead register, with the head's counter read
    5    Admission (counters, occupancy, slot)
@@ -125,7 +139,7 @@ each edge loads.
    ==== ================================================
    Edge Loads
    ==== ================================================
-   0    Top pop stage
+   0    Top pop head register
    1    Slice pop input (slice boundary)
    2    Bank address, with the slot chosen
    3    Read data after the bank mux
@@ -169,14 +183,16 @@ Uniform traffic at 0.75 messages a link a cycle brings 6 messages a cycle to fou
 is 1.5 a slice and 0.75 a slice port. Pops at the same rate load each lane with 0.75 a cycle.
 The four single-port banks of a slice then see 1.5 writes and 1.5 reads a cycle, 0.75 of their
 capacity, and the three-entry write buffers absorb the cycles in which a read takes a bank.
+A bank whose buffer is about to fill takes the write instead of the read, which delays that
+read by one cycle.
 
 With registered ready and registered full flags, a virtual output queue freed by a grant is
 refilled one cycle later. A saturation estimate of the crossbar gave 1.47 messages a slice a
 cycle with two-entry ingress buffers and 1.66 with three, against 1.5 needed, and the credit
 merger reached 0.89 credits a lane a cycle against 0.75. These are model estimates. They leave
 out the admission waits described under `Units`_ (ports taking turns on one queue, port 1
-waiting on a shared bank or spill). The workload run of the testbench decides whether the
-design sustains 1.5, and its present result is given in the *Shiner-MBX Design Review*.
+waiting on a shared bank or spill). The workload run of the testbench decides, and on the
+current RTL it measures 1.518 enqueues and 1.512 dequeues a slice a cycle against 1.5.
 
 
 Ordering, credits and overflow
@@ -198,7 +214,11 @@ the credit limit beyond 4. With the default limit, 32 senders times 4 credits fi
 The spill and drain requests of one slice share one ordered channel, so a drain never
 overtakes the spill of the entry that it reads. Drains take the channel ahead of spills, and a
 spill waits while any queue of the slice has a drain due. The overflow store writes and reads
-macro *k*\[1] at row {*k*\[0], queue, entry} for slice *k*.
+macro *k*\[1] at row {*k*\[0], queue, entry} for slice *k*. Its ready to each slice and the
+macro inputs come from registers next to the macro. After taking a drain, the store makes that
+slice no further offer until the drained word is delivered, and it offers a drained word only
+when the slice is certain to take it. The interface specification gives the resulting rates of
+both channels. All of this is contention, with no latency bound.
 
 Two Murphi models check this protocol, and ``make model`` runs them. The message model has two
 senders, two queues, two main slots, one overflow slot and a limit of 2, and it includes a
@@ -229,18 +249,20 @@ two clocks are timed and not synchronized, and the AXI master shares ``axi_clk``
 carry the allowed pin skew between the two clocks as extra setup and hold uncertainty (see the
 *Shiner-MBX Integration Notes*, section Clocks). A register access crosses as a request that
 stays high until the acknowledge from the other side is seen, so each access moves exactly
-once whatever the phase. Each tree is built from its own port, and the AXI tree is balanced to
-the core tree at the registers that cross between them. In shift mode ``test_mode`` makes the
+once whatever the phase. The top registers each slice's answer before the select of the four
+slices, which adds one ``clk`` cycle to every slice register access. Each tree is built from
+its own port, and the AXI tree is balanced to the core tree at the registers that cross
+between them. In shift mode ``test_mode`` makes the
 ``mbx_clock_mux`` select ``clk`` for the AXI tree, so every chain shifts on one clock.
 
 Both resets are asynchronous at the pins and pass through an ``mbx_sync`` in their own domain.
 Every functional flop uses a synchronous reset, because the ASAP7 scan flops have no
 asynchronous reset. The core reset is delayed by two cycles after its synchronizer, and the
 AXI slave watches the undelayed reset, so it closes its channels before any core register is
-cleared. Registered copies of the delayed reset sit next to the link pins, the lane pins and
-each slice, and the slice registers its copy again. ``ig_ready``, ``pop_ready`` and the AXI
-readies are their registered values gated by the reset register, so none of them is high on
-the first reset edge. Both clocks run during reset, and every clock gate's enable is forced on
+cleared. Three local copies of the delayed reset sit next to the south link pins, the west
+lane pins and the east lane pins, one copy sits next to each slice, and the slice registers
+its copy again. ``ig_ready``, ``pop_ready`` and the AXI readies are their registered values
+gated by a reset register, so none of them is high on the first reset edge. Both clocks run during reset, and every clock gate's enable is forced on
 while its domain is in reset so that gated registers see the reset. The effect of each reset
 and the minimum lengths are given in the interface specification.
 
@@ -450,34 +472,58 @@ The budget is the slice's input or output delay, with a minimum of 0, and the sa
 modes. The slice's part is 915 ps less the budget, and it must hold a port buffer, a short wire
 and either the setup or the clock-to-output of the boundary register.
 
-Figures from the first synthesis
---------------------------------
+Measured sizes
+--------------
 
 The sizes above began as planning figures (25,000 cells a slice and 25,000 at the top, against
 the requirements' estimates of 22,000 and 17,000), raised for the buffering that throughput
 needs and for the hold and port buffers that the kit forces. The first flow synthesis counted
-55,815 cells in the slice (run S1) and 39,772 in the top (run T1). These are the first counts,
-made before the fixes to the elastic buffer and to the cell mapping, and the next synthesis will
-change them. Until then the specification carries 39,772 cells as the top's planned size. Both
-counts are within the synthesis size limits of sign-off (66,000 cells for the slice and 51,000
-for the top). The ECO's allowance of 10% of the top's cells is taken on the measured count.
+55,815 cells in the slice (run S1) and 39,772 in the top (run T1), before the fixes to the
+elastic buffer and to the cell mapping. The flow now counts 47,358 cells in the slice at
+``SKID_DEPTH`` 4 (run S10). The requirements' estimate of 22,000 cells a slice is therefore not
+met, and the slice is about twice the plan's 25,000. The outline still follows the cell area of
+run S1. Until the next synthesis of the top, the specification carries 39,772 cells as the
+top's planned size. Both levels are within the synthesis size limits of sign-off (66,000 cells
+for the slice and 51,000 for the top). The ECO's allowance of 10% of the top's cells is taken
+on the measured count.
 
-.. table:: Measured at the first synthesis
+.. table:: Measured sizes
 
-   ==================================== ==========================
+   ==================================== ===================================================
    Figure                               Value
-   ==================================== ==========================
-   ``mbx_slice`` cells                  55,815 (run S1)
-   ``mbx_slice`` flops                  not yet measured
+   ==================================== ===================================================
+   ``mbx_slice`` cells                  47,358 (run S10), 55,815 at the first synthesis
+                                        (run S1)
+   ``mbx_slice`` flops                  7,045 at depth 4 in an earlier RTL (run S9)
    ``mbx_slice`` cell area              6,885 um2 (run S1)
-   Cells for each ``SKID_DEPTH`` step   not yet measured
-   ``SKID_DEPTH`` chosen                not yet measured
+   Cells for each ``SKID_DEPTH`` step   about 335 on average from 2 to 6 (run S9)
+   ``SKID_DEPTH`` chosen                4
    ``mbx_top`` cells                    39,772 (run T1)
    ``mbx_top`` flops                    not yet measured
    ``mbx_top`` cell area                not yet measured
    Cells the ECO may add or move (10%)  not yet measured
-   ==================================== ==========================
+   ==================================== ===================================================
 
+Skid depth
+----------
+
+``SKID_DEPTH`` stays at its default of 4. A deeper skid buys little. At depth 6 an earlier RTL
+reached only 1.468 to 1.483 enqueues a slice a cycle for about 880 more cells, while the
+current RTL at depth 4 sustains the required rate (see `Throughput`_). No depth in the accepted
+range of 2 to 6 comes near the requirements' estimate of 22,000 cells either, as the plain
+Yosys counts of an earlier RTL (run S9) show, and the flow's own counts are higher still.
+
+.. table:: Slice cells by SKID_DEPTH, plain Yosys count (run S9)
+
+   ========== ======
+   Depth      Cells
+   ========== ======
+   2          30,759
+   3          30,623
+   4          31,262
+   5          31,742
+   6          32,097
+   ========== ======
 
 Interface ECO
 =============
