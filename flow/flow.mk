@@ -9,20 +9,48 @@ SIGNOFF ?= signoff
 FLOW_LIB := flow/lib/platform.tcl flow/lib/procs.tcl
 FLOW_PROGRESS := grep --line-buffered -E '^([a-z_]+: |FAIL|PASS|\[ERROR|Error)'
 
-.PHONY: ci-flow
+.PHONY: ci-flow check-flow-bad views-mbx_slice FORCE
 .SECONDARY:
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+# RTL of each level, as its design description lists it
+rtl_mbx_top := $(shell jq -r '.files[]' design.json)
+rtl_mbx_slice := $(shell jq -r '.files[]' designs/mbx_slice.json)
+
+# Views of the hardened slice, which the top reads from its floorplan on
+slice_views := $(addprefix $(FLOW_BUILD)/mbx_slice/views/,mbx_slice.lef mbx_slice_SS.lib mbx_slice_TT.lib mbx_slice_FF.lib)
+blocks_mbx_top := $(slice_views)
+blocks_mbx_slice :=
+corner_SS := slow
+corner_TT := typical
+corner_FF := fast
+
+# Rewrite a stage's stamp only when the md5 of its input files or settings
+# changes, so that a new checkout with new file dates rebuilds nothing. The
+# recipe runs under make -n too, so that a dry run shows only real work.
+define stamp
++@mkdir -p $(@D); { md5sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
 
 # Synthesize
 synth-%: $(FLOW_BUILD)/%/1_synth.v ;
 
-$(FLOW_BUILD)/%/1_synth.v: flow/lib/synth.tcl flow/lib/platform.tcl flow/%/setup.tcl $(wildcard rtl/*.sv)
+$(FLOW_BUILD)/%/1_synth.hash: flow/lib/synth.tcl flow/lib/platform.tcl flow/%/setup.tcl $$(rtl_$$*) FORCE
+	$(call stamp)
+
+$(FLOW_BUILD)/%/1_synth.v: $(FLOW_BUILD)/%/1_synth.hash
 	@mkdir -p $(@D)/logs
 	LEVEL=$* BUILD_DIR=$(FLOW_BUILD) $(YOSYS) -q -l $(@D)/logs/1_synth.log -c flow/lib/synth.tcl
 
 # Floorplan, with scan flops, macros, pins, taps and the power grid
 floorplan-%: $(FLOW_BUILD)/%/2_floorplan.odb ;
 
-$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl $(FLOW_LIB) flow/%/setup.tcl constraints/%/func.sdc
+$(FLOW_BUILD)/%/2_floorplan.hash: flow/lib/floorplan.tcl flow/%/floorplan.tcl $(FLOW_LIB) flow/%/setup.tcl constraints/%/func.sdc FORCE
+	$(call stamp)
+
+$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v $(FLOW_BUILD)/%/2_floorplan.hash $$(blocks_$$*)
 	@mkdir -p $(@D)/logs
 	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/2_floorplan.log flow/lib/floorplan.tcl \
@@ -31,10 +59,32 @@ $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v flow/lib/floorplan.tc
 # Place, timing driven, and repair
 place-%: $(FLOW_BUILD)/%/3_place.odb ;
 
-$(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/2_floorplan.odb flow/lib/place.tcl $(FLOW_LIB) flow/%/setup.tcl constraints/%/func.sdc
+$(FLOW_BUILD)/%/3_place.hash: flow/lib/place.tcl $(FLOW_LIB) flow/%/setup.tcl constraints/%/func.sdc FORCE
+	$(call stamp,REPAIR_TIMING=$(REPAIR_TIMING))
+
+$(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_BUILD)/%/3_place.hash
 	@mkdir -p $(@D)/logs
 	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) REPAIR_TIMING=$(REPAIR_TIMING) \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/3_place.log flow/lib/place.tcl \
+	  | { $(FLOW_PROGRESS) || true; }
+
+# Write the slice's abstract and one timing model a corner, each in a
+# session of its own, from the placed slice until it is routed
+views-mbx_slice: $(slice_views)
+
+$(FLOW_BUILD)/mbx_slice/views.hash: flow/lib/views.tcl flow/lib/abstract.tcl $(FLOW_LIB) flow/mbx_slice/setup.tcl constraints/mbx_slice/func.sdc FORCE
+	$(call stamp)
+
+$(FLOW_BUILD)/mbx_slice/views/mbx_slice.lef: $(FLOW_BUILD)/mbx_slice/3_place.odb $(FLOW_BUILD)/mbx_slice/views.hash
+	@mkdir -p $(FLOW_BUILD)/mbx_slice/logs
+	set -o pipefail; LEVEL=mbx_slice BUILD_DIR=$(FLOW_BUILD) \
+	  $(OPENROAD) -no_init -exit -log $(FLOW_BUILD)/mbx_slice/logs/views_lef.log flow/lib/abstract.tcl \
+	  | { $(FLOW_PROGRESS) || true; }
+
+$(FLOW_BUILD)/mbx_slice/views/mbx_slice_%.lib: $(FLOW_BUILD)/mbx_slice/3_place.odb $(FLOW_BUILD)/mbx_slice/views.hash
+	@mkdir -p $(FLOW_BUILD)/mbx_slice/logs
+	set -o pipefail; LEVEL=mbx_slice BUILD_DIR=$(FLOW_BUILD) CORNER=$(corner_$*) \
+	  $(OPENROAD) -no_init -exit -log $(FLOW_BUILD)/mbx_slice/logs/views_$*.log flow/lib/views.tcl \
 	  | { $(FLOW_PROGRESS) || true; }
 
 # Draw the placed level for the documents
@@ -59,6 +109,22 @@ check-floorplan-bad: $(FLOW_BUILD)/mbx_slice/3_place.odb scripts/check_floorplan
 	    echo "FAIL: $$case did not fail the floorplan check"; exit 1; \
 	  fi; \
 	  echo "check-floorplan-bad: $$case failed as expected"; \
+	done
+
+# Show that the flow's own checks stop it on a damaged copy of the slice floorplan
+check-flow-bad: $(FLOW_BUILD)/mbx_slice/2_floorplan.odb flow/lib/check_damaged.tcl $(FLOW_LIB)
+	@for case in tests/cases/flow_bad_*.tcl; do \
+	  echo "check-flow-bad: $$case must stop the flow"; \
+	  log=$(FLOW_BUILD)/mbx_slice/logs/$$(basename $$case .tcl).log; \
+	  if LEVEL=mbx_slice BUILD_DIR=$(FLOW_BUILD) CASE=$$case \
+	    $(OPENROAD) -no_init -exit flow/lib/check_damaged.tcl > $$log 2>&1; then \
+	    tail -n 3 $$log; echo "FAIL: $$case passed the flow's checks"; exit 1; \
+	  fi; \
+	  if ! grep -q '^FAIL: ' $$log; then \
+	    tail -n 5 $$log; echo "FAIL: $$case stopped without the flow's message"; exit 1; \
+	  fi; \
+	  grep -m 3 -E '^(FAIL|supply|Warning: There)' $$log; \
+	  echo "check-flow-bad: $$case stopped the flow as expected"; \
 	done
 
 # Check the constraints and taps of a placed level before routing

@@ -34,6 +34,19 @@ set targets {
     pin_layers {west {M4 M6} south {M5}}
     max_routing_layer M6
     supply_pin_layer M6
+    max_supply_layer M6
+  }
+  mbx_top {
+    min_halo 2.0
+    aspect_ratio {1.8 2.2}
+    slice_orientations {u_slice_0 R0 u_slice_1 MX u_slice_2 MY u_slice_3 MY}
+    sram_orientation MY
+    max_channel 12.0
+    pin_sides {ig_* south pop_* {west east} dq_* {west east} cr_* north irq* north s_axi_* notch clk notch axi_clk notch rst_n notch axi_rst_n notch test_mode notch scan_* notch}
+    pin_layers {south {M5} north {M5} notch {M5} west {M4 M6} east {M4 M6}}
+    max_routing_layer M7
+    supply_pin_layer M9
+    max_supply_layer M9
   }
 }
 if {![dict exists $targets $level]} {
@@ -43,15 +56,17 @@ if {![dict exists $targets $level]} {
 set target [dict get $targets $level]
 
 # Compare the flow's settings with the targets
-verdict "setting utilization" [expr {abs($core_utilization - [dict get $target utilization]) < 1e-6}] "$core_utilization"
+if {$level eq "mbx_slice"} {
+  verdict "setting utilization" [expr {abs($core_utilization - [dict get $target utilization]) < 1e-6}] "$core_utilization"
+  verdict "setting bank orientations" [expr {[list {*}$bank_orientations] eq [list {*}[dict get $target bank_orientations]]}] "$bank_orientations"
+}
 verdict "setting halo" [expr {$macro_halo >= [dict get $target min_halo]}] "$macro_halo um"
-verdict "setting bank orientations" [expr {[list {*}$bank_orientations] eq [list {*}[dict get $target bank_orientations]]}] "$bank_orientations"
 verdict "setting pin sides" [expr {[list {*}$pin_sides] eq [list {*}[dict get $target pin_sides]]}] "[expr {[llength $pin_sides] / 2}] interfaces"
 verdict "setting pin layers" [expr {[list {*}$pin_layers] eq [list {*}[dict get $target pin_layers]]}] "$pin_layers"
 verdict "setting routing layers" [expr {$max_routing_layer eq [dict get $target max_routing_layer]}] "$min_routing_layer to $max_routing_layer"
 verdict "setting supply pins" [expr {$supply_pin_layer eq [dict get $target supply_pin_layer]}] "$supply_pin_layer"
 
-# Measure utilization: cells, taps and macros over the core
+# Sort instances into macros and cells, and sum their area
 set used 0.0
 set macros {}
 set cells {}
@@ -64,40 +79,103 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {$used / $core_area}]
-verdict "utilization" [expr {abs($utilization - $core_utilization) <= [dict get $target utilization_tolerance]}] \
-  [format "%.1f%% against %.0f%% +/- %.0f" [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * [dict get $target utilization_tolerance]}]]
 
-# Sort the banks into rows by height
-set row_floor [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
-set row_ceiling [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMin}]]
-verdict "bank count" [expr {[llength $macros] == 4}] "[llength $macros] banks"
-verdict "bank rows" [expr {$row_floor < $row_ceiling}] "rows at [expr {$row_floor / double($units)}] and [expr {$row_ceiling / double($units)}] um"
+# Measure utilization and check the banks
+if {$level eq "mbx_slice"} {
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set utilization [expr {$used / $core_area}]
+  verdict "utilization" [expr {abs($utilization - $core_utilization) <= [dict get $target utilization_tolerance]}] \
+    [format "%.1f%% against %.0f%% +/- %.0f" [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * [dict get $target utilization_tolerance]}]]
 
-# Check each bank's orientation, its pins facing the channel and the north edge
-set channel_floor [tcl::mathfunc::max {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] == $row_floor ? [[$inst getBBox] yMax] : 0}}]]
-foreach inst $macros {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] == $row_ceiling ? "north" : "south"}]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      lappend pins [[$iterm getBBox] yMin]
+  # Sort the banks into rows by height
+  set row_floor [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+  set row_ceiling [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+  verdict "bank count" [expr {[llength $macros] == 4}] "[llength $macros] banks"
+  verdict "bank rows" [expr {$row_floor < $row_ceiling}] "rows at [expr {$row_floor / double($units)}] and [expr {$row_ceiling / double($units)}] um"
+
+  # Check each bank's orientation, its pins facing the channel and the north edge
+  set channel_floor [tcl::mathfunc::max {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] == $row_floor ? [[$inst getBBox] yMax] : 0}}]]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] == $row_ceiling ? "north" : "south"}]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend pins [[$iterm getBBox] yMin]
+      }
+    }
+    set pin_y [expr {[tcl::mathop::+ {*}$pins] / double([llength $pins])}]
+    set facing [expr {$row eq "north" ? abs($pin_y - [$box yMin]) < $units : abs($pin_y - [$box yMax]) < $units}]
+    verdict "orientation [$inst getName]" [expr {[$inst getOrient] eq [dict get $bank_orientations $row]}] "$row row, [$inst getOrient]"
+    verdict "pins face the channel [$inst getName]" $facing "$row row, pins at [format %.2f [expr {$pin_y / $units}]] um"
+    if {$row eq "north"} {
+      verdict "north edge [$inst getName]" [expr {[$core yMax] - [$box yMax] < $units}] "top at [expr {[$box yMax] / double($units)}] um"
     }
   }
-  set pin_y [expr {[tcl::mathop::+ {*}$pins] / double([llength $pins])}]
-  set facing [expr {$row eq "north" ? abs($pin_y - [$box yMin]) < $units : abs($pin_y - [$box yMax]) < $units}]
-  verdict "orientation [$inst getName]" [expr {[$inst getOrient] eq [dict get $bank_orientations $row]}] "$row row, [$inst getOrient]"
-  verdict "pins face the channel [$inst getName]" $facing "$row row, pins at [format %.2f [expr {$pin_y / $units}]] um"
-  if {$row eq "north"} {
-    verdict "north edge [$inst getName]" [expr {[$core yMax] - [$box yMax] < $units}] "top at [expr {[$box yMax] / double($units)}] um"
+  verdict "channel" [expr {$row_ceiling - $channel_floor >= 2 * $macro_halo * $units}] \
+    "[format %.2f [expr {($row_ceiling - $channel_floor) / double($units)}]] um between rows"
+}
+
+# Check the L outline, six corners with exactly one inside the bounding box
+if {$level eq "mbx_top"} {
+  set outline [$block getDieAreaPolygon]
+  set vertices [$outline getPoints]
+  set points {}
+  for {set index 0} {$index < [$vertices size]} {incr index} {
+    set point [$vertices get $index]
+    lappend points [list [$point getX] [$point getY]]
+  }
+  set points [lsort -unique $points]
+  set inner [lsearch -all -inline -not -regexp $points "^(0|[$die xMax]) |^\\S+ (0|[$die yMax])\$"]
+  verdict "outline" [expr {[llength $points] == 6 && [llength $inner] == 1}] "[llength $points] corners"
+
+  # Check that the router's notch takes the northeast quarter
+  lassign [lindex $inner 0] notch_x notch_y
+  if {[llength $inner] == 1} {
+    set notch_ok [expr {abs($notch_x - [$die xMax] / 2.0) < 0.05 * [$die xMax] && abs($notch_y - [$die yMax] / 2.0) < 0.05 * [$die yMax]}]
+    set notch_ok [expr {$notch_ok && [lsearch $points [list [$die xMax] [$die yMax]]] < 0}]
+    verdict "notch" $notch_ok [format "northeast of %.2f %.2f um" [expr {$notch_x / double($units)}] [expr {$notch_y / double($units)}]]
+  }
+
+  # Check the width against the height
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  lassign [dict get $target aspect_ratio] low high
+  verdict "aspect ratio" [expr {$ratio >= $low && $ratio <= $high}] [format "%.2f x %.2f um, %.2f against %s to %s" \
+    [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}] $ratio $low $high]
+
+  # Check each slice's orientation and the channels between neighbours
+  set slice_boxes {}
+  foreach {name orientation} [dict get $target slice_orientations] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      verdict "slice $name" 0 "missing"
+      continue
+    }
+    verdict "orientation $name" [expr {[$inst getOrient] eq $orientation}] "[$inst getOrient], wanted $orientation"
+    set box [$inst getBBox]
+    dict set slice_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set max_channel [expr {round([dict get $target max_channel] * $units)}]
+  foreach {first second gap} {u_slice_0 u_slice_2 x u_slice_2 u_slice_3 x u_slice_0 u_slice_1 y} {
+    if {![dict exists $slice_boxes $first] || ![dict exists $slice_boxes $second]} {
+      continue
+    }
+    set distance [expr {$gap eq "x" ? [lindex [dict get $slice_boxes $second] 0] - [lindex [dict get $slice_boxes $first] 2] :
+      [lindex [dict get $slice_boxes $second] 1] - [lindex [dict get $slice_boxes $first] 3]}]
+    verdict "channel $first $second" [expr {$distance >= 0 && $distance <= $max_channel}] \
+      [format "%.2f um" [expr {$distance / double($units)}]]
+  }
+
+  # Check the overflow SRAMs' orientation
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "mbx_slice"} {
+      continue
+    }
+    verdict "orientation [$inst getName]" [expr {[$inst getOrient] eq [dict get $target sram_orientation]}] "[$inst getOrient]"
   }
 }
-verdict "channel" [expr {$row_ceiling - $channel_floor >= 2 * $macro_halo * $units}] \
-  "[format %.2f [expr {($row_ceiling - $channel_floor) / double($units)}]] um between rows"
 
-# Check the keep-out around every bank
+# Check the keep-out around every macro
 set halo [expr {round($macro_halo * $units)}]
 set intruders 0
 foreach inst $cells {
@@ -110,7 +188,7 @@ foreach inst $cells {
     }
   }
 }
-verdict "keep-out" [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a bank"
+verdict "keep-out" [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
 
 # Check each pin's edge and layer against its interface
 set wrong_side 0
@@ -129,14 +207,20 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  set side ""
+  set sides {}
   foreach {pattern edge} $pin_sides {
     if {[string match $pattern $name]} {
-      set side $edge
+      set sides $edge
       break
     }
   }
-  if {$side eq ""} {
+
+  # Hold lanes 0 to 3 to the west and lanes 4 to 7 to the east
+  if {[llength $sides] > 1 && [regexp {^(pop_valid|pop_ready|dq_valid|pop_queue|dq_data)\[(\d+)\]$} $name -> bus bit]} {
+    set lane [expr {$bit / [dict get {pop_valid 1 pop_ready 1 dq_valid 1 pop_queue 2 dq_data 128} $bus]}]
+    set sides [lindex $sides [expr {$lane >= 4}]]
+  }
+  if {$sides eq ""} {
     incr unmatched
     puts "check_floorplan: pin $name belongs to no interface"
     continue
@@ -149,11 +233,19 @@ foreach bterm [$block getBTerms] {
       if {[$box xMax] >= [$die xMax]} { lappend edges east }
       if {[$box yMin] <= [$die yMin]} { lappend edges south }
       if {[$box yMax] >= [$die yMax]} { lappend edges north }
-      if {$side ni $edges} {
+      if {[info exists notch_y] && abs([$box yMax] - $notch_y) <= 1 && [$box xMin] >= $notch_x} { lappend edges notch }
+      set side ""
+      foreach wanted $sides {
+        if {$wanted in $edges} {
+          set side $wanted
+        }
+      }
+      if {$side eq ""} {
         incr wrong_side
         if {$wrong_side <= 10} {
-          puts "check_floorplan: pin $name on '$edges', wanted $side"
+          puts "check_floorplan: pin $name on '$edges', wanted $sides"
         }
+        continue
       }
       if {$layer ni [dict get $pin_layers $side]} {
         incr wrong_layer
@@ -168,8 +260,8 @@ verdict "pin interfaces" [expr {$unmatched == 0}] "$unmatched pins outside every
 verdict "pin sides" [expr {$wrong_side == 0}] "$wrong_side pins on the wrong edge"
 verdict "pin layers" [expr {$wrong_layer == 0}] "$wrong_layer pins on the wrong layer"
 
-# Check that no supply wire lies above the top routing layer
-set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]
+# Check that no supply wire lies above the top supply layer
+set top_level [[[$block getTech] findLayer [dict get $target max_supply_layer]] getRoutingLevel]
 set high 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -188,7 +280,7 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict "routing layers" [expr {$high == 0}] "$high supply shapes above $max_routing_layer"
+verdict "supply layers" [expr {$high == 0}] "$high supply shapes above [dict get $target max_supply_layer]"
 
 # Check that every flop is a scan flop with its enable from the scan enable port
 set plain 0

@@ -21,12 +21,22 @@ progress place "start global placement"
 set timing_weights [expr {$place_timing_driven ? "-timing_driven" : ""}]
 global_placement {*}$timing_weights -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
-report_stage 3_global_place
+
+# Report the placement before repair, which a check-only run skips to save a
+# full timing update
+if {$::env(REPAIR_TIMING)} {
+  report_stage 3_global_place
+}
 
 # Repair slew, capacitance and fanout
 progress place "start design repair"
 repair_design
-detailed_placement
+progress place "start legalization"
+if {[info exists legalize_displacement]} {
+  detailed_placement -max_displacement $legalize_displacement
+} else {
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Repair setup, unless the run only checks the placement
@@ -39,6 +49,7 @@ if {$::env(REPAIR_TIMING)} {
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
+progress place "start checks"
 
 # Check the placed design
 check_macros

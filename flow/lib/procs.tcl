@@ -6,7 +6,7 @@ proc flow_fail {message} {
   exit 1
 }
 
-# Read the kit and macro views at one corner (corner: slow, fast or typical; vts: flavor list; masters: macro names)
+# Read the kit, macro and hardened block views at one corner (corner: slow, fast or typical; vts: flavor list; masters: macro names)
 proc load_kit {corner vts masters} {
   read_lef $::tech_lef
   foreach file [platform_cell_lefs $vts] {
@@ -15,11 +15,17 @@ proc load_kit {corner vts masters} {
   foreach master $masters {
     read_lef [lindex [platform_macro_views $master] 0]
   }
+  foreach file $::block_lefs {
+    read_lef $file
+  }
   foreach file [platform_liberty $corner $vts] {
     read_liberty $file
   }
   foreach master $masters {
     read_liberty [lindex [platform_macro_views $master] 1]
+  }
+  if {[dict size $::block_liberty]} {
+    read_liberty [dict get $::block_liberty $corner]
   }
 }
 
@@ -38,13 +44,30 @@ proc read_constraints {file} {
   puts "constraints: read $file"
 }
 
-# Stop on unconstrained endpoints, unclocked registers and loops (no arguments)
+# Stop on unconstrained endpoints, unclocked registers, loops and outputs without a delay (no arguments)
 proc check_constrained {} {
   utl::teeStringBegin
   set clean [check_setup -verbose]
   set log [utl::teeStringEnd]
   if {!$clean} {
     flow_fail "timing setup is incomplete:\n$log"
+  }
+
+  # Find outputs without a delay in the constraints as read, since
+  # check_setup passes an output port that has none
+  set file $::out/reports/constraints_as_read.sdc
+  write_sdc -no_timestamp $file
+  set handle [open $file]
+  set delayed [regexp -all -inline -line {^set_output_delay .*\[get_ports \{(.*)\}\]$} [read $handle]]
+  close $handle
+  set loose {}
+  foreach port [get_ports -filter "direction == output"] {
+    if {[lsearch -exact $delayed [get_full_name $port]] < 0} {
+      lappend loose [get_full_name $port]
+    }
+  }
+  if {[llength $loose]} {
+    flow_fail "[llength $loose] outputs have no output delay: [lrange $loose 0 9]"
   }
   puts "constraints: every endpoint is constrained"
 }

@@ -17,11 +17,30 @@ foreach file $liberty_files {
   read_liberty -lib -overwrite $file
 }
 
-# Elaborate, loading each module from its own file. Raise the loop limit,
-# since the check-bit loops of the ECC code unroll past the default 4,000.
+# Elaborate, loading each module from its own file, with hardened blocks as
+# black boxes. Raise the loop limit, since the check-bit loops of the ECC code
+# unroll past the default 4,000.
+set blackbox_args {}
+foreach master $block_masters {
+  lappend blackbox_args --blackboxed-module $master
+}
 read_slang --top $design_name --no-implicit-memories --ignore-assertions --keep-hierarchy \
-  --unroll-limit 100000 -y rtl --libext .sv $design_top_file
+  --unroll-limit 100000 {*}$blackbox_args -y rtl --libext .sv $design_top_file
 hierarchy -check -top $design_name
+
+# Strip the parameters that the elaborator leaves on black-box instances,
+# because the timer rejects a parameter on a Liberty cell
+foreach master $block_masters {
+  tee -q -o $out/blackbox_$master.il dump $design_name/t:$master
+  set handle [open $out/blackbox_$master.il]
+  set names [lsort -unique [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $handle]]]
+  close $handle
+  set names [lsearch -all -inline -not -glob $names *parameter*]
+  foreach name $names {
+    setparam -unset $name $design_name/t:$master
+  }
+  puts "synth: $master is a black box, [llength $names] parameters stripped"
+}
 
 # Keep each unit under the top whole, so cells can be counted by unit
 setattr -mod -set keep_hierarchy 1 $design_name/c:* %M A:blackbox %d

@@ -6,6 +6,11 @@ set design_top_file rtl/mbx_slice.sv
 set macro_masters {fakeram_256x128}
 set constraint_files {func constraints/mbx_slice/func.sdc shift constraints/mbx_slice/shift.sdc}
 
+# No hardened blocks inside
+set block_masters {}
+set block_lefs {}
+set block_liberty {}
+
 # Synthesis
 set clock_period_ps 943
 set synth_vts {LVT RVT}

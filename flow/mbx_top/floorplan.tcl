@@ -68,10 +68,23 @@ set slice_places [list \
   [list $west_margin $slice1_y MX] \
   [list [expr {$west_margin + $slice_width + $channel}] $strip_height MY] \
   [list [expr {$west_margin + 2 * ($slice_width + $channel)}] $strip_height MY]]
+# Place each slice with its pins on the top's tracks. place_macro finds no
+# such height for the mirrored slice 1 with the present slice height
+# (MPL-0005), so that slice is placed at its nominal corner instead and its
+# M6 pins stay off the tracks until the slice height is chosen for it.
 foreach slice [instances_of mbx_slice] place $slice_places {
   lassign $place x y orientation
-  place_macro -macro_name [$slice getName] -location [list $x $y] -orientation $orientation
-  puts "floorplan: [$slice getName] at $x $y $orientation"
+  if {[catch {place_macro -macro_name [$slice getName] -location [list $x $y] -orientation $orientation} message]} {
+    $slice setOrient $orientation
+    $slice setLocation 0 0
+    set box [$slice getBBox]
+    $slice setLocation [expr {round($x * $units) - [$box xMin]}] [expr {round($y * $units) - [$box yMin]}]
+    $slice setPlacementStatus FIRM
+    puts "floorplan: [$slice getName] placed off the M6 tracks ($message)"
+  }
+  set box [$slice getBBox]
+  puts [format "floorplan: %s at %.3f %.3f %s" [$slice getName] [expr {[$box xMin] / double($units)}] \
+    [expr {[$box yMin] / double($units)}] $orientation]
 }
 
 # Stack the overflow SRAMs on the west edge of the hub, pins facing east into the hub.

@@ -1,0 +1,11 @@
+# Block abstract
+
+set level $::env(LEVEL)
+set out $::env(BUILD_DIR)/$level
+file mkdir $out/views
+source flow/$level/setup.tcl
+
+# Write the outline, pins and supply straps of the placed block
+read_db $out/3_place.odb
+write_abstract_lef -bloat_occupied_layers $out/views/$design_name.lef
+puts "abstract: wrote $out/views/$design_name.lef"

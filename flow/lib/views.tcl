@@ -1,0 +1,68 @@
+# Block timing model
+
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set out $::env(BUILD_DIR)/$level
+file mkdir $out/views $out/reports
+source flow/lib/platform.tcl
+source flow/lib/procs.tcl
+source flow/$level/setup.tcl
+
+# Read the placed block with one corner loaded. With several corners in one
+# session, the fast model takes the slow clock to output and hides hold.
+load_kit $corner $place_vts $macro_masters
+read_db $out/3_place.odb
+set_routing $min_routing_layer $max_routing_layer
+set tag [dict get $corner_tags $corner]
+progress views "$design_name read at the $corner corner"
+
+# Drop the input drivers, derates and uncertainty from the main mode's
+# constraints. The model would count the driver's delay into every arc, and
+# the top applies its own derates and uncertainty to the model's arcs.
+set handle [open [dict get $constraint_files func]]
+set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)}]
+close $handle
+set model_sdc $out/views/model_$tag.sdc
+set handle [open $model_sdc w]
+puts $handle [join $lines \n]
+close $handle
+read_constraints $model_sdc
+
+# Write the model from placement parasitics
+estimate_parasitics -placement
+set model $out/views/${design_name}_$tag.lib
+write_timing_model -library_name ${design_name}_$tag -cell_name $design_name $model
+
+# Find outputs that the block ties to a constant, through buffers if any
+set constants {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  while {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIELO* $master] || [string match TIEHI* $master]} {
+      dict set constants [$bterm getName] [expr {[string match TIEHI* $master] ? 1 : 0}]
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Give those outputs their value as a function, because the model has no arc
+# for them and the top would report their loads as unconstrained endpoints
+set handle [open $model]
+set text [read $handle]
+close $handle
+dict for {name value} $constants {
+  set text [string map [list "pin(\"$name\") \{\n" "pin(\"$name\") \{\n      function : \"$value\";\n"] $text]
+}
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
+progress views "wrote $model, [dict size $constants] constant outputs"
