@@ -11,15 +11,15 @@ include flow/flow.mk
 
 .PHONY: all ci function-mbx_top function-mbx_slice early-top model signoff
 
-all: place-mbx_slice
+all: place-mbx_top
 
 # Run the landing checks
 ci: REPAIR_TIMING = 0
 ci: function-mbx_top function-mbx_slice ci-flow early-mbx_slice early-top
 
-# Check the lock, design description and bench of a level
+# Check the lock, design description, bench and mutants of a level
 function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(OUT)/function_$*
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(OUT)/function_$*
 
 # Check the top's constraints on its synthesized netlist
 early-top: $(FLOW_BUILD)/mbx_top/1_synth.v

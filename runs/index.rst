@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run that decided something, in order. Placement timing is at the SS corner with OCV
+derates, 28 ps setup uncertainty, scan flip-flops and clock gates in, and ideal clocks. Hold
+is not repaired before the clock tree, global routing and detailed routing have not been run
+yet, so the overflow and DRC columns are empty. Cell counts are the flow's synthesis counts
+unless marked. RTL marked "working copy" was measured between commits.
+
+.. table:: Runs
+
+   ===== ========= ============================= ============== ========= ========== ====== ======== ===== ======= ================
+   Run   Level     RTL                           Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cells   Record
+   ===== ========= ============================= ============== ========= ========== ====== ======== ===== ======= ================
+   S1    mbx_slice first slice RTL, working copy synthesis      \-        \-         \-     \-       \-    55,815  S1-first-synthesis
+   T1    mbx_top   first top RTL, working copy   synthesis      \-        \-         \-     \-       \-    39,772  S1-first-synthesis
+   S2    mbx_slice working copy                  placement      -476      -3,032     \-     \-       \-    47,514  S2-placement-settings
+   S3    mbx_slice working copy                  placement      -725      \-         \-     \-       \-    47,514  S2-placement-settings
+   S4    mbx_slice working copy                  placement      -544      \-         \-     \-       \-    47,514  S2-placement-settings
+   S5    mbx_slice working copy                  placement      -610      \-         \-     \-       \-    47,514  S2-placement-settings
+   S6    mbx_slice working copy                  placement      -367.6    -1,255.6   \-     \-       \-    47,514  S2-placement-settings
+   S7    mbx_slice working copy                  placement      -544.3    -1,780.9   \-     \-       \-    \-      S7-admission-rework
+   S8    mbx_slice working copy                  placement      -367.6    -1,255.6   \-     \-       \-    \-      S7-admission-rework
+   S9    mbx_slice 89b5d75                       placement      -360.7    -1,616.8   \-     \-       \-    47,721  S7-admission-rework
+   S10   mbx_slice b8d885e                       placement      -333.7    -437.4     \-     \-       \-    47,358  S10-bank-writes
+   T2    mbx_top   f7a5f30, estimated slice      placement      -164.2    -21.1      -97    \-       \-    39,772  T2-top-placement
+   T3    mbx_top   f7a5f30, estimated slice      placement      -250.4    -38.9      -97    \-       \-    39,772  T2-top-placement
+   ===== ========= ============================= ============== ========= ========== ====== ======== ===== ======= ================
