@@ -9,7 +9,7 @@ OUT ?= build/ci
 
 include flow/flow.mk
 
-.PHONY: all ci function-mbx_top function-mbx_slice early-top model signoff
+.PHONY: all ci early-top model
 
 all: place-mbx_top
 

@@ -57,3 +57,6 @@ set repair_max_iterations 1000
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+
+# Placement picture
+set image_width 800

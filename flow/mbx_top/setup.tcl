@@ -57,3 +57,6 @@ set legalize_displacement {500 200}
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+
+# Placement picture
+set image_width 2600
