@@ -66,6 +66,7 @@ module mbx_slice #(
   logic [7:0][6:0]   head;
   logic [7:0][6:0]   tail;
   logic [7:0][7:0]   main_count;
+  logic [7:0]        main_nonzero;
   logic [7:0][7:0]   occupancy;
   logic [7:0]        empty;
   logic [7:0][3:0]   overflow_write;
@@ -100,13 +101,12 @@ module mbx_slice #(
   logic [3:0][1:0]   bank_free;
 
   logic [1:0]        read_valid;
-  logic [1:0][1:0]   read_bank;
+  logic [1:0][3:0]   read_bank;
   logic [1:0][7:0]   read_row;
   logic [1:0]        read_grant;
   logic [1:0][127:0] read_word;
 
-  logic [1:0]        start_valid;
-  logic [1:0][1:0]   start_queue;
+  logic [1:0][3:0]   start_hot;
   logic [7:0]        awaiting;
   logic [7:0]        pop_waiting;
   logic [1:0]        doorbell_valid;
@@ -212,11 +212,11 @@ module mbx_slice #(
     .spill_queue    (spill_queue),
     .drain_valid    (drain_valid),
     .drain_queue    (drain_queue),
-    .pop_valid      (start_valid),
-    .pop_queue      (start_queue),
+    .pop_hot        (start_hot),
     .head           (head),
     .tail           (tail),
     .main_count     (main_count),
+    .main_nonzero   (main_nonzero),
     .occupancy      (occupancy),
     .empty          (empty),
     .overflow_write (overflow_write),
@@ -241,8 +241,7 @@ module mbx_slice #(
     .overflow_read   (overflow_read),
     .tail            (tail),
     .head            (head),
-    .pop_valid       (start_valid),
-    .pop_queue       (start_queue),
+    .pop_hot         (start_hot),
     .head_pending    (head_pending),
     .response_valid  (response_valid),
     .response_bank   (response_bank),
@@ -297,7 +296,7 @@ module mbx_slice #(
       .pop_queue       (pop_queue[2*j+1:2*j]),
       .occupancy       (occupancy[4*j+3:4*j]),
       .empty           (empty[4*j+3:4*j]),
-      .main_count      (main_count[4*j+3:4*j]),
+      .main_nonzero    (main_nonzero[4*j+3:4*j]),
       .head            (head[4*j+3:4*j]),
       .head_pending    (head_pending[4*j+3:4*j]),
       .flush_busy      (flush_busy[4*j+3:4*j]),
@@ -306,8 +305,7 @@ module mbx_slice #(
       .read_row        (read_row[j]),
       .read_grant      (read_grant[j]),
       .read_word       (read_word[j]),
-      .start_valid     (start_valid[j]),
-      .start_queue     (start_queue[j]),
+      .start_hot       (start_hot[j]),
       .awaiting        (awaiting[4*j+3:4*j]),
       .pop_waiting     (pop_waiting[4*j+3:4*j]),
       .dq_valid        (dq_valid[j]),

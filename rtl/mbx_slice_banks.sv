@@ -18,7 +18,7 @@ module mbx_slice_banks (
   output logic [3:0][1:0]   bank_free,
 
   input  logic [1:0]        read_valid,
-  input  logic [1:0][1:0]   read_bank,
+  input  logic [1:0][3:0]   read_bank,
   input  logic [1:0][7:0]   read_row,
   output logic [1:0]        read_grant,
   output logic [1:0][127:0] read_word
@@ -45,13 +45,13 @@ module mbx_slice_banks (
   logic [3:0]        full;
   logic [3:0][127:0] bank_word;
   logic [1:0]        lane_read;
-  logic [1:0][1:0]   lane_bank;
+  logic [1:0][3:0]   lane_bank;
 
   // Arbitrate the lanes' reads, alternating on a conflict. A bank whose buffer fills with this cycle's staged
   // words takes no read, so that it writes one and admission does not wait on a run of reads.
-  assign conflict = read_valid[0] && read_valid[1] && (read_bank[0] == read_bank[1]);
-  assign read_grant[0] = read_valid[0] && !(conflict && lane_one_first) && !full[read_bank[0]];
-  assign read_grant[1] = read_valid[1] && !(conflict && !lane_one_first) && !full[read_bank[1]];
+  assign conflict = read_valid[0] && read_valid[1] && ((read_bank[0] & read_bank[1]) != '0);
+  assign read_grant[0] = read_valid[0] && !(conflict && lane_one_first) && ((read_bank[0] & full) == '0);
+  assign read_grant[1] = read_valid[1] && !(conflict && !lane_one_first) && ((read_bank[1] & full) == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,14 +108,15 @@ module mbx_slice_banks (
     logic [1:0]        push_count;
     logic [2:0][1:0]   target;
     logic [1:0]        read_here;
+    logic [1:0]        wanted;
     logic              read_any;
     logic [7:0]        row;
     logic              drain;
     logic [1:0][2:0]   lane_match;
     logic [1:0][2:0]   stage_match;
-    logic [2:0]        stage_entry;
-    logic [1:0]        stage_pick;
-    logic [2:0]        match;
+    logic [1:0][1:0]   stage_pick;
+    logic [1:0]        lane_hit;
+    logic [1:0][1:0]   lane_pick;
     logic [1:0]        middle;
     logic [1:0]        newest;
     logic              hit;
@@ -138,10 +139,14 @@ module mbx_slice_banks (
     assign target[1] = step(write_pointer, 2'(push[0]));
     assign target[2] = step(write_pointer, 2'(push[0]) + 2'(push[1]));
 
-    assign read_here[0] = read_grant[0] && (read_bank[0] == 2'(b));
-    assign read_here[1] = read_grant[1] && (read_bank[1] == 2'(b));
+    // Decide the bank's read from its own requests and fill, which gives the same result as the lane grants
+    // without waiting for them
+    assign wanted[0] = read_valid[0] && read_bank[0][b];
+    assign wanted[1] = read_valid[1] && read_bank[1][b];
+    assign read_here[0] = wanted[0] && !(wanted[1] && lane_one_first) && !full[b];
+    assign read_here[1] = wanted[1] && !(wanted[0] && !lane_one_first) && !full[b];
     assign read_any = |read_here;
-    assign row = read_here[1] ? read_row[1] : read_row[0];
+    assign row = (wanted[1] && (!wanted[0] || lane_one_first)) ? read_row[1] : read_row[0];
 
     // Count the entries that this cycle's staged words will take
     assign used_total[b] = used + 2'(push[0]) + 2'(push[1]);
@@ -206,14 +211,19 @@ module mbx_slice_banks (
       assign forwarded[e] = (forward_entry == 2'(e));
     end
 
-    // Take the newest write of the row being read, a staged word ahead of the buffered ones
-    assign match = read_here[1] ? lane_match[1] : lane_match[0];
-    assign stage_entry = read_here[1] ? stage_match[1] : stage_match[0];
+    // Take the newest write of the row being read, a staged word ahead of the buffered ones. Both lanes' picks
+    // are formed before the grant, which then selects one.
     assign middle = step(read_pointer, 2'd1);
     assign newest = step(read_pointer, 2'd2);
-    assign stage_pick = stage_entry[2] ? 2'd2 : (stage_entry[1] ? 2'd1 : 2'd0);
-    assign hit = (|match) || (|stage_entry);
-    assign pick = (|stage_entry) ? stage_pick : (match[newest] ? newest : (match[middle] ? middle : read_pointer));
+
+    for (genvar l = 0; l < 2; l++) begin : g_pick
+      assign stage_pick[l] = stage_match[l][2] ? 2'd2 : (stage_match[l][1] ? 2'd1 : 2'd0);
+      assign lane_hit[l] = (|lane_match[l]) || (|stage_match[l]);
+      assign lane_pick[l] = (|stage_match[l]) ? stage_pick[l] : (lane_match[l][newest] ? newest : (lane_match[l][middle] ? middle : read_pointer));
+    end
+
+    assign hit = read_here[1] ? lane_hit[1] : lane_hit[0];
+    assign pick = read_here[1] ? lane_pick[1] : lane_pick[0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -261,7 +271,7 @@ module mbx_slice_banks (
     logic [3:0] lane_hot;
     logic       word_clk;
 
-    assign lane_hot = 4'b0001 << lane_bank[l];
+    assign lane_hot = lane_bank[l];
 
     mbx_clock_gate u_word_gate (
       .clk         (clk),

@@ -19,8 +19,7 @@ module mbx_slice_overflow (
   input  logic [7:0][3:0] overflow_read,
   input  logic [7:0][6:0] tail,
   input  logic [7:0][6:0] head,
-  input  logic [1:0]      pop_valid,
-  input  logic [1:0][1:0] pop_queue,
+  input  logic [7:0]      pop_hot,
   output logic [7:0]      head_pending,
 
   output logic            response_valid,
@@ -180,7 +179,7 @@ module mbx_slice_overflow (
         pending_same[q] = pending_same[q] || (next_valid[e] && (track_queue[e] == 3'(q)) && (track_slot[e] == head[q]));
         pending_after[q] = pending_after[q] || (next_valid[e] && (track_queue[e] == 3'(q)) && (track_slot[e] == head[q] + 7'd1));
       end
-      popped[q] = pop_valid[q/4] && (pop_queue[q/4] == 2'(q % 4));
+      popped[q] = pop_hot[q];
     end
   end
 

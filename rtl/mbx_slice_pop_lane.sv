@@ -13,19 +13,18 @@ module mbx_slice_pop_lane #(
 
   input  logic [3:0][7:0] occupancy,
   input  logic [3:0]      empty,
-  input  logic [3:0][7:0] main_count,
+  input  logic [3:0]      main_nonzero,
   input  logic [3:0][6:0] head,
   input  logic [3:0]      head_pending,
   input  logic [3:0]      flush_busy,
 
   output logic            read_valid,
-  output logic [1:0]      read_bank,
+  output logic [3:0]      read_bank,
   output logic [7:0]      read_row,
   input  logic            read_grant,
   input  logic [127:0]    read_word,
 
-  output logic            start_valid,
-  output logic [1:0]      start_queue,
+  output logic [3:0]      start_hot,
   output logic [3:0]      awaiting,
   output logic [3:0]      pop_waiting,
 
@@ -61,7 +60,7 @@ module mbx_slice_pop_lane #(
   logic [3:0]      flush_ready;
   logic [3:0]      queue_open;
   logic [3:0]      queue_readable;
-  logic [3:0][1:0] queue_bank;
+  logic [3:0][3:0] queue_bank;
   logic [3:0][7:0] queue_row;
   logic [3:0][2:0] queue_left;
   logic            flush_any;
@@ -152,9 +151,9 @@ module mbx_slice_pop_lane #(
 
   // Prepare every queue of the lane ahead of the choice
   for (genvar q = 0; q < 4; q++) begin : g_queue
-    assign queue_readable[q] = (main_count[q] != '0) && !head_pending[q];
+    assign queue_readable[q] = main_nonzero[q] && !head_pending[q];
     assign queue_open[q] = !empty[q] && !flush_busy[q] && queue_readable[q];
-    assign queue_bank[q] = head[q][1:0] + 2'(q);
+    assign queue_bank[q] = 4'b0001 << (head[q][1:0] + 2'(q));
     assign queue_row[q] = {1'(LANE), 2'(q), head[q][6:2]};
     assign queue_left[q] = (occupancy[q] > 8'd8) ? 3'd7 : 3'(occupancy[q] - 8'd1);
     assign flush_ready[q] = flush_busy[q] && queue_readable[q];
@@ -180,7 +179,7 @@ module mbx_slice_pop_lane #(
     read_bank = '0;
     read_row = '0;
     for (int q = 0; q < 4; q++) begin
-      read_bank |= {2{read_hot[q]}} & queue_bank[q];
+      read_bank |= {4{read_hot[q]}} & queue_bank[q];
       read_row |= {8{read_hot[q]}} & queue_row[q];
     end
   end
@@ -188,8 +187,7 @@ module mbx_slice_pop_lane #(
   assign start_read = read_valid && read_grant;
   assign start_empty = external_empty && !pick_flush;
   assign request_ready = (start_read && !pick_flush) || start_empty;
-  assign start_valid = start_read;
-  assign start_queue = read_queue;
+  assign start_hot = {4{start_read}} & read_hot;
 
   // Alternate flush pops with external pops, every cycle in which both wait, so that neither decision waits
   // for the other

@@ -9,11 +9,11 @@ module mbx_slice_queue_state (
   input  logic [2:0]      spill_queue,
   input  logic            drain_valid,
   input  logic [2:0]      drain_queue,
-  input  logic [1:0]      pop_valid,
-  input  logic [1:0][1:0] pop_queue,
+  input  logic [7:0]      pop_hot,
   output logic [7:0][6:0] head,
   output logic [7:0][6:0] tail,
   output logic [7:0][7:0] main_count,
+  output logic [7:0]      main_nonzero,
   output logic [7:0][7:0] occupancy,
   output logic [7:0]      empty,
   output logic [7:0][3:0] overflow_write,
@@ -50,12 +50,13 @@ module mbx_slice_queue_state (
     logic [7:0] main_less;
     logic [7:0] main_one;
     logic [7:0] main_two;
+    logic       overflow_empty;
 
     // Count this cycle's events on the queue. The admission never places two words in one queue in a cycle.
     assign main_add = (main_valid[0] && (main_queue[0] == 3'(q))) || (main_valid[1] && (main_queue[1] == 3'(q)));
     assign spill_add = spill_valid && (spill_queue == 3'(q));
     assign drain_add = drain_valid && (drain_queue == 3'(q));
-    assign popped = pop_valid[q/4] && (pop_queue[q/4] == 2'(q % 4));
+    assign popped = pop_hot[q];
 
     // Form every possible sum ahead, so that drains, admissions and pops only select one at the end
     assign tail_one = plus_one({1'b0, tail[q]});
@@ -69,6 +70,8 @@ module mbx_slice_queue_state (
         head[q] <= '0;
         tail[q] <= '0;
         main_count[q] <= '0;
+        main_nonzero[q] <= 1'b0;
+        overflow_empty <= 1'b1;
         overflow_write[q] <= '0;
         overflow_read[q] <= '0;
         overflow_count[q] <= '0;
@@ -90,6 +93,13 @@ module mbx_slice_queue_state (
           default: main_count[q] <= main_count[q];
         endcase
 
+        // Keep the zero tests in flops, because the pop choice starts from them
+        case ({drain_add, main_add, popped})
+          3'b110, 3'b100, 3'b010, 3'b111: main_nonzero[q] <= 1'b1;
+          3'b001: main_nonzero[q] <= (main_count[q] != 8'd1);
+          default: main_nonzero[q] <= main_nonzero[q];
+        endcase
+
         if (drain_add) begin
           overflow_read[q] <= overflow_read[q] + 4'd1;
         end
@@ -103,12 +113,18 @@ module mbx_slice_queue_state (
         end else if (drain_add && !spill_add) begin
           overflow_count[q] <= overflow_count[q] - 5'd1;
         end
+
+        if (spill_add && !drain_add) begin
+          overflow_empty <= 1'b0;
+        end else if (drain_add && !spill_add) begin
+          overflow_empty <= (overflow_count[q] == 5'd1);
+        end
       end
     end
 
     // Derive the occupancy, since a drain moves a message from the overflow count to the main count
     assign occupancy[q] = main_count[q] + 8'(overflow_count[q]);
-    assign empty[q] = (main_count[q] == '0) && (overflow_count[q] == '0);
+    assign empty[q] = !main_nonzero[q] && overflow_empty;
   end
 
 endmodule
