@@ -331,7 +331,8 @@ credit competes for the credit-return link.
 
 The first two rows are the bounds of the requirements, and the figure in front of each bound
 is what the design is built for. Messages that spill to the overflow store are contention and
-have no latency bound.
+have no latency bound. Drains of other queues are not contention for a pop: a pop of a message
+in a main slot, or of an empty queue, still answers in 5 cycles while the slice drains.
 
 A message is visible to a pop from the cycle after the edge that admits it. Without
 contention, a pop of an empty queue whose handshake comes at least 4 cycles after the message's
@@ -425,7 +426,7 @@ Where requests meet
    * - A pop frees a slot of a full queue in the cycle of an admission to it
      - The admission sees the queue as full in that cycle. The freed slot is used from the next cycle.
    * - Messages from links of one half (0 to 3, or 4 to 7) to one slice
-     - Round-robin arbitration. The order is free.
+     - Round-robin arbitration. The order is free, but when all four links of a half keep a slice port busy, each receives at least three quarters of the mean share.
    * - A pop and an admission on one slot
      - The pop sees the admission from the cycle after the admitting edge, and it returns the new word, never the slot's older content.
    * - A spill and a drain on one queue

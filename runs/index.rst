@@ -23,6 +23,9 @@ unless marked. RTL marked "working copy" was measured between commits.
    S8    mbx_slice working copy                  placement      -367.6    -1,255.6   \-     \-       \-    \-      S7-admission-rework
    S9    mbx_slice 89b5d75                       placement      -360.7    -1,616.8   \-     \-       \-    47,721  S7-admission-rework
    S10   mbx_slice b8d885e                       placement      -333.7    -437.4     \-     \-       \-    47,358  S10-bank-writes
+   S11a  mbx_slice working copy                  placement      -255.4    -654.3     \-     \-       \-    47,723  S11-pop-start
+   S11   mbx_slice 8661d17                       placement      -280.6    -1,022.5   \-     \-       \-    47,711  S11-pop-start
    T2    mbx_top   f7a5f30, estimated slice      placement      -164.2    -21.1      -97    \-       \-    39,772  T2-top-placement
    T3    mbx_top   f7a5f30, estimated slice      placement      -250.4    -38.9      -97    \-       \-    39,772  T2-top-placement
+   T4    mbx_top   98833c9, slice views of S9    placement      -584.5    -41.2      \-     \-       \-    39,810  T4-top-on-views
    ===== ========= ============================= ============== ========= ========== ====== ======== ===== ======= ================

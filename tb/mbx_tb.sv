@@ -156,6 +156,7 @@ module mbx_tb;
   bit [7:0]      traffic_links = '1;
   int            contention_slack = 8;
   int            queue_slack [QUEUES];
+  bit            latency_exact [QUEUES];
 
   longint        enqueued = 0;
   longint        discarded = 0;
@@ -482,6 +483,9 @@ module mbx_tb;
         pop_latency_last = latency;
         if (latency < POP_LATENCY) begin
           fail($sformatf("lane %0d answered after %0d cycles", l, latency));
+        end
+        if (latency_exact[queue] && latency != POP_LATENCY) begin
+          fail($sformatf("lane %0d queue %0d answered after %0d cycles without contention", l, queue, latency));
         end
         if (!model.check_pop(queue, word, longint'(record.edge_index), edge_count, slack_of(queue))) begin
           fail($sformatf("lane %0d queue %0d, pop at cycle %0d: %s", l, queue, record.edge_index, model.error));
@@ -1373,6 +1377,48 @@ module mbx_tb;
     if (dequeue_rate < 1500) begin
       fail($sformatf("dequeue rate %0d a slice a cycle x1000, below 1500", dequeue_rate));
     end
+
+    port_fairness();
+  endtask
+
+  // Saturate one slice port from its four links at a time. The port takes at most one message a
+  // cycle and the slice's two lanes pop two, so the links always wait and round-robin must share
+  // the port evenly. A link below three quarters of the mean share fails.
+  task automatic port_fairness();
+    int start [LINKS];
+    int share [4];
+    int total;
+
+    pop_percent = 100;
+    pop_smart = 1'b1;
+    traffic_percent = 100;
+    for (int slice = 0; slice < 4; slice++) begin
+      set_traffic(32'hFF << (8 * slice));
+      for (int half = 0; half < 2; half++) begin
+        traffic_links = 8'h0F << (4 * half);
+        run_cycles(100);
+
+        // Count the accepted messages of each link over the window
+        for (int k = 0; k < LINKS; k++) begin
+          start[k] = link_accepts[k];
+        end
+        run_cycles(500);
+        total = 0;
+        for (int i = 0; i < 4; i++) begin
+          share[i] = link_accepts[4 * half + i] - start[4 * half + i];
+          total += share[i];
+        end
+        note($sformatf("slice %0d port %0d: links %0d to %0d accepted %0d, %0d, %0d, %0d",
+                       slice, half, 4 * half, 4 * half + 3, share[0], share[1], share[2], share[3]));
+        for (int i = 0; i < 4; i++) begin
+          if (16 * share[i] < 3 * total) begin
+            fail($sformatf("link %0d got %0d of %0d messages into slice %0d port %0d", 4 * half + i, share[i], total, slice, half));
+          end
+        end
+      end
+    end
+    traffic_links = '1;
+    set_traffic('1);
   endtask
 
   // Contention-free latency
@@ -1641,12 +1687,48 @@ module mbx_tb;
     return REG_SENDER_COUNT + 6'(4 * (sender / 8));
   endfunction
 
+  // Flip bits in one word of each queue at a time, pop every word and return the withheld credits
+  task automatic inject_sweep(int first [$], int second [$], bit return_credits = 1'b1);
+    int count;
+    int sender [QUEUES];
+
+    for (int start = 0; start < first.size(); start += QUEUES) begin
+      count = (first.size() - start < QUEUES) ? first.size() - start : QUEUES;
+
+      // Write one word with the chosen flips into each queue
+      for (int q = 0; q < count; q++) begin
+        sender[q] = (start / QUEUES + 7 * q) % SENDERS;
+        inject(q, first[start + q], second[start + q]);
+        void'(send(sender[q], q));
+      end
+      settle();
+
+      // Pop them back
+      for (int q = 0; q < count; q++) begin
+        pop(q);
+      end
+      settle();
+
+      // Release the credits of uncorrectable words
+      for (int q = 0; q < count; q++) begin
+        if (return_credits && second[start + q] >= 0) begin
+          write_queue(q, REG_RELEASE, 32'(sender[q]));
+          write_queue(q, REG_STATUS, 32'h0000_0002);
+        end
+      end
+      wait_credits();
+      note($sformatf("%0d of %0d injected words checked", start + count, first.size()));
+    end
+  endtask
+
   task automatic test_ecc();
     int queue;
     int sender;
     int single_bits [] = '{0, 1, 37, 95, 96, 111, 112, 116, 117, 118, 119, 120, 123, 126, 127};
     int pair_first [] = '{3, 117, 120, 0, 60, 112, 96, 119};
     int pair_second [] = '{77, 118, 127, 127, 124, 116, 121, 125};
+    int first [$];
+    int second [$];
 
     queue = 9;
     sender = 5;
@@ -1759,6 +1841,44 @@ module mbx_tb;
       write_queue(q, REG_STATUS, 32'h0000_0002);
     end
     wait_credits();
+
+    note("every code-word bit flipped alone is corrected, on every lane");
+    first.delete();
+    second.delete();
+    for (int b = 0; b < 128; b++) begin
+      first.push_back(b);
+      second.push_back(-1);
+    end
+    inject_sweep(first, second);
+
+    // Pair each data bit with the overall parity bit, so that the syndrome names that bit and the
+    // decoder must leave it raw. Every lane sees all 120 bits. Each word of a queue comes from its own
+    // sender, so the credits that these words keep need no release.
+    note("a data bit paired with the parity bit stays raw, on every lane");
+    first.delete();
+    second.delete();
+    for (int n = 0; n < 30; n++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        first.push_back(4 * n + q % 4);
+        second.push_back(127);
+      end
+    end
+    inject_sweep(first, second, 1'b0);
+
+    note("double flips over the other syndromes return the raw bits");
+    first.delete();
+    second.delete();
+    for (int k = 0; k < 7; k++) begin
+      for (int m = k + 1; m < 8; m++) begin
+        first.push_back(120 + k);
+        second.push_back(120 + m);
+      end
+    end
+    for (int b = 0; b < 40; b++) begin
+      first.push_back(3 * b);
+      second.push_back((3 * b + 41 + b) % 120);
+    end
+    inject_sweep(first, second);
   endtask
 
   // Overflow store
@@ -1901,11 +2021,90 @@ module mbx_tb;
     expect_queue(queue, REG_STATUS);
     expect_queue(queue, REG_LEVEL_COUNT);
 
+    // Back-to-back pops of main slots must not wait for drains that reserved later slots
+    note("pops of queue 2 beside its own drains answer in 5 cycles");
+    fill(queue, MAIN_SLOTS + OVERFLOW_ENTRIES, 7);
+    settle(300);
+    expect_occupancy(queue, MAIN_SLOTS + OVERFLOW_ENTRIES);
+    latency_exact[queue] = 1'b1;
+    pop(queue, 2 * OVERFLOW_ENTRIES);
+    settle();
+    latency_exact[queue] = 1'b0;
+    drain(queue);
+    wait_credits();
+
     note("restore the limits");
     set_limit(queue, LIMIT_RESET);
     set_limit(other, LIMIT_RESET);
     expect_queue(queue, REG_CREDIT);
     expect_queue(other, REG_CREDIT);
+
+    overflow_spread();
+  endtask
+
+  // Overflow in queues of every slice and both store macros
+  task automatic overflow_spread();
+    int        spread [] = '{5, 9, 17, 24, 30};
+    bit [31:0] mask;
+
+    note("queues 5, 9, 17, 24 and 30 fill both stores");
+    contention_slack = 400;
+    mask = '0;
+    foreach (spread[i]) begin
+      set_limit(spread[i], 15);
+      mask[spread[i]] = 1'b1;
+    end
+    foreach (spread[i]) begin
+      fill(spread[i], MAIN_SLOTS + OVERFLOW_ENTRIES, 3 * i);
+    end
+    settle(300);
+    foreach (spread[i]) begin
+      expect_occupancy(spread[i], MAIN_SLOTS + OVERFLOW_ENTRIES);
+    end
+
+    // Keep every link sending so that drains race new spills and the entries wrap
+    note("pop them every cycle while every link keeps sending");
+    set_traffic(mask);
+    traffic_percent = 100;
+    foreach (spread[i]) begin
+      poll[spread[i] / 4] = spread[i] % 4;
+    end
+    for (int i = 0; i < 3; i++) begin
+      run_cycles(500);
+      note($sformatf("%0d messages dequeued", dequeued));
+    end
+    traffic_percent = 0;
+    run_cycles(40);
+    poll_off();
+    settle();
+    foreach (spread[i]) begin
+      drain(spread[i]);
+    end
+    wait_credits();
+    foreach (spread[i]) begin
+      expect_queue(spread[i], REG_STATUS);
+    end
+
+    // Drains of local queue 1 must leave an empty local queue 3 of the same slice alone
+    note("queue 11 polled empty while queue 9 drains answers in 5 cycles");
+    fill(9, MAIN_SLOTS + OVERFLOW_ENTRIES, 11);
+    settle(300);
+    pop(9, OVERFLOW_ENTRIES);
+    latency_exact[11] = 1'b1;
+    poll[2] = 3;
+    run_cycles(200);
+    poll_off();
+    settle();
+    latency_exact[11] = 1'b0;
+    drain(9);
+    wait_credits();
+
+    note("restore the limits of the spread queues");
+    foreach (spread[i]) begin
+      set_limit(spread[i], LIMIT_RESET);
+      expect_queue(spread[i], REG_CREDIT);
+    end
+    contention_slack = 8;
   endtask
 
   // Credits and flush
@@ -2259,6 +2458,23 @@ module mbx_tb;
       settle();
     end
     wait_credits();
+
+    note("a level count of queue 11 climbs through every bit to 128");
+    set_limit(11, 15);
+    write_queue(11, REG_THRESH, 32'h0101_0180);
+    write_queue(11, REG_CTRL, 32'h0000_0001);
+    for (int i = 0; i < MAIN_SLOTS; i += 8) begin
+      for (int n = 0; n < 8; n++) begin
+        void'(send((i + n) % SENDERS, 11, 0));
+      end
+      settle(4);
+      expect_queue(11, REG_LEVEL_COUNT);
+    end
+    drain(11);
+    wait_credits();
+    write_queue(11, REG_CTRL, 32'h0000_0000);
+    write_queue(11, REG_THRESH, 32'h0101_0101);
+    set_limit(11, LIMIT_RESET);
   endtask
 
   // Registers
@@ -2409,6 +2625,23 @@ module mbx_tb;
     end
     axi_background = 0;
     expect_registers(0, 4);
+
+    note("admissions to slice 1 right up to the reset edge leave no count behind");
+    for (int round = 0; round < 4; round++) begin
+      set_traffic(32'h0000_FF00);
+      traffic_percent = 100;
+      run_cycles(60 + round);
+      core_reset();
+      traffic_percent = 0;
+      pop_percent = 0;
+      settle();
+      for (int q = 8; q < 16; q++) begin
+        for (int n = 0; n < 4; n++) begin
+          expect_queue(q, REG_SENDER_COUNT + 6'(4 * n));
+        end
+      end
+      start_traffic();
+    end
   endtask
 
   task automatic test_reset_axi();
@@ -2702,6 +2935,7 @@ module mbx_tb;
     end
     for (int q = 0; q < QUEUES; q++) begin
       queue_slack[q] = -1;
+      latency_exact[q] = 1'b0;
       irq_quiet[q] = 0;
       irq_loose[q] = 1'b0;
       flush_from[q] = RUN_LIMIT;
