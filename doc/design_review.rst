@@ -199,8 +199,10 @@ Second review
        the two clocks, and nothing bounded it.
      - The integration notes allow at most 20 ps of pin skew, and the SDC adds it to the setup
        and hold uncertainty of those paths.
-     - ``mbx_top`` sign-off timing in ``func`` at the slow and fast corners
-     - Fixed. Not yet run, because sign-off timing has not run after the clock tree.
+     - The early sign-off run of ``mbx_top`` in CI, the top's placed setup timing (run T4),
+       and sign-off timing at the fast corner
+     - Fixed. The early run passes and placed setup timing includes the allowance. Hold at the
+       fast corner waits for the clock tree and has not run.
    * - 5
      - A credit that is never returned (for example after an uncorrectable word) cannot be
        traced to its sender from a queue total.
