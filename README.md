@@ -33,7 +33,7 @@ both levels.
 | Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | set in the flow; not routed | |
 | Static IR drop | 3% (2.0% top, 1.0% slice) | not run | |
 | Hold at FF | slack 0 or more | not run (no clock tree) | |
-| Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | 76.7%, control passed | bench, commit b8d885e |
+| Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | top 86.7% and 100%, slice 86.7% and 80% | clean-checkout landing checks, commit 45a92b1 |
 
 The timing figures of the top rest on slice views written from the placed, unrouted slice, and
 every SRAM figure rests on the kit's typical-only `fakeram_256x128` model, so all of them are
@@ -45,10 +45,12 @@ figures above come from commit c4db14b unless the table names another.
 Closed: the specification ([doc/interface.rst](doc/interface.rst)) and plan
 ([doc/plan.rst](doc/plan.rst)), the protocol models, the reference model and the self-checking
 bench (all twelve runs pass, including the rates and latency bounds), the RTL of both levels,
-constraints by mode, the flow to placement for both levels, and the floorplan check.
+constraints by mode, the flow to placement for both levels, the floorplan check, and the mutant
+bars on both levels.
 
 Open, each with its figure in [signoff/pending](signoff/pending): placed timing of both levels,
-the cell counts, the die outline's aspect ratio, the mutant catch rate, and hold. Clock trees,
+the cell counts, the die outline's aspect ratio, hold, and one unexplained AXI ready delay after
+reset seen in a local run. Clock trees,
 routing, the hand-off views and the full sign-off run come next. The design review's findings
 and their state are in [doc/design_review.rst](doc/design_review.rst).
 
