@@ -20,10 +20,10 @@ both levels.
 |---|---|---|---|
 | Core clock at SS, placed slice | 943 ps, slack 0 or more | WNS -281 ps, TNS -1,022 ns | S11 |
 | Core clock at SS, placed top | 943 ps, slack 0 or more | WNS -585 ps, TNS -41 ns (estimated slice views) | T4 |
-| Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1518 | bench workload, commit b8d885e |
-| Dequeue rate, uniform traffic | at least 1500 | 1512 | bench workload, commit b8d885e |
-| Ingress pin to interrupt | at most 8 cycles | 7 | bench latency, commit b8d885e |
-| Pop request to dequeue data | at most 7 cycles | 5 | bench latency, commit b8d885e |
+| Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1518 | bench workload, commit 45a92b1 |
+| Dequeue rate, uniform traffic | at least 1500 | 1512 | bench workload, commit 45a92b1 |
+| Ingress pin to interrupt | at most 8 cycles | 7 | bench latency, commit 45a92b1 |
+| Pop request to dequeue data | at most 7 cycles | 5 | bench latency, commit 45a92b1 |
 | Cells a slice | about 22,000 | 47,711 | S11 |
 | Cells at the top | about 17,000 | 39,810 instances placed | T4 |
 | SLVT share | at most 35% | 0% (LVT and RVT only) | S11, T4 |
@@ -37,8 +37,10 @@ both levels.
 
 The timing figures of the top rest on slice views written from the placed, unrouted slice, and
 every SRAM figure rests on the kit's typical-only `fakeram_256x128` model, so all of them are
-estimates. The runs are listed in [runs/index.rst](runs/index.rst), each with its record, and the
-figures above come from commit c4db14b unless the table names another.
+estimates. The runs are listed in [runs/index.rst](runs/index.rst), each with its record. The
+placement figures come from commits 8661d17 (run S11) and 98833c9 (run T4), and the bench and
+mutant figures from the landing checks on commit 45a92b1, whose bench gave the same rates and
+latencies as commit b8d885e.
 
 ## State
 
@@ -62,7 +64,8 @@ The test command, which `.ci/run` calls:
 
 It runs the sign-off tool's lock, design, bench and mutant checks on both levels, the slice's flow
 through global placement with the floorplan check and its bad inputs, and `signoff run --early`
-on the placed slice and on the top's synthesized netlist.
+on the placed slice and on the top's synthesized netlist. On a clean checkout it took 18 minutes
+at that setting.
 
 Other targets: `make place-mbx_slice`, `make place-mbx_top` (the slice, its views, then the top,
 with timing repair), `make image-LEVEL`, `make check-flow-bad` (the flow stopping on four damaged
