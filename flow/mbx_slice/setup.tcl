@@ -141,8 +141,13 @@ set detailed_route_rounds 1
 set block_gds {}
 set gds_allow_empty {fakeram_.*}
 
-# Filler cells, largest first
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells of both placed flavors, largest first: the filler placer
+# fills an LVT gap only with LVT cells (DPL-0050, run S18f)
+set filler_cells {}
+foreach filler_vt {L R} {
+  lappend filler_cells DECAPx10_ASAP7_75t_$filler_vt DECAPx6_ASAP7_75t_$filler_vt DECAPx4_ASAP7_75t_$filler_vt DECAPx2_ASAP7_75t_$filler_vt \
+    DECAPx1_ASAP7_75t_$filler_vt FILLER_ASAP7_75t_$filler_vt FILLERxp5_ASAP7_75t_$filler_vt
+}
 
 # Placement picture
 set image_width 800
