@@ -24,8 +24,11 @@ if {[info exists ::env(RESUME_TREE)] && $::env(RESUME_TREE)} {
   estimate_parasitics -placement
   progress cts "placed design read"
 
-  # Build the level's trees
+  # Build the level's trees. The tree builder buffers the inputs of cells in
+  # the clock path, so the dont-touch flag is off while it runs.
+  mark_dont_touch 0
   source flow/$level/clock.tcl
+  mark_dont_touch 1
   progress cts "trees built"
 
   # Legalize the tree's buffers, and keep the tree before any repair

@@ -11,6 +11,10 @@ set_thread_count $::env(THREADS)
 # Read the floorplan
 load_kit slow $place_vts $macro_masters
 read_db $out/2_floorplan.odb
+
+# Keep the cells that the constraints name by instance as they are, so that
+# no repair clones or resizes them (the flag stays in the database)
+mark_dont_touch 1
 read_constraints [dict get $constraint_files func]
 set_routing $min_routing_layer $max_routing_layer
 check_constrained

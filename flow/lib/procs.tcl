@@ -253,3 +253,18 @@ proc progress {stage message} {
   }
   puts "$stage: $message ([expr {[clock seconds] - $::stage_start}] s)"
 }
+
+# Set or clear the dont-touch flag of the cells that the level lists in
+# dont_touch_cells, if any (flag: 1 or 0)
+proc mark_dont_touch {flag} {
+  if {![info exists ::dont_touch_cells]} {
+    return
+  }
+  foreach name $::dont_touch_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      flow_fail "dont_touch_cells names $name, which the design does not have"
+    }
+    $inst setDoNotTouch $flag
+  }
+}

@@ -24,6 +24,19 @@ progress route "design read from $out/$start.odb"
 # Route globally. Overflow that the rounds leave goes to the detailed
 # router, and the congestion report lists where it lies.
 if {$resume eq ""} {
+  # Take the tree's non-default rules off the clock nets where the level
+  # asks for it. Against overflow the global router drops a rule net by net
+  # (GRT-0273) and routes the whole design again each time.
+  if {[info exists route_clock_ndr] && !$route_clock_ndr} {
+    set ruled 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+      }
+    }
+    progress route "non-default rules taken off $ruled clock nets"
+  }
   pin_access
   global_route -congestion_report_file $out/reports/5_congestion.rpt -congestion_iterations $global_route_rounds \
     -allow_congestion -verbose

@@ -28,7 +28,11 @@ puts "floorplan: slice abstract $slice_width x $slice_height um"
 # Derive the outline from three slices in a row on the south half.
 # The router takes the northeast quarter, so the notch corner sits at half the width and half the height.
 set west_margin 10.0
-set strip_height 35.0
+# The ingress strip is 50 um tall, not the plan's 35: on 35 um the top's
+# 42,500 cells and 23,400 hold cells filled its rows, and global routing
+# found about 1,350 horizontal tracks across the strip against a demand of
+# up to 1,450 (run T9a)
+set strip_height 50.0
 set channel 12.0
 set notch_margin 30.0
 set east_margin 16.0

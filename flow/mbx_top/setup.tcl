@@ -42,6 +42,10 @@ set supply_pin_layer M9
 
 # Placement
 set place_vts {LVT RVT}
+# The constraints switch the clk input of the AXI tree's test-mode mux off
+# by instance; placement repair cloned the mux once, and the clone passed
+# both clocks to a lockup latch (run T9)
+set dont_touch_cells {u_axi_clock_mux.u_cell}
 set place_density 0.60
 
 # Place with timing weights. Without them the placer puts the registers that
@@ -110,23 +114,31 @@ set min_clock_routing_layer M2
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # Rounds of the global router against overflow, which leaves what remains
-# to the detailed router, and most rounds of the detailed router
-set global_route_rounds 30
+# to the detailed router
+set global_route_rounds 10
+# The clock tree's non-default rules come off before global routing: against
+# overflow the router dropped them net by net (GRT-0273), routing the whole
+# design again each time, and ran over five hours on one core (run T8)
+set route_clock_ndr 0
 # The detailed router's end iteration, in the route stage and in the ECO,
 # held low for now so that a routed database with its violations reaches
 # the final stage and sign-off: on the slice the first pass took 59 minutes
-# and left 34,034 violations, and the second had done 30% after 26 minutes
-# (run S18). The router counts from 0, so 1 gives two passes: the rerun
-# took 9,001 s and left 8,798 violations.
-set detailed_route_rounds 1
+# and left 34,034 violations, and two passes took 9,001 s and left 8,798
+# (runs S18, S18r). The router counts from 0: the top takes one pass.
+set detailed_route_rounds 0
 
 # Layout to merge into the GDS: the routed slice. The kit's memory macros
 # have none.
 set block_gds [list $::env(BUILD_DIR)/mbx_slice/6_final.gds]
 set gds_allow_empty {fakeram_.*}
 
-# Filler cells, largest first
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells of both placed flavors, largest first: the filler placer
+# fills an LVT gap only with LVT cells (DPL-0050, run S18f)
+set filler_cells {}
+foreach filler_vt {L R} {
+  lappend filler_cells DECAPx10_ASAP7_75t_$filler_vt DECAPx6_ASAP7_75t_$filler_vt DECAPx4_ASAP7_75t_$filler_vt DECAPx2_ASAP7_75t_$filler_vt \
+    DECAPx1_ASAP7_75t_$filler_vt FILLER_ASAP7_75t_$filler_vt FILLERxp5_ASAP7_75t_$filler_vt
+}
 
 # Placement picture
 set image_width 2600
