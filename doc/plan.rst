@@ -314,7 +314,8 @@ The die is an L: a 590.22 x 405 um box with the router's quarter (x above 295.38
 west slice, with 12 um channels between neighbours. The outline follows the slice's size, which
 is taken from the first synthesis (see `Areas`_), so every coordinate below moves when the next
 synthesis changes the slice. The frozen slice is 180 x 134.73 um, and the floorplan built from
-it is 590.22 x 399.60 um with the notch above y = 199.80 um and right of x = 295.38 um. The
+it, with the ingress strip raised from 35 to 50 um (see `Routing tracks`_), is 590.22 x 429.84 um
+with the notch above y = 214.92 um and right of x = 295.38 um. The
 tables below keep the first estimate's coordinates.
 
 .. table:: Placement (coordinates in um)
@@ -435,6 +436,13 @@ Routing tracks
    Channel 2 to 3, 12 um         M5 (48 nm), M7 (64 nm)    437    266    61%
    Ingress strip, 35 um          M4, M6                    1,275
    ============================= ========================= ====== ====== ====
+
+The strip's 1,275 tracks counted M4 and M6 only. The frozen top has 42,516 cells, and its
+tree stage adds about 22,000 hold cells, most of them at the ingress inputs in the strip. On the
+35 um strip the global router counted about 1,350 horizontal tracks across it on M2, M4 and M6,
+and up to 1,450 were wanted between x = 90 and 470 um (run T9a); it left 225,089 overflow after
+five rounds. The strip is therefore 50 um tall, which adds about 580 tracks and 30 um to the die
+height, since the notch stays at half the height.
 
 The margin carries slice 2's two lanes (266 nets) and the 128 AXI, clock, reset, test and scan
 nets now. After the ECO it carries all four lanes westward (532 nets). At 20 um it would be full
