@@ -13,7 +13,7 @@ proc fail {reason} {
 }
 
 # Check the tools
-foreach tool {iverilog vvp jq} {
+foreach tool {yosys iverilog vvp jq timeout} {
   if {[auto_execok $tool] eq ""} {
     fail "$tool is not installed"
   }
@@ -64,22 +64,68 @@ set handle [open $model w]
 puts -nonewline $handle $text
 close $handle
 
-# Compile the RTL with the harness
+# Tell a time-out from other tool failures
+set limit [expr {[info exists env(TIMEOUT)] ? $env(TIMEOUT) : 900}]
+proc timed_out {} {
+  expr {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124}
+}
+
+# Write the RTL back as plain Verilog with Yosys. Icarus rejects a part-select
+# of an array element picked by a variable index, which the RTL uses, so it
+# simulates this netlist instead. Only proc runs after elaboration, so no
+# register or unknown value is optimized away, and the kit cells and the SRAM
+# stay black boxes that keep their own models.
+set netlist $out/mbx_top_elaborated.v
+file delete -force $netlist
+set script $out/elaborate.ys
+set handle [open $script w]
+puts $handle "read_verilog -sv -lib scripts/four_state_cells.sv"
+puts $handle "read_verilog -lib $model"
+puts $handle "read_slang --top mbx_top --no-implicit-memories --ignore-assertions --keep-hierarchy --unroll-limit 100000 $sources"
+puts $handle "hierarchy -check -top mbx_top"
+puts $handle "proc"
+puts $handle "simplemap t:\$bwmux"
+puts $handle "write_verilog -noattr $netlist"
+close $handle
+puts "$name: elaborating [llength $sources] RTL files with Yosys"
+set elaborated [expr {![catch {exec timeout $limit yosys -s $script >& $out/elaborate.log}]}]
+if {!$elaborated && [timed_out]} {
+  fail "Yosys timed out after $limit s"
+}
+set handle [open $out/elaborate.log]
+set log [read $handle]
+close $handle
+if {!$elaborated || ![file exists $netlist]} {
+  puts [join [lrange [split [string trimright $log] \n] end-20 end] \n]
+  fail "Yosys did not elaborate the design, see $out/elaborate.log"
+}
+
+# Stop on a Yosys warning, since it can hide a change to X behaviour
+set warnings [regexp -all -inline -line {^Warning: .*$} $log]
+if {[llength $warnings]} {
+  puts [join [lrange $warnings 0 9] \n]
+  fail "Yosys gave [llength $warnings] warnings while elaborating"
+}
+
+# Compile the netlist with the harness
 set binary $out/four_state.vvp
-set files [list {*}$sources $model scripts/four_state_cells.sv scripts/four_state_tb.sv]
-puts "$name: compiling [llength $sources] RTL files with iverilog -g2012"
-if {[catch {exec iverilog -g2012 -s four_state_tb -o $binary {*}$files >& $out/compile.log}]} {
+set files [list $netlist $model scripts/four_state_cells.sv scripts/four_state_tb.sv]
+puts "$name: compiling the elaborated design with iverilog -g2012"
+if {[catch {exec timeout $limit iverilog -g2012 -s four_state_tb -o $binary {*}$files >& $out/compile.log}]} {
+  if {[timed_out]} {
+    fail "iverilog timed out after $limit s"
+  }
   set handle [open $out/compile.log]
   set log [read $handle]
   close $handle
-  puts [join [lsearch -all -inline -not [split $log \n] {*constant selects*}] \n]
+  puts [join [lrange [split [string trimright $log] \n] 0 19] \n]
   fail "iverilog did not compile the design"
 }
 
 # Simulate, echoing the harness as it runs
 puts "$name: simulating $cycles cycles after reset"
 set log $out/simulation.log
-set pipe [open "| vvp -n $binary +cycles=$cycles 2>@1" r]
+set pipe [open "| timeout $limit vvp -n $binary +cycles=$cycles 2>@1" r]
 set handle [open $log w]
 set verdict ""
 while {[gets $pipe line] >= 0} {
@@ -91,6 +137,9 @@ while {[gets $pipe line] >= 0} {
 }
 close $handle
 if {[catch {close $pipe} message]} {
+  if {[timed_out]} {
+    fail "vvp timed out after $limit s, see $log"
+  }
   fail "vvp stopped: $message"
 }
 

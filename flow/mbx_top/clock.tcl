@@ -39,6 +39,30 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
 set ::clock_tree_built 1
+
+# The tree builder copies the AXI tree's test-mode mux to drive a lockup
+# latch on its own (clone_*, run T9). The constraints switch the mux's clk
+# input off by instance, so the copy would pass both clocks to the latch:
+# hang the copies' loads back on the mux and remove the copies.
+set axi_mux [$block findInst u_axi_clock_mux.u_cell]
+set axi_root [[$axi_mux findITerm Y] getNet]
+set merged 0
+foreach inst [$block getInsts] {
+  if {![string match "clone_*u_axi_clock_mux.u_cell" [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $axi_root
+      incr merged
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "clock: [expr {$merged ? "$merged loads of copies of the AXI clock mux hung back on it" : "no copy of the AXI clock mux"}]"
 set_propagated_clock [all_clocks]
 
 # Arrival in ps of the core clock at a pin at the slow corner (name: instance/pin)

@@ -8,24 +8,21 @@ Credits return to the senders on 32 credit-return links, full queues spill to an
 of two more macros at the top (`mbx_top`), and an AXI4-Lite slave sets thresholds, priorities,
 enables and credit limits. The slice is hardened once and placed four times on an L-shaped die.
 
-![Top placed on the slice abstract, run T7p](doc/images/mbx_top_placed.png)
+![Top placed on the 50 um ingress strip, run T9](doc/images/mbx_top_placed.png)
 
-The RTL is frozen at commit b601898. Both levels are synthesized, placed with their scan
-chains stitched and given balanced clock trees with hold repaired. Neither level has finished
-detailed routing yet, so there is no GDS, no view of a routed slice and no full sign-off run.
-The slice's banks stand upright in one row along its north edge, since turned by 90 degrees, as
-the plan first placed them, one pin of each bank had no legal access (run S14). Stepped by whole
-sites alone, the banks left an M5 track inside bank 1's pins only, and the detailed router found
-no path to 11 of them (DRT-0255, runs S16r and S17); the banks, and the top's SRAMs, now step so
-that no M5 track runs inside their pins, and the slice's first detailed-routing pass then
-completed with no such failure; two passes left 8,798 violations (run S18).
-Timing still misses the clock at both levels.
+The RTL is frozen at commit b601898. The slice is routed, streamed to GDS with its views written
+one corner a session, and has had its first full sign-off run in both modes (run S18f): SIGNOFF
+FAIL, with routing, drc, lvs, slack, clocks and electrical failing and the other 21 checks,
+among them equiv, rtl, gatesim, ir and power, passing. Its routing left 8,798 markers after two
+detailed passes (mostly end-of-line keep-outs on M2), which give 425 shorts in the GDS, and its
+setup misses by 1.381 ns at SS. The top is placed and given its trees on the final slice's views
+(run T9), with the ingress strip raised to 50 um after the 35 um strip overflowed in global
+routing (run T9a); its routing is the next step, so it has no GDS and no full sign-off run yet.
+Timing misses the clock at both levels.
 
-The top's timing rests on slice views written from the slice's tree stage with placement
-parasitics, and every SRAM figure rests on the kit's typical-only `fakeram_256x128` model, so all
-of them are estimates. The runs are listed in [runs/index.rst](runs/index.rst), each with its
-record. The bench, coverage and mutant figures come from the landing checks on a clean clone of
-commit 8136b07.
+Every SRAM figure rests on the kit's typical-only `fakeram_256x128` model. The runs are listed
+in [runs/index.rst](runs/index.rst), each with its record. The bench, coverage and mutant
+figures come from the sign-off run S18f and the landing checks.
 
 ## Targets
 
@@ -33,33 +30,31 @@ commit 8136b07.
 |---|---|---|---|
 | Core clock at SS, placed slice | 943 ps, slack 0 or more | WNS -268.1 ps, TNS -463.2 ns | S18 |
 | Core clock at SS, slice after the tree | 943 ps, slack 0 or more | WNS -573.7 ps, TNS -849.1 ns | S18 |
-| Core clock at SS, slice on global routes | 943 ps, slack 0 or more | WNS -1,538.1 ps, TNS -1,743.7 ns, no slew repair | S18 |
-| Hold, slice | slack 0 or more | +2.4 ps after the tree with 8,848 hold cells; -170.0 ps on the global routes | S18 |
-| Clock spread, slice registers | within 30 ps of the mean (port registers) | scan flops -28.4 to +67.5 ps at SS after the tree | S18 |
-| Clock-pin slew at TT | at most 60 ps | not measured at TT; at SS 214.9 ps after the tree and 754.6 ps on the global routes | S18 |
-| Detailed routing, slice | no violations | routed in two passes (9,001 s): 8,798 violations left (34,034 after the first) | S18r |
-| Core clock at SS, placed top | 943 ps, slack 0 or more | WNS -197.9 ps, TNS -12.1 ns (views of the slice's tree) | T8 |
-| Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -663.5 ps, TNS -36.2 ns; hold +4.1 ps with 23,403 hold cells | T8 |
-| Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1520 | bench workload, commit 8136b07 |
-| Dequeue rate, uniform traffic | at least 1500 | 1518 | bench workload, commit 8136b07 |
-| Ingress pin to interrupt | at most 8 cycles | 7 | bench latency, commit 8136b07 |
-| Pop request to dequeue data | at most 7 cycles | 5 | bench latency, commit 8136b07 |
+| Core clock, routed slice (sign-off) | 943 ps, slack 0 or more | SS -1.381 ns (5,477 endpoints), TT -0.977 ns, FF -0.762 ns | S18f |
+| Hold, routed slice (sign-off) | slack 0 or more | SS -0.107 ns, FF -0.120 ns (532 endpoints at FF) | S18f |
+| Port-register clock skew, slice | at most 47.15 ps | 123.3 ps at SS (145 of 2,095 port registers) | S18f |
+| Clock-pin slew at TT | at most 60 ps | 605.9 ps at u_admission.main_row[5]_reg (86 of 7,685 pins) | S18f |
+| Signal slew and load, slice | at most 320 ps, 46.08 fF | 1,186 pins over in slew at SS (worst 2.071 ns), 8 over in load | S18f |
+| Detailed routing, slice | no violations | 8,798 markers after two passes (9,001 s); 425 shorts in the GDS | S18r, S18f |
+| Static IR drop, slice | at most 1.0% | 0.607% (VSS), 0.574% (VDD) | S18f |
+| Power, slice at TT | (no limit) | 45.43 mW on the workload run | S18f |
+| Core clock at SS, placed top | 943 ps, slack 0 or more | WNS -226.4 ps, TNS -1.7 ns (final slice views) | T9 |
+| Core clock at SS, top after the tree | 943 ps, slack 0 or more | see the run record | T9 |
+| Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1520 | sign-off bench, S18f |
+| Dequeue rate, uniform traffic | at least 1500 | 1518 | sign-off bench, S18f |
+| Ingress pin to interrupt | at most 8 cycles | 7 | sign-off bench, S18f |
+| Pop request to dequeue data | at most 7 cycles | 5 | sign-off bench, S18f |
 | Line and branch coverage | at least 90% | top 99.8% of lines and 99.2% of branches, slice 99.7% and 98.8% | landing checks, commit 8136b07 |
 | Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | top 90% and 100% in control, slice 96.7% and 100% | landing checks, commit 8136b07 |
 | Cells a slice | about 22,000 (44,000 in the limits) | 48,916 | S13 |
 | Cells at the top | about 17,000 (34,000 in the limits) | 42,516 at synthesis | commit b601898 |
-| SLVT share | at most 35% | 0% (LVT and RVT only) | S11, T4 |
+| SLVT share | at most 35% | 0% (LVT and RVT only); 70,108 cells on the final slice | S18f |
 | Slice utilization | 52% | 53.6% placed (floorplan check) | S18 |
 | Channels between slices | 12 um | 11.98, 12.00 and 11.99 um on the placed top (floorplan check); check-utilization read 11.86 um on T4 | T8, T4 |
-| Die outline | L, about twice as wide as tall | L, 590.22 x 399.60 um (1.48) | frozen slice |
-| Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | set in the flow; the slice's first detailed pass used M2 to M6 | S18 |
-| Static IR drop | 2.0% top, 1.0% slice | not run | |
-| Full sign-off, both modes | SIGNOFF PASS | not run (no detailed route) | |
-
-The top's timing rests on slice views written from the placed, unrouted slice, and every SRAM
-figure rests on the kit's typical-only `fakeram_256x128` model, so all of them are estimates.
-The runs are listed in [runs/index.rst](runs/index.rst), each with its record. The bench,
-coverage and mutant figures come from the landing checks on a clean clone of commit 8136b07.
+| Die outline | L, about twice as wide as tall | L, 590.22 x 429.84 um (1.37), with a 50 um ingress strip | T9 |
+| Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | the routed slice uses M1 to M6 | S18f |
+| Static IR drop, top | at most 2.0% | not run (no routed top) | |
+| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF FAIL (6 checks); top not run | S18f |
 
 ## State
 
@@ -67,17 +62,18 @@ Closed: the specification ([doc/interface.rst](doc/interface.rst)) and plan
 ([doc/plan.rst](doc/plan.rst)), the protocol models, the reference model and the self-checking
 bench with coverage and mutants in the landing checks, the RTL of both levels (frozen), the
 constraints by mode, scan stitching with lockup latches at both levels, the slice's floorplan
-with upright banks stepped clear of the M5 tracks, the clock trees of both levels balanced by delay with bulk hold repair, and
-the project's own checks with their bad cases. On the placed turned-bank slice of S13,
-sign-off's size, structure, crossings, equiv, rtl and gatesim checks passed.
+with upright banks stepped clear of the M5 tracks, the clock trees of both levels balanced by
+delay with bulk hold repair, the slice's route to GDS with its views and its first full sign-off
+run, and the project's own checks with their bad cases. The scan shift simulation passed on the
+final slice netlist, and the four-state reset check passes on the RTL as Yosys elaborates it,
+since Icarus cannot compile the frozen RTL's source directly.
 
-Open, each with its figure in [signoff/pending](signoff/pending): detailed routing of both
-levels (the slice is routed with 8,798 violations and its final stage was running; the top was
-still in global routing when this was written), and with it the GDS, the views of the routed slice, the full sign-off of both levels in
-both modes and the scan shift simulation on final netlists; setup timing at both levels; the
-slice's bank clock-pin slew; the top's hold cells; the cell counts; the die's aspect ratio; the
-channel widths. The design review's findings and the changes since the review are in
-[doc/design_review.rst](doc/design_review.rst).
+Open, each with its figure in [signoff/pending](signoff/pending): the slice's six failing
+sign-off checks (routing markers and the shorts and DRC errors they leave, setup and hold,
+port-register skew and clock-pin slew, signal slew and load); the top's routing, GDS and full
+sign-off, and with them flat timing and the scan shift simulation on the top's final netlist;
+the cell counts; the die's aspect ratio; the channel widths. The design review's findings and the changes since the
+review are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Known weaknesses
 
@@ -102,9 +98,21 @@ channel widths. The design review's findings and the changes since the review ar
   open. Hold repair on the global routes reads placement parasitics and left -170.0 ps on the
   global-route estimate.
 - The slice's first detailed-routing pass took 59 minutes at 8 threads and left 34,034
-  violations (10,272 end-of-line keep-outs on M2); two passes took 9,001 s and left 8,798; the top's global routing ran over five hours on one core
-  without ending (30 rounds of maze routing against overflow). The route stage runs its first global route again on any
-  change of its settings; a resume from the kept databases (RESUME_ROUTE) is by hand.
+  violations (10,272 end-of-line keep-outs on M2); two passes took 9,001 s and left 8,798. The
+  route stage runs its first global route again on any change of its settings; a resume from
+  the kept databases (RESUME_ROUTE) is by hand.
+- The top's global routing ran over five hours in T8 because the router dropped the tree's
+  non-default rules net by net against overflow and routed the whole design again each time;
+  the top now takes them off first. The global router also treats M7 over the slices as full
+  (run T9a), though the slices' abstracts block only M1 to M6, so nets between the strip and
+  slice 1's north-facing ports go round the slices or over them on blocked layers, where the
+  plan runs them on M7.
+- The final stage's clock-driver ECO upsized 44 drivers on the routed slice, but the detailed
+  route of the 236 changed nets crashed after 93 minutes (run S18f). Both levels now take the
+  routed design to GDS without an ECO, so clock-pin slew stays as routed.
+- The final slice's SS view gives a clock-tree path of 707.7 ps, against 424.7 ps in the
+  tree-stage views, and the top's tree feeds the slices' clock pins from the root, so the
+  slices' registers are clocked after the top's (run T9).
 - The credit counters' clock-gate enables limit the slice after the tree: each gate is clocked
   a gate and a subtree ahead of its own registers (about 165 ps), and the select decode before
   it is about 1,260 ps at SS (run S16).
@@ -130,12 +138,13 @@ It runs the sign-off tool's lock, design, bench, coverage and mutant checks on b
 slice's flow through global placement with scan stitching, the floorplan and scan check and its
 bad inputs, and `signoff run --early` on the placed slice and on the top's synthesized netlist.
 On a clean checkout with an empty HOME it took about 13 minutes at that setting on an idle
-machine (commit 282c222), and 29 minutes at a lower priority beside two layout runs (commit
-467f8eb).
+machine (commit 282c222), 29 minutes at a lower priority beside two layout runs (commit
+467f8eb), and 15 minutes beside the top's tree stage (commit 91601c1).
 
 | Target | What it does |
 |---|---|
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | one level to placement, clock tree, routing, or the final database and GDS |
+| `make image-LEVEL` | the placement picture in `doc/images`; `IMAGE_STAGE=6_final` with `flow/lib/image.tcl` draws the routed layout |
 | `make views-mbx_slice` | the slice's LEF, Liberty at SS, TT and FF, netlist and SPEF, from the finished slice |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make signoff` | both levels to GDS, the full sign-off of each, then every own check below |
@@ -146,7 +155,7 @@ machine (commit 282c222), and 29 minutes at a lower priority beside two layout r
 | `make model` | the Murphi models, outside CI (needs `rumur` from Debian) |
 
 A stage is redone only when the content of its inputs changes. `make signoff` cannot pass
-until the slice routes in detail. `RESUME_TREE=1` restarts the clock tree stage from its kept
+until both levels route without violations and meet timing. `RESUME_TREE=1` restarts the clock tree stage from its kept
 tree, `RESUME_ROUTE=global` or `RESUME_ROUTE=detail` the route stage from its first global route
 or from its repaired one, and the view scripts (`flow/lib/views.tcl`, `flow/lib/abstract.tcl`) take
 `VIEW_SOURCE=4_cts` to write the slice's views from the tree stage, outside make.
