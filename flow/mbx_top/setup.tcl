@@ -97,12 +97,13 @@ set hold_bulk_steps {slow 20 fast 10}
 set hold_bulk_rounds 2
 set hold_bulk_limit 5000
 
-# Routing, with setup repaired again on the global routes
-# Slew and capacitance repair on the global routes, left out as in the
-# slice, where it ran over 45 minutes inside the incremental global route
-# (run S18); the slew and capacitance misses stay open
+# Routing. Slew, capacitance and setup repair on the global routes are left
+# out, as in the slice: each runs inside the incremental global route, which
+# reroutes every changed net. Slew repair ran over 45 minutes on the slice
+# (run S18), and setup repair on the top's routes had not ended after 25
+# minutes (run T9). The misses stay open.
 set route_repair_design 0
-set route_repair_setup 1
+set route_repair_setup 0
 set min_routing_layer M2
 set max_routing_layer M7
 # Clock nets route from M2, as in the slice, where clock nets held to M4

@@ -1,0 +1,116 @@
+Top on a 50 um ingress strip, to GDS
+====================================
+
+Runs T9a and T9 took the frozen top netlist (42,516 cells, the T5 synthesis) to global routing
+and beyond, in their own build folder with 6 threads.
+
+Why T8's global routing did not end (T9a)
+------------------------------------------
+
+Run T9a routed T8's tree-stage database globally again, with five rounds against overflow. With
+the tree's non-default rules on, the router disabled them net by net against overflow (GRT-0273,
+110 nets in the first 20 minutes) and routed the whole design again after each batch: 19 full
+routes in those 20 minutes, which is why T8 ran over five hours. With the rules taken off
+(271 nets) the route took 8 minutes 16 s and left 225,089 overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1402114        479620           34.21%             7 /  1 / 60185
+   M3             2550555        757484           29.70%             2 /  6 / 110112
+   M4             2116028        609863           28.82%             7 /  1 / 34545
+   M5             2108941        350939           16.64%             3 /  5 / 9316
+   M6             1620243        348529           21.51%             6 /  0 / 10635
+   M7             1520448         47011            3.09%             1 /  4 / 296
+   [INFO GRT-0303] Global routing runtime = 00:08:16
+
+The average use is 23%, so the overflow is local. The congestion report's first 20,000 entries
+(of its 225,089 units) put the horizontal overflow in the ingress strip, between x = 90 and
+240 um and between x = 360 and 480 um, and spilling over the lower slices up to y = 90 um; and
+vertical overflow over the slices, where nets from the strip to slice 1's north-facing ports
+run on M3 over slice 0 and slice 1 (151 nets' guides cross slice 1 on M3, one on M7). The
+router's gcell grid in the database shows M7 full over the slices (9 of 9 tracks used at every
+gcell sampled there), though the slices' abstracts block only M1 to M6 and over the SRAMs M5
+to M7 have room; the plan routes the top vertically over the slices on M7. CUGR
+(``global_route -use_cugr``) on the same database sees 7.2 tracks of M7 free over the slices,
+leaves 117,197 overflow in 4 minutes and 2.28 m of wire against 1.70 m, with its worst gcell at
+the top edge of the strip near slice 2 (x 215 um, y 34 um). Its strip columns hold 1,320 to
+1,390 horizontal tracks on M2, M4 and M6 below y = 35 um, and up to 1,452 were used
+(x = 470 um).
+
+Of the top's 78,786 cells after T8's tree (taps and macros aside), 59,142 stood in the strip: 32,192 logic
+cells, 8,178 buffers and 18,772 of the tree stage's hold cells.
+
+The strip is now 50 um tall, which gives about 580 more horizontal tracks, and the die grows to
+590.22 x 429.84 um, since the notch stays at half the height. The route stage takes the tree's
+non-default rules off before global routing (``route_clock_ndr 0``) and allows 10 rounds.
+
+Placement and tree (T9)
+-----------------------
+
+The first placement on the new floorplan, on the views of S16's tree stage, reached WNS -206.2
+ps and TNS -1.3 ns. Its tree stage stopped at the flow's own check: a lockup latch had both
+clocks on its clock pin. The tree builder had copied the AXI tree's test-mode mux
+(``clone_1_u_axi_clock_mux.u_cell``) to drive that latch alone, and the constraints switch the
+mux's clk input off by instance only. A dont-touch flag on the mux stops the tree builder
+(ODB-0370, it reconnects the mux's clk input to a tree leaf), so the flag is off while the tree
+is built, and the top's clock script hangs the copy's loads back on the mux and removes the
+copy.
+
+The second placement read the final slice's views (run S18f, one corner a session), whose
+clock-tree path at SS is 707.7 ps against 424.7 ps in the tree-stage views:
+
+.. code-block:: text
+
+   report: 3_place wns -226.4 ps, tns -1685.0 ps, in build/early/mbx_top/reports/3_place.rpt
+
+.. figure:: ../doc/images/mbx_top_placed.png
+
+   The placed top of T9: the strip's logic gathers in two clusters, at about x = 95 to 210 um
+   and x = 310 to 450 um.
+
+The tree stage on that placement, with the mux copy hung back on the mux:
+
+.. table:: Run T9 at SS (FF), against T8
+
+   ============================= ====================== ======================
+   Figure                        T9                     T8
+   ============================= ====================== ======================
+   Placed setup                  WNS -226.4 ps,         WNS -197.9 ps,
+                                 TNS -1.7 ns            TNS -12.1 ns
+   Mean register clock arrival   826.0 ps (490.5 ps)    878.5 ps (515.0 ps)
+   Registers about the mean      -102.7 to +120.0 ps    -174.8 to +136.1 ps
+   Slice clock pins at SS        170.7 to 356.9 ps      442.3 to 475.3 ps
+   Worst clock-pin slew          936.6 ps at            200.1 ps at a lockup
+                                 scan_lockup_2_2        latch
+   Setup after the tree          WNS -535.9 ps,         WNS -663.5 ps,
+                                 TNS -31.5 ns           TNS -36.2 ns
+   Hold cells in bulk            26,191                 23,403
+   Hold after repair             +5.0 ps                +4.1 ps
+   ============================= ====================== ======================
+
+.. code-block:: text
+
+   clock: 1 loads of copies of the AXI clock mux hung back on it
+   clock: u_slice_0 clock pin at 350.5 ps, target 83.7 ps (registers 791.4 ps less 707.7 ps inside), LATE from the root
+   report: 4_cts setup wns -535.9 ps, tns -31454.3 ps, hold wns 5.0 ps, tns 0.0 ps, in build/early/mbx_top/reports/4_cts.rpt
+
+The final slice's views put 707.7 ps of clock tree inside the slice, so every slice clock pin
+would have to be fed 84 ps after the root; fed straight from the root, they arrive 87 to 273 ps
+late, and the slices' registers are clocked that much after the top's. The latch that the mux
+copy drove now hangs on the AXI tree's root net, about 250 um from the mux, and its clock pin
+reads 936.6 ps of slew; a buffer in the copy's place would have kept the leaf short.
+
+Routing (T9)
+------------
+
+The route stage took the tree's non-default rules off 268 clock nets and routed globally with
+10 rounds against overflow in 1,614 s, pin access included, on 6 threads. The congestion report
+holds 13,613 gcells with 14,358 overflow, against 225,089 in T9a: 4,349 horizontal, 3,297 of them in the
+strip between x = 360 and 480 um, and 10,009 vertical, all but 14 of them in gcells without
+capacity over the slices, from nets that the router runs over them on blocked layers.
+
+.. code-block:: text
+
+   route: global route done (1614 s)
+   report: 5_global_route setup wns -830.6 ps, tns -348895.3 ps, hold wns -255.6 ps, tns -357695.5 ps
