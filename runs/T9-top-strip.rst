@@ -114,3 +114,22 @@ capacity over the slices, from nets that the router runs over them on blocked la
 
    route: global route done (1614 s)
    report: 5_global_route setup wns -830.6 ps, tns -348895.3 ps, hold wns -255.6 ps, tns -357695.5 ps
+
+Hold repair on the global routes added no cell, since inside the incremental global route it
+reads placement parasitics, where hold was met; the global-route estimate reads -255.6 ps.
+
+One detailed pass took 5,824 s at 6 threads (27.1 GB at its peak) and left 173,989 markers,
+every net routed. The largest groups are end-of-line keep-outs on M7 (21,228), M2 (8,322) and
+M5 (7,326), shorts on M6 (20,951), M4 (14,136), M5 (12,465) and M3 (8,374), and cut spacing
+on V3 to V6 (6,282 to 7,801 each):
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0   6328      0   6282      0   7801      0   7619      0
+   EOL                  0      0   1408      0    463      0    553      0     46      0     11      0   7009
+   Metal Spacing        3      0    749      0    855      0    739      0   2193      0    912      0   7949
+   Short                0      1   2776    225   8374    416  14136    424  12465    301  20951    327    587
+   eolKeepOut           0      0   8322      0   1830      0   2785      0   7326      0   1229      0  21228
+   route: detailed route done (5824 s)
+   route: 173989 routing markers left

@@ -4,52 +4,55 @@ Runs
 Every run that decided something, in order. Timing is at the SS corner with OCV derates, 28 ps
 setup uncertainty, and scan flip-flops and clock gates in; placement runs have ideal clocks and
 clock-tree runs propagated ones. Hold is the stage's own figure at its worst corner and is not
-repaired before the clock tree. No run has finished detailed routing yet: the slice's routing
+repaired before the clock tree. The slice's routing
 stopped at pin access with turned banks (S14) and in the detailed router's first pass with
 upright banks stepped by sites alone (S16r, S17); with banks stepped by sites and M5 tracks
-(S18r) two passes left 8,798 violations, the count in its DRC column; its timing figures are
-those of its global routes, since no timing was read after detailed routing. Cell counts are the flow's
+(S18r) two passes left 8,798 violations, the count in its DRC column, and S18f is its first full
+sign-off, whose timing figures are sign-off's own at SS (hold at FF). The top's T9 took one
+detailed pass. The detailed-route rows give the timing of their global routes, since no timing
+was read after detailed routing. Cell counts are the flow's
 synthesis counts, or placed instances where marked i. RTL marked "working copy" was measured
 between commits.
 
 .. table:: Runs
 
-   ===== ========= ============================= ============== ========= ========== ====== ======== ===== ======= ================
-   Run   Level     RTL                           Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cells   Record
-   ===== ========= ============================= ============== ========= ========== ====== ======== ===== ======= ================
-   S1    mbx_slice first slice RTL, working copy synthesis      \-        \-         \-     \-       \-    55,815  S1-first-synthesis
-   T1    mbx_top   first top RTL, working copy   synthesis      \-        \-         \-     \-       \-    39,772  S1-first-synthesis
-   S2    mbx_slice working copy                  placement      -476      -3,032     \-     \-       \-    47,514  S2-placement-settings
-   S3    mbx_slice working copy                  placement      -725      \-         \-     \-       \-    47,514  S2-placement-settings
-   S4    mbx_slice working copy                  placement      -544      \-         \-     \-       \-    47,514  S2-placement-settings
-   S5    mbx_slice working copy                  placement      -610      \-         \-     \-       \-    47,514  S2-placement-settings
-   S6    mbx_slice working copy                  placement      -367.6    -1,255.6   \-     \-       \-    47,514  S2-placement-settings
-   S7    mbx_slice working copy                  placement      -544.3    -1,780.9   \-     \-       \-    \-      S7-admission-rework
-   S8    mbx_slice working copy                  placement      -367.6    -1,255.6   \-     \-       \-    \-      S7-admission-rework
-   S9    mbx_slice 89b5d75                       placement      -360.7    -1,616.8   \-     \-       \-    47,721  S7-admission-rework
-   S10   mbx_slice b8d885e                       placement      -333.7    -437.4     \-     \-       \-    47,358  S10-bank-writes
-   S11a  mbx_slice working copy                  placement      -255.4    -654.3     \-     \-       \-    47,723  S11-pop-start
-   S11   mbx_slice 8661d17                       placement      -280.6    -1,022.5   \-     \-       \-    47,711  S11-pop-start
-   S12   mbx_slice d5b7a9b                       placement      -222.7    -292.8     \-     \-       \-    48,440  S12-freeze-passes
-   S13   mbx_slice d7c8ebb (frozen slice RTL)    placement      -268.5    -321.5     \-     \-       \-    48,916  S12-freeze-passes
-   S14   mbx_slice S12 netlist, 83b9c8a flow     clock tree     -317.6    -511.2     +5.0   \-       \-    59,609i S14-clock-tree
-   S15a  mbx_slice S13 netlist, upright pairs    global route   -541      -1,134     \-     0        \-    \-      S15-bank-orientation
-   S15b  mbx_slice S13 netlist, four MY banks    global route   -431      -814       \-     0        \-    \-      S15-bank-orientation
-   S16a  mbx_slice S13 netlist, 24a0b83 flow     clock tree     -1,027.5  -2,087.8   +4.6   \-       \-    \-      S16-slice-tree-route
-   S16   mbx_slice S13 netlist, 282c222 flow     clock tree     -589.6    -869.3     +3.5   \-       \-    \-      S16-slice-tree-route
-   S16r  mbx_slice S16 tree, 53716e7 flow        global route   -657.0    -1,190.7   -154.9 18       \-    \-      S16-slice-tree-route
-   S17   mbx_slice S16r routes, straps cut       detailed route \-        \-         \-     18       fail  \-      S17-slice-detailed-route
-   S18   mbx_slice S13 netlist, 77f6878 flow     clock tree     -573.7    -849.1     +2.4   \-       \-    \-      S17-slice-detailed-route
-   S18r  mbx_slice S18 tree, 5c076c4 flow        detailed route -1,538.1  -1,743.9   -170.0 \-       8,798 \-      S17-slice-detailed-route
-   S18f  mbx_slice S18r routes, 6cc5372 flow     sign-off       -1,381    -1,755     -120   \-       8,798 \-      S18f-slice-signoff
-   T2    mbx_top   f7a5f30, estimated slice      placement      -164.2    -21.1      -97    \-       \-    39,772  T2-top-placement
-   T3    mbx_top   f7a5f30, estimated slice      placement      -250.4    -38.9      -97    \-       \-    39,772  T2-top-placement
-   T4    mbx_top   98833c9, slice views of S9    placement      -584.5    -41.2      \-     \-       \-    39,810  T4-top-on-views
-   T5    mbx_top   b601898, slice views of S13   placement      -367.1    -5.1       \-     \-       \-    42,516  T5-top-timing
-   T6    mbx_top   T5 netlist, flow working copy clock tree     -544.9    -20.1      +5.0   \-       \-    \-      T5-top-timing
-   T7p   mbx_top   T5 netlist, views of S16       placement      -188.6    -2.1       \-     \-       \-    \-      T7-top-tree
-   T7a   mbx_top   T5 netlist, views of S16       clock tree     -461.7    -9.4       +5.0   \-       \-    \-      T7-top-tree
-   T7    mbx_top   T5 netlist, views of S16       clock tree     -389.8    -12.9      +5.0   \-       \-    \-      T7-top-tree
-   T8    mbx_top   T5 netlist, views of S16       clock tree     -663.5    -36.2      +4.1   \-       \-    \-      T8-top-route
-   T9a   mbx_top   T8 tree, no clock rules        global route   \-        \-         \-     225,089  \-    \-      T9-top-strip
-   ===== ========= ============================= ============== ========= ========== ====== ======== ===== ======= ================
+   ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================
+   Run   Level     RTL                           Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC     Cells   Record
+   ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================
+   S1    mbx_slice first slice RTL, working copy synthesis      \-        \-         \-     \-       \-      55,815  S1-first-synthesis
+   T1    mbx_top   first top RTL, working copy   synthesis      \-        \-         \-     \-       \-      39,772  S1-first-synthesis
+   S2    mbx_slice working copy                  placement      -476      -3,032     \-     \-       \-      47,514  S2-placement-settings
+   S3    mbx_slice working copy                  placement      -725      \-         \-     \-       \-      47,514  S2-placement-settings
+   S4    mbx_slice working copy                  placement      -544      \-         \-     \-       \-      47,514  S2-placement-settings
+   S5    mbx_slice working copy                  placement      -610      \-         \-     \-       \-      47,514  S2-placement-settings
+   S6    mbx_slice working copy                  placement      -367.6    -1,255.6   \-     \-       \-      47,514  S2-placement-settings
+   S7    mbx_slice working copy                  placement      -544.3    -1,780.9   \-     \-       \-      \-      S7-admission-rework
+   S8    mbx_slice working copy                  placement      -367.6    -1,255.6   \-     \-       \-      \-      S7-admission-rework
+   S9    mbx_slice 89b5d75                       placement      -360.7    -1,616.8   \-     \-       \-      47,721  S7-admission-rework
+   S10   mbx_slice b8d885e                       placement      -333.7    -437.4     \-     \-       \-      47,358  S10-bank-writes
+   S11a  mbx_slice working copy                  placement      -255.4    -654.3     \-     \-       \-      47,723  S11-pop-start
+   S11   mbx_slice 8661d17                       placement      -280.6    -1,022.5   \-     \-       \-      47,711  S11-pop-start
+   S12   mbx_slice d5b7a9b                       placement      -222.7    -292.8     \-     \-       \-      48,440  S12-freeze-passes
+   S13   mbx_slice d7c8ebb (frozen slice RTL)    placement      -268.5    -321.5     \-     \-       \-      48,916  S12-freeze-passes
+   S14   mbx_slice S12 netlist, 83b9c8a flow     clock tree     -317.6    -511.2     +5.0   \-       \-      59,609i S14-clock-tree
+   S15a  mbx_slice S13 netlist, upright pairs    global route   -541      -1,134     \-     0        \-      \-      S15-bank-orientation
+   S15b  mbx_slice S13 netlist, four MY banks    global route   -431      -814       \-     0        \-      \-      S15-bank-orientation
+   S16a  mbx_slice S13 netlist, 24a0b83 flow     clock tree     -1,027.5  -2,087.8   +4.6   \-       \-      \-      S16-slice-tree-route
+   S16   mbx_slice S13 netlist, 282c222 flow     clock tree     -589.6    -869.3     +3.5   \-       \-      \-      S16-slice-tree-route
+   S16r  mbx_slice S16 tree, 53716e7 flow        global route   -657.0    -1,190.7   -154.9 18       \-      \-      S16-slice-tree-route
+   S17   mbx_slice S16r routes, straps cut       detailed route \-        \-         \-     18       fail    \-      S17-slice-detailed-route
+   S18   mbx_slice S13 netlist, 77f6878 flow     clock tree     -573.7    -849.1     +2.4   \-       \-      \-      S17-slice-detailed-route
+   S18r  mbx_slice S18 tree, 5c076c4 flow        detailed route -1,538.1  -1,743.9   -170.0 \-       8,798   \-      S17-slice-detailed-route
+   S18f  mbx_slice S18r routes, 6cc5372 flow     sign-off       -1,381    -1,755     -120   \-       8,798   \-      S18f-slice-signoff
+   T2    mbx_top   f7a5f30, estimated slice      placement      -164.2    -21.1      -97    \-       \-      39,772  T2-top-placement
+   T3    mbx_top   f7a5f30, estimated slice      placement      -250.4    -38.9      -97    \-       \-      39,772  T2-top-placement
+   T4    mbx_top   98833c9, slice views of S9    placement      -584.5    -41.2      \-     \-       \-      39,810  T4-top-on-views
+   T5    mbx_top   b601898, slice views of S13   placement      -367.1    -5.1       \-     \-       \-      42,516  T5-top-timing
+   T6    mbx_top   T5 netlist, flow working copy clock tree     -544.9    -20.1      +5.0   \-       \-      \-      T5-top-timing
+   T7p   mbx_top   T5 netlist, views of S16       placement      -188.6    -2.1       \-     \-       \-      \-      T7-top-tree
+   T7a   mbx_top   T5 netlist, views of S16       clock tree     -461.7    -9.4       +5.0   \-       \-      \-      T7-top-tree
+   T7    mbx_top   T5 netlist, views of S16       clock tree     -389.8    -12.9      +5.0   \-       \-      \-      T7-top-tree
+   T8    mbx_top   T5 netlist, views of S16       clock tree     -663.5    -36.2      +4.1   \-       \-      \-      T8-top-route
+   T9a   mbx_top   T8 tree, no clock rules        global route   \-        \-         \-     225,089  \-      \-      T9-top-strip
+   T9    mbx_top   T5 netlist, views of S18f     detailed route -830.6    -348.9     -255.6 14,358   173,989 \-      T9-top-strip
+   ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

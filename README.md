@@ -17,7 +17,8 @@ among them equiv, rtl, gatesim, ir and power, passing. Its routing left 8,798 ma
 detailed passes (mostly end-of-line keep-outs on M2), which give 425 shorts in the GDS, and its
 setup misses by 1.381 ns at SS. The top is placed and given its trees on the final slice's views
 (run T9), with the ingress strip raised to 50 um after the 35 um strip overflowed in global
-routing (run T9a); its routing is the next step, so it has no GDS and no full sign-off run yet.
+routing (run T9a). Global routing then left 14,358 overflow, and one detailed pass left
+173,989 markers with every net routed; the top's GDS and full sign-off are the next step.
 Timing misses the clock at both levels.
 
 Every SRAM figure rests on the kit's typical-only `fakeram_256x128` model. The runs are listed
@@ -39,7 +40,9 @@ figures come from the sign-off run S18f and the landing checks.
 | Static IR drop, slice | at most 1.0% | 0.607% (VSS), 0.574% (VDD) | S18f |
 | Power, slice at TT | (no limit) | 45.43 mW on the workload run | S18f |
 | Core clock at SS, placed top | 943 ps, slack 0 or more | WNS -226.4 ps, TNS -1.7 ns (final slice views) | T9 |
-| Core clock at SS, top after the tree | 943 ps, slack 0 or more | see the run record | T9 |
+| Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -535.9 ps, TNS -31.5 ns; hold +5.0 ps with 26,191 hold cells | T9 |
+| Core clock at SS, top on global routes | 943 ps, slack 0 or more | WNS -830.6 ps, TNS -348.9 ns; hold -255.6 ps | T9 |
+| Detailed routing, top | no violations | 173,989 markers after one pass (5,824 s); 14,358 global-route overflow | T9 |
 | Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1520 | sign-off bench, S18f |
 | Dequeue rate, uniform traffic | at least 1500 | 1518 | sign-off bench, S18f |
 | Ingress pin to interrupt | at most 8 cycles | 7 | sign-off bench, S18f |
