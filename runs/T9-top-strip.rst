@@ -133,3 +133,11 @@ on V3 to V6 (6,282 to 7,801 each):
    eolKeepOut           0      0   8322      0   1830      0   2785      0   7326      0   1229      0  21228
    route: detailed route done (5824 s)
    route: 173989 routing markers left
+
+Final stage and GDS
+-------------------
+
+The first final stage wrote the database, the DEF and the netlist in 578 s and then stopped at
+the stream check: KLayout warned of no GDS layer for the DEF's nine routing blockages (purpose
+BLK, the router's quarter on M1 to M9), and the flow stops on any warning that it does not
+know. Those warnings are now allowed, since a routing blockage has no layer in the GDS.

@@ -331,11 +331,13 @@ proc stream_gds {def gds lefs layouts allow_empty} {
   set text [read $handle]
   close $handle
 
-  # Stop on any error, and on any warning but the empty macros and the
-  # DEF's finer database unit, which KLayout reports on every ASAP7 DEF
+  # Stop on any error, and on any warning but the empty macros, the DEF's
+  # finer database unit, which KLayout reports on every ASAP7 DEF, and the
+  # routing blockages (purpose BLK), which have no layer in the GDS
   set problems [regexp -all -line -inline {^.*(?:ERROR|[Ee]rror).*$} $text]
   foreach line [regexp -all -line -inline {^.*(?:WARNING|[Ww]arning).*$} $text] {
-    if {![string match {*Matches GDS_ALLOW_EMPTY*} $line] && ![string match {*DEF UNITS does not match reader DBU*} $line]} {
+    if {![string match {*Matches GDS_ALLOW_EMPTY*} $line] && ![string match {*DEF UNITS does not match reader DBU*} $line] &&
+        ![regexp {No mapping for layer '[^']+', purpose 'BLK' - layer is ignored} $line]} {
       lappend problems $line
     }
   }
