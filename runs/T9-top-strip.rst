@@ -141,3 +141,65 @@ The first final stage wrote the database, the DEF and the netlist in 578 s and t
 the stream check: KLayout warned of no GDS layer for the DEF's nine routing blockages (purpose
 BLK, the router's quarter on M1 to M9), and the flow stops on any warning that it does not
 know. Those warnings are now allowed, since a routing blockage has no layer in the GDS.
+
+The second final stage streamed the top's GDS, merged with the final slice's, in about 10
+minutes in all.
+
+.. code-block:: text
+
+   final: wrote build/early/mbx_top/6_final.gds
+
+Sign-off
+--------
+
+``signoff run signoff/mbx_top.toml -D build=build/early -j 8 --record`` started on the routed
+top with the final slice's views and GDS. Its lines, as printed:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed, 146 s
+           fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output": s_axi_bresp[0], s_axi_bresp[1], s_axi_rresp[0], s_axi_rresp[1]
+           fail unread_input: 28 unread inputs not listed under [[allow]] what = "unread_input": ig_data[1021], ig_data[1022], ig_data[1023], ig_data[125], ig_data[126] and 23 more
+   FAIL  crossings    1 of 2 items passed, 210 s
+           fail unlisted/func: 487 crossings with no [[crossing]] entry: axi_rst_n (asynchronous) to u_axi_reset_sync.stage[0]_reg (axi_clk), rst_n (asynchronous) to u_core_reset_sync.stage[0]_reg (clk), slices_running_reg (clk) to u_axi_slave.wready_reg (axi_clk) and 7 more.
+   FAIL  equiv        5 of 6 items passed, 751 s
+           fail macros: 8 of 2094 macro inputs differ from the synthesised netlist: u_slice_3/scan_in[0], u_slice_3/scan_in[1], u_slice_2/scan_in[0], u_slice_2/scan_in[1], u_slice_1/scan_in[0] and 3 more
+   FAIL  electrical   0 of 13 items passed, 1454 s
+           fail slew/func/SS: 1572 pins over; worst clone_1_g_lane[7].u_dq_gate.u_cell/SE 4.818 ns (at most 0.32), clone_2_g_lane[1].u_dq_gate.u_cell/SE 3.528 ns (at most 0.32)
+   FAIL  slack        18 of 36 items passed, 1464 s
+           fail setup/func/SS: -0.8889 ns (at least 0), u_slice_0/cr_sender[8] to u_credit_merger.g_lane[1].entry[5]_reg/D; 3765 of 26532 endpoints miss, by 466.1 ns in all
+           fail hold/func/SS: -0.23085 ns (at least 0), g_link[5].u_ingress.entry_data[327]_reg/QN to g_link[5].u_ingress.queue_data[77]_reg/D; 2311 of 26528 endpoints miss, by 166.7 ns in all
+           fail hold/func/FF: -0.19823 ns (at least 0), ig_valid[0] to g_link[0].u_ingress.age_01_reg/D; 4830 of 26528 endpoints miss, by 221.6 ns in all
+   FAIL  macros       10 of 11 items passed, 1530 s
+           fail lef/mbx_slice: 10 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on M1 and 5 more
+   FAIL  rtl          4 of 6 items passed, 1587 s
+           fail registers: 9 of 12231 registers' next states differ from the RTL: u_axi_slave.address_done, u_axi_slave.arready, u_axi_slave.awready, u_axi_slave.data_done, u_axi_slave.dropped and 4 more
+           fail macros: 8 of 2094 macro inputs differ from the RTL: u_slice_3/scan_in[0], u_slice_3/scan_in[1], u_slice_2/scan_in[0], u_slice_2/scan_in[1], u_slice_1/scan_in[0] and 3 more
+
+Passed by then: lock, size, design, bench, placement, coverage, grid, gatesim, parasitics,
+corners, power and mutants.
+
+What the failures come from, as far as they were read:
+
+- structure and crossings: the configuration listed no constant outputs, unread inputs or
+  crossings, since these checks had not run on the top before. The AXI responses are always
+  OKAY, the reserved bits [127:125] of each ingress word and the AXI byte offset [1:0] are
+  never read, the two resets enter their synchronizers, and the AXI clock is divided from the
+  core clock with a fixed phase. With those listed (and ``related_clocks``), a run of
+  ``--only structure,crossings`` on the same top passed both (7 of 7 and 4 of 4).
+- equiv and rtl, macros: the top's chains drive the slices' scan inputs (top chain 2k+j runs
+  through chain j of slice k), and an ``[[inserted]]`` entry names only the level's own ports
+  (``u_slice_*/scan_in*`` is refused: "matches no port of the final netlist"). The scan shift
+  simulation shows the chains on the final netlists.
+- rtl, registers: the flow's synthesis runs Yosys's FSM pass, which re-encoded the AXI slave's
+  3-bit state register; the netlist holds two unnamed flops (``_57157_``, ``_57158_``) in its
+  place, and the 9 registers whose next state reads it cannot be matched. Synthesis without the
+  FSM pass would keep the RTL's encoding.
+- macros, lef: the top was placed on the abstract of the views of S16's tree stage, whose
+  obstruction rectangles are smaller than the final slice's; the pins are the same.
+- electrical: the tree builder also copied clock gates (``clone_1_g_lane[7].u_dq_gate.u_cell``
+  and others), whose test-enable pins hang on the far scan-enable net with up to 4.8 ns of
+  slew.
+- slack: setup -0.889 ns at SS from slice 0's credit sender into the credit merger, and hold
+  -0.231 ns at SS, -0.198 ns at FF at the ingress registers, whose slices are clocked 87 to 273
+  ps late and whose hold was not repaired on the routes.

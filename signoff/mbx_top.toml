@@ -2,6 +2,10 @@ include = ["signoff/mbx_top.limits.toml", "signoff/mbx_top.power.toml"]
 design = "design.json"
 patience = 4
 
+# The AXI clock is divided from the core clock with a fixed phase, and the
+# constraints time the paths between the two
+related_clocks = [["clk", "axi_clk"]]
+
 # Build folder, which a trial run can point elsewhere with -D build=FOLDER
 [vars]
 build = "build"
@@ -62,3 +66,32 @@ reason = "scan chains are stitched at placement through the slice chains; the RT
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, open while the launching clock is low, where a chain changes clock branch or enters a slice"
+
+# Resets, asynchronous at the pins, each into its own domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage[*]_reg"]
+reason = "core reset, asserted asynchronously and released through the core domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stage[*]_reg"]
+reason = "AXI reset, asserted asynchronously and released through the AXI domain's synchronizer"
+
+# Ports that the function leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[*]", "s_axi_rresp[*]"]
+reason = "every AXI response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ig_data[125]", "ig_data[126]", "ig_data[127]", "ig_data[253]", "ig_data[254]", "ig_data[255]", "ig_data[381]", "ig_data[382]", "ig_data[383]", "ig_data[509]", "ig_data[510]", "ig_data[511]", "ig_data[637]", "ig_data[638]", "ig_data[639]", "ig_data[765]", "ig_data[766]", "ig_data[767]", "ig_data[893]", "ig_data[894]", "ig_data[895]", "ig_data[1021]", "ig_data[1022]", "ig_data[1023]"]
+reason = "bits [127:125] of each ingress word are reserved and never read"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is ignored"

@@ -18,7 +18,11 @@ detailed passes (mostly end-of-line keep-outs on M2), which give 425 shorts in t
 setup misses by 1.381 ns at SS. The top is placed and given its trees on the final slice's views
 (run T9), with the ingress strip raised to 50 um after the 35 um strip overflowed in global
 routing (run T9a). Global routing then left 14,358 overflow, and one detailed pass left
-173,989 markers with every net routed; the top's GDS and full sign-off are the next step.
+173,989 markers with every net routed. The top is streamed to GDS with the final slice's and
+its full sign-off ran (run T9): structure, crossings, equiv, electrical, slack, macros and rtl
+failed among the checks printed when this was written, and bench, coverage, mutants, gatesim,
+grid, placement, parasitics, corners and power passed. The scan shift simulation passed on the
+final netlists of both levels (8 top chains through the slices).
 Timing misses the clock at both levels.
 
 Every SRAM figure rests on the kit's typical-only `fakeram_256x128` model. The runs are listed
@@ -51,13 +55,15 @@ figures come from the sign-off run S18f and the landing checks.
 | Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | top 90% and 100% in control, slice 96.7% and 100% | landing checks, commit 8136b07 |
 | Cells a slice | about 22,000 (44,000 in the limits) | 48,916 | S13 |
 | Cells at the top | about 17,000 (34,000 in the limits) | 42,516 at synthesis | commit b601898 |
-| SLVT share | at most 35% | 0% (LVT and RVT only); 70,108 cells on the final slice | S18f |
+| SLVT share | at most 35% | 0% (LVT and RVT only); 70,108 cells on the final slice, 81,577 on the final top | S18f, T9 |
 | Slice utilization | 52% | 53.6% placed (floorplan check) | S18 |
-| Channels between slices | 12 um | 11.98, 12.00 and 11.99 um on the placed top (floorplan check); check-utilization read 11.86 um on T4 | T8, T4 |
+| Channels between slices | 12 um | 11.976 and 11.988 um on the final top (check-utilization) | T9 |
 | Die outline | L, about twice as wide as tall | L, 590.22 x 429.84 um (1.37), with a 50 um ingress strip | T9 |
 | Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | the routed slice uses M1 to M6 | S18f |
-| Static IR drop, top | at most 2.0% | not run (no routed top) | |
-| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF FAIL (6 checks); top not run | S18f |
+| Core clock, routed top (sign-off) | 943 ps, slack 0 or more | SS -0.889 ns (3,765 endpoints), TT -0.605 ns, FF -0.410 ns | T9 |
+| Hold, routed top (sign-off) | slack 0 or more | SS -0.231 ns, FF -0.198 ns (4,830 endpoints at FF) | T9 |
+| Static IR drop, top | at most 2.0% | not printed when this was written | T9 |
+| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF FAIL (6 checks, S18f); top: 7 checks failed among those printed (T9) | S18f, T9 |
 
 ## State
 
@@ -71,11 +77,14 @@ run, and the project's own checks with their bad cases. The scan shift simulatio
 final slice netlist, and the four-state reset check passes on the RTL as Yosys elaborates it,
 since Icarus cannot compile the frozen RTL's source directly.
 
-Open, each with its figure in [signoff/pending](signoff/pending): the slice's six failing
-sign-off checks (routing markers and the shorts and DRC errors they leave, setup and hold,
-port-register skew and clock-pin slew, signal slew and load); the top's routing, GDS and full
-sign-off, and with them flat timing and the scan shift simulation on the top's final netlist;
-the cell counts; the die's aspect ratio; the channel widths. The design review's findings and the changes since the
+Open, each with its figure in [signoff/pending](signoff/pending): the failing sign-off checks
+of both levels (routing markers and the shorts and DRC errors they leave, setup and hold,
+clock skew and slew, signal slew and load; at the top also the AXI slave's re-encoded state
+register and the tree-stage abstract it was placed on); flat timing on the final netlists; the
+cell counts; the die's aspect ratio; the channel widths. Two top rows start with `tool:`:
+sign-off's `[[inserted]]` entry names only a level's own ports, so the slices' scan inputs,
+which the top's chains drive by design, count as differing macro inputs in equiv and rtl, and
+the scan shift simulation on the final netlists stands in for them. The design review's findings and the changes since the
 review are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Known weaknesses
