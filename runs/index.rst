@@ -9,7 +9,7 @@ stopped at pin access with turned banks (S14) and in the detailed router's first
 upright banks stepped by sites alone (S16r, S17); with banks stepped by sites and M5 tracks
 (S18r) two passes left 8,798 violations, the count in its DRC column, and S18f is its first full
 sign-off, whose timing figures are sign-off's own at SS (hold at FF). The top's T9 took one
-detailed pass. The detailed-route rows give the timing of their global routes, since no timing
+detailed pass and is its first full sign-off, with sign-off's figures at SS. The detailed-route rows give the timing of their global routes, since no timing
 was read after detailed routing. Cell counts are the flow's
 synthesis counts, or placed instances where marked i. RTL marked "working copy" was measured
 between commits.
@@ -54,5 +54,5 @@ between commits.
    T7    mbx_top   T5 netlist, views of S16       clock tree     -389.8    -12.9      +5.0   \-       \-      \-      T7-top-tree
    T8    mbx_top   T5 netlist, views of S16       clock tree     -663.5    -36.2      +4.1   \-       \-      \-      T8-top-route
    T9a   mbx_top   T8 tree, no clock rules        global route   \-        \-         \-     225,089  \-      \-      T9-top-strip
-   T9    mbx_top   T5 netlist, views of S18f     detailed route -830.6    -348.9     -255.6 14,358   173,989 \-      T9-top-strip
+   T9    mbx_top   T5 netlist, views of S18f     sign-off       -888.9    -466.1     -230.9 14,358   173,989 \-      T9-top-strip
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================
