@@ -203,3 +203,18 @@ What the failures come from, as far as they were read:
 - slack: setup -0.889 ns at SS from slice 0's credit sender into the credit merger, and hold
   -0.231 ns at SS, -0.198 ns at FF at the ingress registers, whose slices are clocked 87 to 273
   ps late and whose hold was not repaired on the routes.
+
+The project's own checks on the final netlists of both levels (the slice of S18f):
+
+.. code-block:: text
+
+   scan_shift: PASS, 8 chains
+   scan_shift: mbx_top PASS (702 s)
+   check_vt_mix: mbx_top: 81577 cells, LVT 17856, RVT 63721, SLVT 0, SRAM 0, SLVT 0.0% against 35%
+   check_utilization: FAIL, channel u_slice_0 to u_slice_2 11.976 um, at least 12.0; channel u_slice_0 to u_slice_1 11.988 um, at least 12.0
+   check_flat_timing: func SS: result func SS setup_wns -1381.0 setup_tns -7791326.5 hold_wns -230.9 hold_tns -251623.6 boundary_setup -895.3 boundary_hold -148.6
+   check_flat_timing: func FF: result func FF setup_wns -761.5 setup_tns -197489.4 hold_wns -209.2 hold_tns -256637.6 boundary_setup -414.0 boundary_hold -116.8
+   check_flat_timing: shift SS: result shift SS setup_wns 1222.3 setup_tns 0.0 hold_wns -741.6 hold_tns -341733.2 boundary_setup 1222.3 boundary_hold -148.6
+
+Flat timing also fails on 4,067 drivers without parasitics in each session, among them the
+tree's dummy loads and an AXI clock buffer; which of them drive a wire was not read.

@@ -22,7 +22,8 @@ routing (run T9a). Global routing then left 14,358 overflow, and one detailed pa
 its full sign-off ran (run T9): structure, crossings, equiv, electrical, slack, macros and rtl
 failed among the checks printed when this was written, and bench, coverage, mutants, gatesim,
 grid, placement, parasitics, corners and power passed. The scan shift simulation passed on the
-final netlists of both levels (8 top chains through the slices).
+final netlists of both levels (8 top chains through the slices), and flat timing across both
+levels read -1,381.0 ps of setup and -230.9 ps of hold at SS in functional mode.
 Timing misses the clock at both levels.
 
 Every SRAM figure rests on the kit's typical-only `fakeram_256x128` model. The runs are listed
