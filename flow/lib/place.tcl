@@ -43,18 +43,34 @@ if {[info exists legalize_displacement]} {
 }
 estimate_parasitics -placement
 
-# Repair setup, unless the run only checks the placement
-if {$::env(REPAIR_TIMING)} {
-  progress place "start timing repair"
-  repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations
-  progress place "timing repair done"
-}
-
-# Stitch the scan chains and legalize the lockup latches
+# Stitch the scan chains and legalize the lockup latches. The chains go in
+# ahead of the setup repair, since each flop's next scan input loads its
+# output: stitched after the repair, they took the slice from -141.4 to
+# -226.2 ps (run S19a).
 source flow/lib/scan.tcl
 source flow/$level/scan.tcl
 stitch_scan_chains
 detailed_placement -max_displacement 20
+estimate_parasitics -placement
+
+# Repair setup, unless the run only checks the placement. The repair stops
+# on its own well short of what a second call reaches from the new parasitics
+# (slice: -150.5 ps after one call, -40.5 ps after two, run S19), so it is
+# called again while it still misses, up to the level's count.
+if {$::env(REPAIR_TIMING)} {
+  for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+    if {$pass > 1} {
+      estimate_parasitics -placement
+      if {[sta::worst_slack -max] >= 0} {
+        break
+      }
+    }
+    progress place "start timing repair $pass"
+    repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations
+    progress place "timing repair $pass done"
+  }
+  detailed_placement
+}
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

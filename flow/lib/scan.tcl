@@ -102,6 +102,29 @@ proc scan_serpentine {instances band direction} {
   return $ordered
 }
 
+# Split instances, kept in their order, into square tiles of
+# scan_group_tile um taken in a serpentine over rows of tiles; one list of
+# all when the level sets no tile (instances: dbInst list)
+proc scan_tiles {instances} {
+  if {![info exists ::scan_group_tile] || $::scan_group_tile <= 0} {
+    return [list $instances]
+  }
+  set tile [expr {round($::scan_group_tile * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set areas [dict create]
+  foreach inst $instances {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $tile}]
+    set row [expr {$y / $tile}]
+    dict lappend areas [list $row [expr {$row % 2 ? -$column : $column}]] $inst
+  }
+  set tiles {}
+  foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $areas]]] {
+    lappend tiles [dict get $areas $key]
+  }
+  puts "scan: [llength $instances] flops in [llength $tiles] tiles of $::scan_group_tile um"
+  return $tiles
+}
+
 # Return the net on an output pin, creating one if the pin is open (iterm: dbITerm; name: net name)
 proc scan_output_net {iterm name} {
   set net [$iterm getNet]
@@ -186,13 +209,17 @@ proc stitch_scan_chains {} {
     }
 
     # Keep the flops of one clock branch together, with the branches in the
-    # order in which their first flops come
-    set branches [dict create]
-    foreach inst $members {
-      dict lappend branches [[$inst findITerm CLK] getNet] $inst
-    }
-    dict for {net branch} $branches {
-      lappend ordered {*}$branch
+    # order in which their first flops come. Where the level gives a tile,
+    # group within each tile only, with the tiles in a serpentine of their
+    # own, so that no branch that spans the die joins flops far apart.
+    foreach area [scan_tiles $members] {
+      set branches [dict create]
+      foreach inst $area {
+        dict lappend branches [[$inst findITerm CLK] getNet] $inst
+      }
+      dict for {net branch} $branches {
+        lappend ordered {*}$branch
+      }
     }
   }
   set count $::scan_chain_count

@@ -45,8 +45,10 @@ foreach master $block_masters {
 # Keep each unit under the top whole, so cells can be counted by unit
 setattr -mod -set keep_hierarchy 1 $design_name/c:* %M A:blackbox %d
 
-# Map to generic gates
-synth -top $design_name -flatten -noabc
+# Map to generic gates. The FSM pass is left out, because it re-encodes
+# state registers under new names, and sign-off matches every register of
+# the netlist to the RTL's by name (the AXI slave's state, run T9).
+synth -top $design_name -flatten -noabc -nofsm
 opt -purge
 
 # Name flops after their outputs, so paths read by register name

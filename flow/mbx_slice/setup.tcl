@@ -48,7 +48,10 @@ set pin_layers {west {M4 M6} south {M5}}
 set supply_pin_layer M6
 
 # Placement
-set place_vts {LVT RVT}
+# The repairs may swap a cell to SLVT on a failing path (the sign-off share
+# is at most 35%); synthesis maps to LVT and RVT only. Swaps on the slice's
+# worst paths took it from -210.6 to -141.4 ps before stitching (run S19a).
+set place_vts {LVT RVT SLVT}
 set place_density 0.62
 
 # Place without timing weights, which took global placement from 1 to 8
@@ -59,6 +62,7 @@ set place_timing_driven 0
 # endpoints and an unbounded repair ran for 6 to 11 minutes
 set repair_tns_percent 100
 set repair_max_iterations 1000
+set repair_passes 2
 
 # Clock tree, from LVT buffers like the scan flops
 set clock_wire_layer M5
@@ -141,10 +145,10 @@ set detailed_route_rounds 1
 set block_gds {}
 set gds_allow_empty {fakeram_.*}
 
-# Filler cells of both placed flavors, largest first: the filler placer
+# Filler cells of every placed flavor, largest first: the filler placer
 # fills an LVT gap only with LVT cells (DPL-0050, run S18f)
 set filler_cells {}
-foreach filler_vt {L R} {
+foreach filler_vt {L R SL} {
   lappend filler_cells DECAPx10_ASAP7_75t_$filler_vt DECAPx6_ASAP7_75t_$filler_vt DECAPx4_ASAP7_75t_$filler_vt DECAPx2_ASAP7_75t_$filler_vt \
     DECAPx1_ASAP7_75t_$filler_vt FILLER_ASAP7_75t_$filler_vt FILLERxp5_ASAP7_75t_$filler_vt
 }

@@ -20,6 +20,12 @@ set scan_lockup_master DLLx1_ASAP7_75t_R
 set scan_group_branches 1
 set scan_lockup_branches 1
 
+# Group the branches within tiles of 80 um only: grouped over the whole die,
+# a branch whose flops stand in both lanes joined them across it, and the
+# longest such step took 1.1 ns of wire and buffers against the 943 ps
+# clock that times the scan inputs in functional mode (run T9)
+set scan_group_tile 80
+
 # Serpentine over rows. Columns gave 29% more wire between flops, since the
 # ingress strip is long and low.
 set scan_band_direction rows

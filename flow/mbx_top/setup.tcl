@@ -41,7 +41,10 @@ set pin_layers {south {M5} north {M5} notch {M5} west {M4 M6} east {M4 M6}}
 set supply_pin_layer M9
 
 # Placement
-set place_vts {LVT RVT}
+# The repairs may swap a cell to SLVT on a failing path (the sign-off share
+# is at most 35%); synthesis maps to LVT and RVT only. Swaps on the slice's
+# worst paths took it from -210.6 to -141.4 ps before stitching (run S19a).
+set place_vts {LVT RVT SLVT}
 # The constraints switch the clk input of the AXI tree's test-mode mux off
 # by instance; placement repair cloned the mux once, and the clone passed
 # both clocks to a lockup latch (run T9)
@@ -54,6 +57,7 @@ set place_density 0.60
 set place_timing_driven 1
 set repair_tns_percent 100
 set repair_max_iterations 1000
+set repair_passes 2
 
 # Let the first legalization move cells far, because repair buffers can land
 # in the router's notch, out of reach of the default search (DPL-0036)
@@ -133,10 +137,10 @@ set detailed_route_rounds 0
 set block_gds [list $::env(BUILD_DIR)/mbx_slice/6_final.gds]
 set gds_allow_empty {fakeram_.*}
 
-# Filler cells of both placed flavors, largest first: the filler placer
+# Filler cells of every placed flavor, largest first: the filler placer
 # fills an LVT gap only with LVT cells (DPL-0050, run S18f)
 set filler_cells {}
-foreach filler_vt {L R} {
+foreach filler_vt {L R SL} {
   lappend filler_cells DECAPx10_ASAP7_75t_$filler_vt DECAPx6_ASAP7_75t_$filler_vt DECAPx4_ASAP7_75t_$filler_vt DECAPx2_ASAP7_75t_$filler_vt \
     DECAPx1_ASAP7_75t_$filler_vt FILLER_ASAP7_75t_$filler_vt FILLERxp5_ASAP7_75t_$filler_vt
 }
