@@ -133,7 +133,9 @@ Findings
        the previous updates. Heads that meet on one queue or counter take turns, so port 1 never
        waits for port 0's result. SLVT on this logic is the fallback.
      - ``mbx_slice`` placed timing at the slow corner, admission model and its fault 1
-     - The model passes. Placed timing of the admission paths is not yet recorded.
+     - The model passes. The placed slice misses by 43.2 ps at SS with SLVT swaps on the
+       failing paths (6.3% of cells) and two setup repair passes (run S19); its worst endpoint
+       is the admission's look-ahead row, fed from the bank staging register.
    * - 12
      - Sender 3 holds four credits for queue 2 when the limit is lowered to 2, and after the next
        pop its message finds a count of 3 and is discarded, and so is the next one.

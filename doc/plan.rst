@@ -93,8 +93,9 @@ are therefore read a cycle ahead into the look-ahead register, and the admission
 the updates of the cycle before. Heads of the two ports that meet on one queue or counter take
 turns, so port 1's decision never waits for port 0's result in the same cycle. Port 1 also
 waits a cycle when port 0 takes the cycle's one spill, or writes the same bank while the bank's
-write buffer has fewer than two free entries. A port whose bank buffer is full is held. SLVT on
-the admission logic is the fallback, within the 35% limit.
+write buffer has fewer than two free entries. A port whose bank buffer is full is held. The
+placement repairs may swap failing paths' cells to SLVT, within the 35% limit: the placed slice
+holds 6.3% SLVT (run S19).
 
 A read compares its bank and row with the bank's buffered writes and takes the newest match,
 so a pop never returns a stale word while the new message still sits in a write buffer. The
@@ -280,7 +281,9 @@ enable on ``scan_en``.
 
 The chains are stitched at the end of placement by ``flow/lib/scan.tcl``. It groups the flops
 of each clock branch (the free tree and each clock gate's branch) and orders each group as a
-serpentine over bands of rows. A lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock is
+serpentine over bands of rows. At the top the groups are formed within 80 um tiles, taken in a
+serpentine of their own, so that no branch with flops in both lanes joins them across the die
+(run T10). A lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock is
 low) follows the last flop of a branch wherever the chain moves to another branch, and ends each
 slice chain, so no shift path depends on the skew between branches or between the levels. A
 slice chain runs from ``scan_in[j]`` through half of the slice's flops and its lockups to
@@ -288,14 +291,14 @@ slice chain runs from ``scan_in[j]`` through half of the slice's flops and its l
 top's flops and a lockup into ``scan_in[j]`` of slice *k*, and the slice's ``scan_out[j]`` drives
 ``scan_out[2k+j]``. The four flops of the two reset synchronizers are left out of the chains.
 
-.. table:: Scan chains (stitched on the placed frozen netlists, runs S13 and T5)
+.. table:: Scan chains (stitched on the placed frozen netlists, runs S13 and T10)
 
    ========= ====== ======================== ======== ===============================
    Level     Chains Flops a chain            Lockups  Load at 10 ns
    ========= ====== ======================== ======== ===============================
    Slice     2      3,681 each               323      37 us
-   Top       8      5,195 or 5,196 (1,514 or 129      52 us
-                    1,515 top flops and one
+   Top       8      5,194 or 5,195 (1,513 or 235      52 us
+                    1,514 top flops and one
                     slice chain)
    ========= ====== ======================== ======== ===============================
 

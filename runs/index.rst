@@ -44,6 +44,9 @@ between commits.
    S18   mbx_slice S13 netlist, 77f6878 flow     clock tree     -573.7    -849.1     +2.4   \-       \-      \-      S17-slice-detailed-route
    S18r  mbx_slice S18 tree, 5c076c4 flow        detailed route -1,538.1  -1,743.9   -170.0 \-       8,798   \-      S17-slice-detailed-route
    S18f  mbx_slice S18r routes, 6cc5372 flow     sign-off       -1,381    -1,755     -120   \-       8,798   \-      S18f-slice-signoff
+   S19a  mbx_slice S13 netlist, SLVT swaps       placement      -226.2    -244.4     \-     \-       \-      \-      S19-slice-placement-repair
+   S19c  mbx_slice S13 netlist, timing-driven    placement      -69.9     -8.6       \-     \-       \-      \-      S19-slice-placement-repair
+   S19   mbx_slice S13 netlist, two repairs      placement      -43.2     -2.8       \-     \-       \-      54,138i S19-slice-placement-repair
    T2    mbx_top   f7a5f30, estimated slice      placement      -164.2    -21.1      -97    \-       \-      39,772  T2-top-placement
    T3    mbx_top   f7a5f30, estimated slice      placement      -250.4    -38.9      -97    \-       \-      39,772  T2-top-placement
    T4    mbx_top   98833c9, slice views of S9    placement      -584.5    -41.2      \-     \-       \-      39,810  T4-top-on-views
@@ -55,4 +58,5 @@ between commits.
    T8    mbx_top   T5 netlist, views of S16       clock tree     -663.5    -36.2      +4.1   \-       \-      \-      T8-top-route
    T9a   mbx_top   T8 tree, no clock rules        global route   \-        \-         \-     225,089  \-      \-      T9-top-strip
    T9    mbx_top   T5 netlist, views of S18f     sign-off       -888.9    -466.1     -230.9 14,358   173,989 \-      T9-top-strip
+   T10   mbx_top   no FSM pass, scan tiles       placement      -31.7     -0.03      \-     \-       \-      63,707i T10-top-placement
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

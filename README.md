@@ -34,7 +34,7 @@ figures come from the sign-off run S18f and the landing checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed slice | 943 ps, slack 0 or more | WNS -268.1 ps, TNS -463.2 ns | S18 |
+| Core clock at SS, placed slice | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS -43.2 ps, TNS -2.8 ns (-268.1 ps in S18, on whose flow the slice was routed) | S19 |
 | Core clock at SS, slice after the tree | 943 ps, slack 0 or more | WNS -573.7 ps, TNS -849.1 ns | S18 |
 | Core clock, routed slice (sign-off) | 943 ps, slack 0 or more | SS -1.381 ns (5,477 endpoints), TT -0.977 ns, FF -0.762 ns | S18f |
 | Hold, routed slice (sign-off) | slack 0 or more | SS -0.107 ns, FF -0.120 ns (532 endpoints at FF) | S18f |
@@ -44,7 +44,7 @@ figures come from the sign-off run S18f and the landing checks.
 | Detailed routing, slice | no violations | 8,798 markers after two passes (9,001 s); 425 shorts in the GDS | S18r, S18f |
 | Static IR drop, slice | at most 1.0% | 0.607% (VSS), 0.574% (VDD) | S18f |
 | Power, slice at TT | (no limit) | 45.43 mW on the workload run | S18f |
-| Core clock at SS, placed top | 943 ps, slack 0 or more | WNS -226.4 ps, TNS -1.7 ns (final slice views) | T9 |
+| Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS -31.7 ps, TNS -31.7 ps on the final slice views (-226.4 ps in T9, on whose flow the top was routed) | T10 |
 | Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -535.9 ps, TNS -31.5 ns; hold +5.0 ps with 26,191 hold cells | T9 |
 | Core clock at SS, top on global routes | 943 ps, slack 0 or more | WNS -830.6 ps, TNS -348.9 ns; hold -255.6 ps | T9 |
 | Detailed routing, top | no violations | 173,989 markers after one pass (5,824 s); 14,358 global-route overflow | T9 |
@@ -55,8 +55,8 @@ figures come from the sign-off run S18f and the landing checks.
 | Line and branch coverage | at least 90% | top 99.8% of lines and 99.2% of branches, slice 99.7% and 98.8% | landing checks, commit 8136b07 |
 | Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | top 90% and 100% in control, slice 96.7% and 100% | landing checks, commit 8136b07 |
 | Cells a slice | about 22,000 (44,000 in the limits) | 48,916 | S13 |
-| Cells at the top | about 17,000 (34,000 in the limits) | 42,516 at synthesis | commit b601898 |
-| SLVT share | at most 35% | 0% (LVT and RVT only); 70,108 cells on the final slice, 81,577 on the final top | S18f, T9 |
+| Cells at the top | about 17,000 (34,000 in the limits) | 42,480 at synthesis without the FSM pass (42,516 with it) | T10 |
+| SLVT share | at most 35% | placed slice 6.3% of 54,138 cells, placed top 21 of 63,707 (S19, T10); 0% of 70,108 and 81,577 on the final slice and top of the flow before SLVT swaps | S19, T10, S18f, T9 |
 | Slice utilization | 52% | 53.6% placed (floorplan check) | S18 |
 | Channels between slices | 12 um | 11.976 and 11.988 um on the final top (check-utilization) | T9 |
 | Die outline | L, about twice as wide as tall | L, 590.22 x 429.84 um (1.37), with a 50 um ingress strip | T9 |
@@ -90,9 +90,12 @@ review are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Known weaknesses
 
-- The serpentine scan order jumps across the die between the east and west lanes at the top,
+- The serpentine scan order jumped across the die between the east and west lanes at the top,
   and the slices' chain ends launch on the falling edge against the scan ports' 100 ps budget
-  in functional mode; both fail func-mode setup after the top's tree (run T6).
+  in functional mode; both failed func-mode setup after the top's tree (run T6), and a jump of
+  1.1 ns was the top's worst placed path in T9, the routed top. The top now groups each clock
+  branch's flops within 80 um tiles, which removed those paths at placement (run T10); no top has
+  been routed with that order.
 - The top's bulk hold repair placed 23,403 cells (run T8; 21,017 in T7). The port budgets count
   from the mean register arrival, which the top's tree puts at 879 ps at SS, so an input register clocked
   after the mean, with the 5% late derate on its long clock path, misses hold by up to about
