@@ -218,3 +218,64 @@ The project's own checks on the final netlists of both levels (the slice of S18f
 
 Flat timing also fails on 4,067 drivers without parasitics in each session, among them the
 tree's dummy loads and an AXI clock buffer; which of them drive a wire was not read.
+
+Sign-off run again, and one check at a time
+-------------------------------------------
+
+The first run above was ended by the stop before its last checks. The same command, with the
+configuration's structure and crossing entries in, ran twice more on the same GDS. Both times
+the kernel ended the sign-off process itself for memory, on this 47 GB machine, as the IR check
+ended: the second run (``-j 8``) at 37.4 GB, with three placement runs of 1 to 4 GB beside it;
+the third (``-j 12``) at 42.5 GB with nothing else running but its own tools. The third run's
+process held 12 GB while the DRC windows were written, then 18, 31 and 40 GB within two
+minutes as the IR check ended. Neither run has a verdict line
+or a record row. Every check that the full runs had not printed was then run on its own, on
+the same GDS, with ``--only`` and its own folder; those runs are partial by nature.
+
+Lines of the third full run (``-j 12``) that differ from the first, and the checks run alone:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 112 s
+   PASS  crossings    4 of 4 items passed, 176 s
+   FAIL  ir           0 of 2 items passed, 1730 s
+           fail drop/VDD: 2.7734 % (at most 2), 19.4 mV at u_slice_2 (292.017, 116.793)
+           fail drop/VSS: 2.7826 % (at most 2), 19.5 mV at u_slice_3 (484.017, 116.409)
+
+   --only routing
+   OPEN  routing      4 of 45 items passed, 2802 s
+   figures: router_violations=125257, 5327 shorts, 0 of 83831 signal nets open
+
+   --only clocks
+   OPEN  clocks       7 of 13 items passed, 2722 s
+           fail port_skew/func/SS/clk: 0.17774 ns (at most 0.04715), g_link[0].u_ingress.link_ready_reg/CLK at 1.128, mean 0.9506; 2351 of 4374 port registers over
+           fail slew/func/TT: 332.69 ps (at most 60), scan_lockup_6_2/CLK; 185 of 12247 pins over
+           fail port_skew/shift/SS/scan_clk: 0.65198 ns (at most 0.5), u_axi_slave.request_address[10]_reg/CLK at 1.608, mean 0.9558; 93 of 4467 port registers over
+
+   --only sdc,constrained,exceptions,levels,goals,faults
+   PASS  exceptions   3 of 3 items passed, 2851 s
+   PASS  constrained  19 of 19 items passed, 2852 s
+   PASS  sdc          21 of 21 items passed, 2856 s
+   FAIL  levels       0 of 1 items passed, 1 s
+           fail mbx_slice: build/signoff/mbx_slice/report.json says FAIL
+   N/A   faults       no [[fault]] is listed for this run
+
+   --only bench,goals
+   PASS  bench        16 of 16 items passed, 150 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+   --only lvs
+   (no line: the process grew to 42.0 GB and was killed for memory after about 25 minutes)
+
+(In the run of the audits, goals had no bench figures, since bench was not among its checks; the
+run with bench passed it.) The routing check's 125,257 rule violations are 18,363 end-of-line
+keep-outs on M7, 13,188 shorts on M6, 8,405 spacings on M7, 7,797 and 7,615 cut spacings on V5
+and V6, and less on other layers; its 5,327 shorts between nets mean that LVS would fail. The
+clock slew at sign-off is 332.7 ps at TT at a lockup latch, not the 936.6 ps that the tree
+stage read at SS. The IR drop misses at the slices' positions, under the M8 and M9 mesh, with
+each slice drawn at its own run's 45.43 mW. levels fails because the slice's own run (S18f)
+failed.
+
+Together with the first run, every check of the top has a result except lvs and drc (drc was
+still running when this record was written; see below). The checks that failed or are open:
+equiv, rtl, electrical, slack, macros, clocks, routing, ir and levels.

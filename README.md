@@ -18,13 +18,24 @@ detailed passes (mostly end-of-line keep-outs on M2), which give 425 shorts in t
 setup misses by 1.381 ns at SS. The top is placed and given its trees on the final slice's views
 (run T9), with the ingress strip raised to 50 um after the 35 um strip overflowed in global
 routing (run T9a). Global routing then left 14,358 overflow, and one detailed pass left
-173,989 markers with every net routed. The top is streamed to GDS with the final slice's and
-its full sign-off ran (run T9): structure, crossings, equiv, electrical, slack, macros and rtl
-failed among the checks printed when this was written, and bench, coverage, mutants, gatesim,
-grid, placement, parasitics, corners and power passed. The scan shift simulation passed on the
-final netlists of both levels (8 top chains through the slices), and flat timing across both
-levels read -1,381.0 ps of setup and -230.9 ps of hold at SS in functional mode.
-Timing misses the clock at both levels.
+173,989 markers with every net routed. The top is streamed to GDS with the final slice's. Its
+full sign-off runs (T9) could not end on this machine: the sign-off process grew past 42 GB
+during the IR check and was killed for memory, twice, so the top has no verdict line; each
+remaining check was then run on its own. Failing or open at the top: equiv and rtl (the slices'
+scan inputs, a `tool:` row, and the AXI slave's re-encoded state register), electrical, slack,
+macros, clocks, routing (125,257 rule violations, 5,327 shorts), ir (2.78% against 2%) and
+levels; passing: lock, size, design, bench, coverage, mutants, gatesim, structure, crossings,
+placement, grid, power, corners, parasitics, sdc, constrained, exceptions and goals. Sign-off's
+LVS of the top also grew past 42 GB and was killed (a `tool:` row; the routing check's shorts
+stand in). The scan shift simulation passed on the final netlists of both levels (8 top chains
+through the slices), and flat timing across both levels read -1,381.0 ps of setup and -230.9 ps
+of hold at SS in functional mode. Timing misses the clock at both levels.
+
+Since those runs the flow stitches the scan chains ahead of the setup repair, calls the repair
+twice, lets it swap failing paths to SLVT, groups the top's scan flops by 80 um tile, and
+synthesizes without Yosys's FSM pass. Placed at SS, the slice then misses by 43.2 ps (run S19,
+against -268.1 ps in S18) and the top by 31.7 ps (run T10, against -226.4 ps in T9), both within
+5% of the period; neither level has been taken past placement on this flow.
 
 Every SRAM figure rests on the kit's typical-only `fakeram_256x128` model. The runs are listed
 in [runs/index.rst](runs/index.rst), each with its record. The bench, coverage and mutant
@@ -47,7 +58,7 @@ figures come from the sign-off run S18f and the landing checks.
 | Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS -31.7 ps, TNS -31.7 ps on the final slice views (-226.4 ps in T9, on whose flow the top was routed) | T10 |
 | Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -535.9 ps, TNS -31.5 ns; hold +5.0 ps with 26,191 hold cells | T9 |
 | Core clock at SS, top on global routes | 943 ps, slack 0 or more | WNS -830.6 ps, TNS -348.9 ns; hold -255.6 ps | T9 |
-| Detailed routing, top | no violations | 173,989 markers after one pass (5,824 s); 14,358 global-route overflow | T9 |
+| Detailed routing, top | no violations | 173,989 markers after one pass (5,824 s); at sign-off 125,257 rule violations and 5,327 shorts, no open net; 14,358 global-route overflow | T9 |
 | Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1520 | sign-off bench, S18f |
 | Dequeue rate, uniform traffic | at least 1500 | 1518 | sign-off bench, S18f |
 | Ingress pin to interrupt | at most 8 cycles | 7 | sign-off bench, S18f |
@@ -63,8 +74,8 @@ figures come from the sign-off run S18f and the landing checks.
 | Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | the routed slice uses M1 to M6 | S18f |
 | Core clock, routed top (sign-off) | 943 ps, slack 0 or more | SS -0.889 ns (3,765 endpoints), TT -0.605 ns, FF -0.410 ns | T9 |
 | Hold, routed top (sign-off) | slack 0 or more | SS -0.231 ns, FF -0.198 ns (4,830 endpoints at FF) | T9 |
-| Static IR drop, top | at most 2.0% | not printed when this was written | T9 |
-| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF FAIL (6 checks, S18f); top: 7 checks failed among those printed (T9) | S18f, T9 |
+| Static IR drop, top | at most 2.0% | 2.773% (VDD), 2.783% (VSS), at slices 2 and 3 | T9 |
+| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF FAIL (6 checks, S18f); top: no verdict line, the sign-off process killed for memory at 42.5 GB; 9 checks fail or are open, lvs and drc have no result | S18f, T9 |
 
 ## State
 
@@ -80,13 +91,21 @@ since Icarus cannot compile the frozen RTL's source directly.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the failing sign-off checks
 of both levels (routing markers and the shorts and DRC errors they leave, setup and hold,
-clock skew and slew, signal slew and load; at the top also the AXI slave's re-encoded state
-register and the tree-stage abstract it was placed on); flat timing on the final netlists; the
-cell counts; the die's aspect ratio; the channel widths. Two top rows start with `tool:`:
-sign-off's `[[inserted]]` entry names only a level's own ports, so the slices' scan inputs,
-which the top's chains drive by design, count as differing macro inputs in equiv and rtl, and
-the scan shift simulation on the final netlists stands in for them. The design review's findings and the changes since the
-review are in [doc/design_review.rst](doc/design_review.rst).
+clock skew and slew, signal slew and load; at the top also the IR drop, the AXI slave's
+re-encoded state register and the tree-stage abstract it was placed on); flat timing on the
+final netlists; the cell counts; the die's aspect ratio; the channel widths. Four rows start
+with `tool:`, since the sign-off command cannot serve the design there:
+
+- sign-off's `[[inserted]]` entry names only a level's own ports (`u_slice_*/scan_in*` is
+  refused, also by version 1.6d), so the slices' scan inputs, which the top's chains drive by
+  design, count as differing macro inputs in equiv and rtl; the scan shift simulation on the
+  final netlists stands in for them;
+- the full sign-off run of the top and its LVS check grow past 42 GB in the sign-off process
+  and are killed for memory on this 47 GB machine; each other check was run on its own, and the
+  routing check's count of shorts between nets stands in for LVS.
+
+The design review's findings and the changes since the review are in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Known weaknesses
 
