@@ -279,9 +279,10 @@ The top has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_
 top passes the slice chain outputs to its own ``scan_out``. Clock gates are ASAP7 ICG cells behind ``mbx_clock_gate``, with the test
 enable on ``scan_en``.
 
-The chains are stitched at the end of placement by ``flow/lib/scan.tcl``. It groups the flops
-of each clock branch (the free tree and each clock gate's branch) and orders each group as a
-serpentine over bands of rows. At the top the groups are formed within 80 um tiles, taken in a
+The chains are stitched by ``flow/lib/scan.tcl`` once placement is legal and before its setup
+repair, so that the repair sees the load that each next scan input puts on a flop's output (run
+S19). It groups the flops of each clock branch (the free tree and each clock gate's branch)
+and orders each group as a serpentine over bands of rows. At the top the groups are formed within 80 um tiles, taken in a
 serpentine of their own, so that no branch with flops in both lanes joins them across the die
 (run T10). A lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock is
 low) follows the last flop of a branch wherever the chain moves to another branch, and ends each
@@ -531,10 +532,11 @@ the requirements' estimates of 22,000 and 17,000), raised for the buffering that
 needs and for the hold and port buffers that the kit forces. The first flow synthesis counted
 55,815 cells in the slice (run S1) and 39,772 in the top (run T1), before the fixes to the
 elastic buffer and to the cell mapping. The flow now counts 47,358 cells in the slice at
-``SKID_DEPTH`` 4 (run S10). The requirements' estimate of 22,000 cells a slice is therefore not
-met, and the slice is about twice the plan's 25,000. The outline still follows the cell area of
-run S1. Until the next synthesis of the top, the specification carries 39,772 cells as the
-top's planned size. Both levels are within the synthesis size limits of sign-off (66,000 cells
+``SKID_DEPTH`` 4 (run S10), and 48,916 in the frozen slice (run S13). The requirements' estimate
+of 22,000 cells a slice is therefore not met, and the slice is about twice the plan's 25,000.
+The outline still follows the cell area of run S1. The top's planned size is its measured count,
+42,480 cells in the frozen top's synthesis without the FSM pass (run T10; 42,516 with it,
+run T5). Both levels are within the synthesis size limits of sign-off (66,000 cells
 for the slice and 51,000 for the top). The ECO's allowance of 10% of the top's cells is taken
 on the measured count.
 
@@ -543,16 +545,16 @@ on the measured count.
    ==================================== ===================================================
    Figure                               Value
    ==================================== ===================================================
-   ``mbx_slice`` cells                  47,358 (run S10), 55,815 at the first synthesis
-                                        (run S1)
+   ``mbx_slice`` cells                  48,916 frozen (run S13), 47,358 (run S10), 55,815
+                                        at the first synthesis (run S1)
    ``mbx_slice`` flops                  7,045 at depth 4 in an earlier RTL (run S9)
    ``mbx_slice`` cell area              6,885 um2 (run S1)
    Cells for each ``SKID_DEPTH`` step   about 335 on average from 2 to 6 (run S9)
    ``SKID_DEPTH`` chosen                4
-   ``mbx_top`` cells                    39,772 (run T1)
-   ``mbx_top`` flops                    not yet measured
-   ``mbx_top`` cell area                not yet measured
-   Cells the ECO may add or move (10%)  not yet measured
+   ``mbx_top`` cells                    42,480 frozen (run T10), 39,772 (run T1)
+   ``mbx_top`` flops                    12,113 (run T10)
+   ``mbx_top`` cell area                8,756 um2 at synthesis, 40% in flops (run T10)
+   Cells the ECO may add or move (10%)  4,248 of the top's 42,480
    ==================================== ===================================================
 
 Skid depth
