@@ -44,3 +44,23 @@ admission's look-ahead row, 34 cells, every one SLVT after the swaps:
 The placed slice holds 54,138 instances: 3,413 SLVT (6.3%), 10,875 LVT and 39,846 RVT.
 Utilization is 54% after placement. The slice was not taken past placement on this flow: its
 tree, routes and sign-off figures (S18 to S18f) come from the flow before these changes.
+
+Tree stage on the S19 placement (run S20)
+-----------------------------------------
+
+The committed tree stage ran on S19's placed database at 3 threads (33 minutes), beside the top's
+DRC check, to see what the placement changes leave after the tree:
+
+.. code-block:: text
+
+   report: 4_cts_built setup wns -275.0 ps, tns -133772.7 ps, hold wns -79.9 ps, tns -89136.9 ps
+   hold: 8005 delay cells added in all
+   report: clock clk at slow: mean register arrival 438.2 ps, from -189.7 to 78.5 ps
+   report: 4_cts setup path skew 285.5 ps, worst clock-pin slew 147.7 ps at u_banks.g_bank[1].u_sram.u_macro/clk
+   report: 4_cts setup wns -275.6 ps, tns -138013.0 ps, hold wns 4.3 ps, tns 0.0 ps
+
+Setup after the tree is -275.6 ps against -573.7 ps in S18, with 8,028 hold cells (8,848 in
+S18). The worst endpoints are the credit counters' clock-gate enables, fed from the bank
+staging register (``u_banks.stage_bank[1]_reg`` to ``u_counters.g_counter[93].u_gate``), as in
+S16. The spread of the registers' arrivals (-189.7 to +78.5 ps about the mean) was not read
+further. The slice was not routed on this flow.

@@ -47,6 +47,7 @@ between commits.
    S19a  mbx_slice S13 netlist, SLVT swaps       placement      -226.2    -244.4     \-     \-       \-      \-      S19-slice-placement-repair
    S19c  mbx_slice S13 netlist, timing-driven    placement      -69.9     -8.6       \-     \-       \-      \-      S19-slice-placement-repair
    S19   mbx_slice S13 netlist, two repairs      placement      -43.2     -2.8       \-     \-       \-      54,138i S19-slice-placement-repair
+   S20   mbx_slice S19 placement                 clock tree     -275.6    -138.0     +4.3   \-       \-      \-      S19-slice-placement-repair
    T2    mbx_top   f7a5f30, estimated slice      placement      -164.2    -21.1      -97    \-       \-      39,772  T2-top-placement
    T3    mbx_top   f7a5f30, estimated slice      placement      -250.4    -38.9      -97    \-       \-      39,772  T2-top-placement
    T4    mbx_top   98833c9, slice views of S9    placement      -584.5    -41.2      \-     \-       \-      39,810  T4-top-on-views
