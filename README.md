@@ -46,7 +46,7 @@ figures come from the sign-off run S18f and the landing checks.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placed slice | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS -43.2 ps, TNS -2.8 ns (-268.1 ps in S18, on whose flow the slice was routed) | S19 |
-| Core clock at SS, slice after the tree | 943 ps, slack 0 or more | WNS -573.7 ps, TNS -849.1 ns | S18 |
+| Core clock at SS, slice after the tree | 943 ps, slack 0 or more | WNS -275.6 ps, TNS -138.0 ns on the current flow (S20); -573.7 ps, -849.1 ns in S18, the routed slice's tree | S20, S18 |
 | Core clock, routed slice (sign-off) | 943 ps, slack 0 or more | SS -1.381 ns (5,477 endpoints), TT -0.977 ns, FF -0.762 ns | S18f |
 | Hold, routed slice (sign-off) | slack 0 or more | SS -0.107 ns, FF -0.120 ns (532 endpoints at FF) | S18f |
 | Port-register clock skew, slice | at most 47.15 ps | 123.3 ps at SS (145 of 2,095 port registers) | S18f |
