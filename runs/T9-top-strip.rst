@@ -267,6 +267,14 @@ Lines of the third full run (``-j 12``) that differ from the first, and the chec
    --only lvs
    (no line: the process grew to 42.0 GB and was killed for memory after about 25 minutes)
 
+   --only drc (-j 12, 5,502 s)
+   OPEN  drc          3 of 29 items passed, 5502 s
+           fail rule/M6.AUX.3: 4576 of 'M6 may not bend' ...
+           fail rule/M7.S.2: 4180 of ...
+           fail rule/V5.S.1-2-3: 2473 of ...
+           note: the deck ran on 516 of the die's 2580 windows; --seed draws others
+           note: 317941 markers lie in 20 rules that stock blocks break too, and are not judged
+
 (In the run of the audits, goals had no bench figures, since bench was not among its checks; the
 run with bench passed it.) The routing check's 125,257 rule violations are 18,363 end-of-line
 keep-outs on M7, 13,188 shorts on M6, 8,405 spacings on M7, 7,797 and 7,615 cut spacings on V5
@@ -276,6 +284,12 @@ stage read at SS. The IR drop misses at the slices' positions, under the M8 and 
 each slice drawn at its own run's 45.43 mW. levels fails because the slice's own run (S18f)
 failed.
 
-Together with the first run, every check of the top has a result except lvs and drc (drc was
-still running when this record was written; see below). The checks that failed or are open:
-equiv, rtl, electrical, slack, macros, clocks, routing, ir and levels.
+The DRC check, on the 516 windows that it draws from the die's 2,580, found 23,046 errors in 26
+rules that stock blocks keep clean: 4,576 M6 bends, 4,180 M7 spacings, 2,473, 2,342 and 1,866
+cut spacings on V5, V6 and V4, 1,852 M6 spacings, 1,384 M4 bends and less elsewhere. Where
+they lie was not counted; the first listed of several rules lie near x 410 um, y 20 to 35 um,
+in the strip. The GDS itself matched the database (gds/wires, gds/cells and deck passed).
+
+Together with the first run, every check of the top has a result except lvs. The checks that
+failed or are open: equiv, rtl, electrical, slack, macros, clocks, routing, ir, levels and
+drc.

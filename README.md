@@ -23,8 +23,8 @@ full sign-off runs (T9) could not end on this machine: the sign-off process grew
 during the IR check and was killed for memory, twice, so the top has no verdict line; each
 remaining check was then run on its own. Failing or open at the top: equiv and rtl (the slices'
 scan inputs, a `tool:` row, and the AXI slave's re-encoded state register), electrical, slack,
-macros, clocks, routing (125,257 rule violations, 5,327 shorts), ir (2.78% against 2%) and
-levels; passing: lock, size, design, bench, coverage, mutants, gatesim, structure, crossings,
+macros, clocks, routing (125,257 rule violations, 5,327 shorts), drc (23,046 errors in the
+windows drawn), ir (2.78% against 2%) and levels; passing: lock, size, design, bench, coverage, mutants, gatesim, structure, crossings,
 placement, grid, power, corners, parasitics, sdc, constrained, exceptions and goals. Sign-off's
 LVS of the top also grew past 42 GB and was killed (a `tool:` row; the routing check's shorts
 stand in). The scan shift simulation passed on the final netlists of both levels (8 top chains
@@ -75,7 +75,7 @@ figures come from the sign-off run S18f and the landing checks.
 | Core clock, routed top (sign-off) | 943 ps, slack 0 or more | SS -0.889 ns (3,765 endpoints), TT -0.605 ns, FF -0.410 ns | T9 |
 | Hold, routed top (sign-off) | slack 0 or more | SS -0.231 ns, FF -0.198 ns (4,830 endpoints at FF) | T9 |
 | Static IR drop, top | at most 2.0% | 2.773% (VDD), 2.783% (VSS), at slices 2 and 3 | T9 |
-| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF FAIL (6 checks, S18f); top: no verdict line, the sign-off process killed for memory at 42.5 GB; 9 checks fail or are open, lvs and drc have no result | S18f, T9 |
+| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF FAIL (6 checks, S18f); top: no verdict line, the sign-off process killed for memory at 42.5 GB; 10 checks fail or are open, lvs has no result | S18f, T9 |
 
 ## State
 
