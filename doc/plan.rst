@@ -428,17 +428,17 @@ derived from the slice's abstract (see `Areas`_), and the coordinates below are 
 Each slice is placed with its pins on the top's tracks, at most 0.112 um from its nominal corner
 (x = 8 um and y = 50 um for slice 0). Because this can move a slice up to one M5 pitch east,
 the channels are set at 11.95 um. They come out at 11.944 um between slices 0 and 2, 11.984 um
-between slices 2 and 3, and 11.848 um between slices 0 and 1. Slice 1 is placed by hand. Its
-lane pins lie on the slice's own M4 and M6 tracks, and a copy mirrored about the x axis at
-height y has both layers on the top's tracks only if y + 110.70 um lies 24 nm past a multiple
-of 48 nm and 32 nm past a multiple of 64 nm. The two conditions disagree modulo 16 nm, so no
-slice height meets both. Slice 1 stands at the lowest height that puts its M6 pins on their
-tracks and its M4 pins 8 nm off theirs, which is the least that can be had, and its M5 pins are
-on their tracks. The overflow macros stand on the west edge of the hub. Each is moved east by
+between slices 2 and 3, and 11.848 um between slices 0 and 1. The slice's lane pins lie on its
+own M6 tracks alone. A copy mirrored about the x axis at height y has them on the top's tracks
+when y + 110.70 um lies 32 nm past a multiple of 64 nm, and its M5 pins stay on theirs, so
+slice 1 stands at the lowest such height. With lane pins on M4 as well, a mirrored copy cannot
+have both layers on track, since M4 then asks for 24 nm past a multiple of 48 nm and the two
+conditions disagree modulo 16 nm. Slice 1's M4 pins were then 8 nm off the top's tracks, and
+the top's detailed router found no access to them (DRT-0073, run T13). The overflow macros stand on the west edge of the hub. Each is moved east by
 whole sites until no M5 track runs through its pins, and neither needed a move here.
 
-In its own frame a slice has its lanes and pops along the whole west edge and every other port
-on the south edge. Its four banks stand upright in one row along the north edge, flush with the
+In its own frame a slice has its lanes and pops along the whole west edge, on M6, and every
+other port on the south edge, on M5. Its four banks stand upright in one row along the north edge, flush with the
 east edge, each mirrored about its vertical axis (MY). The fakeram pins all lie on one edge of
 the macro in M4, and MY turns that edge to the east, so each bank's pins face a channel of
 their own. The channels are 10.928 um wide between banks and 11.04 um between bank 3 and the

@@ -93,7 +93,10 @@ $(FLOW_BUILD)/%/5_route.hash: flow/lib/route.tcl $(STAGE_LIB) flow/%/setup.tcl c
 
 $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/4_cts.odb $(FLOW_BUILD)/%/5_route.hash
 	@mkdir -p $(@D)/logs
-	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) \
+	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) ROUTE_STOP=global \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/5_0_global_route.log flow/lib/route.tcl \
+	  | { $(FLOW_PROGRESS) || true; }
+	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) RESUME_ROUTE=global \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/5_route.log flow/lib/route.tcl \
 	  | { $(FLOW_PROGRESS) || true; }
 

@@ -39,7 +39,7 @@ set targets {
     min_bank_channel 10.8
     bank_access_layer M5
     pin_sides {pop_* west dq_* west in_* south clk south rst_n south scan_* south cfg_* south irq* south cr_* south ov_rsp_* south ov_req_* south}
-    pin_layers {west {M4 M6} south {M5}}
+    pin_layers {west {M6} south {M5}}
     max_routing_layer M6
     supply_pin_layer M6
     max_supply_layer M6

@@ -43,32 +43,41 @@ foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
   }
 }
 
-# Replace the bounding box that the writer gives every obstruction layer by
-# the bands. On an L-shaped level the box would block the router's quarter.
-if {[llength $bands] > 1} {
-  set box [$block getDieArea]
-  set whole [format "RECT  0 0 %g %g ;" [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
-  set handle [open $lef]
-  set text [read $handle]
-  close $handle
-  set replaced 0
-  set lines {}
-  foreach line [split $text \n] {
-    if {[string trim $line] eq $whole} {
+# Cover the outline's bands on every obstruction layer. The writer gives
+# each layer the bounding box of its shapes, which grows as routing fills
+# the block, so a tree-stage abstract would differ from the routed one, and
+# on an L-shaped level the box would block the router's quarter.
+set handle [open $lef]
+set text [read $handle]
+close $handle
+set replaced 0
+set inside 0
+set lines {}
+foreach line [split $text \n] {
+  set word [lindex [string trim $line] 0]
+  if {$word eq "OBS"} {
+    set inside 1
+  } elseif {$inside && $word eq "END"} {
+    set inside 0
+  } elseif {$inside && $word eq "LAYER"} {
+    set covered 0
+  } elseif {$inside && $word eq "RECT"} {
+    if {!$covered} {
       set indent [string range $line 0 [expr {[string first R $line] - 1}]]
       lappend lines {*}[lmap band $bands {string cat $indent $band}]
+      set covered 1
       incr replaced
-    } else {
-      lappend lines $line
     }
+    continue
   }
-  if {!$replaced} {
-    puts "FAIL: $lef has no obstruction over the bounding box ($whole) to cut to the outline"
-    exit 1
-  }
-  set handle [open $lef w]
-  puts -nonewline $handle [join $lines \n]
-  close $handle
-  puts "abstract: cut $replaced obstruction layers to the [llength $bands] bands of the outline"
+  lappend lines $line
 }
+if {!$replaced} {
+  puts "FAIL: $lef has no obstruction to cover the outline with"
+  exit 1
+}
+set handle [open $lef w]
+puts -nonewline $handle [join $lines \n]
+close $handle
+puts "abstract: $replaced obstruction layers cover the [llength $bands] bands of the outline"
 puts "abstract: wrote $lef"

@@ -148,45 +148,7 @@ if {$resume eq ""} {
 pin_access
 progress eco "pin access done"
 
-# The router can stop at a pin of a net that the ECO did not touch (DRT-1231, no access point inside
-# the routing window that holds the pin). Drop the wires of every net that it names and route again.
-set attempt 0
-while 1 {
-  utl::teeStringBegin
-  set code [catch {detailed_route -no_pin_access -output_drc $out/reports/6_eco_drc.rpt \
-    -droute_end_iter $detailed_route_rounds -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$code} {
-    break
-  }
-  set pins {}
-  foreach {line name} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {
-    if {$name ni $pins} {
-      lappend pins $name
-    }
-  }
-  if {![llength $pins] || [incr attempt] > $eco_route_retries} {
-    flow_fail "detailed route of the changed nets stopped: $message"
-  }
-  foreach name $pins {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$slash > 0 && $inst ne "NULL"} {
-      set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    } else {
-      set term [$block findBTerm $name]
-    }
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      flow_fail "detailed route stopped at $name, which is on no net"
-    }
-    set net [$term getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: no access point at $name, wires of [$net getName] dropped"
-  }
-  progress eco "detailed route stopped at [llength $pins] pins, routing again (attempt [expr {$attempt + 1}])"
-}
+route_changed_nets $out/reports/6_eco_drc.rpt $eco_route_retries
 progress eco "detailed route done"
 
 # Check antennas, with no rules on this kit, and that every net is routed

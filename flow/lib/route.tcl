@@ -55,6 +55,14 @@ if {$resume eq ""} {
   write_db $out/5_0_global_route.odb
 }
 
+# End the session after the global route where ROUTE_STOP asks for it, and
+# repair in a new session from the database. In the session that routed,
+# the slew repair on the slice's routes had not ended its first pass after
+# 30 minutes, and from the database it took 85 seconds (run S24).
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  exit
+}
+
 # Repair on the global routes, then reroute what the repairs moved. The
 # repairs run inside an incremental global route, since cells that they add
 # have no routes until it ends. Inside it the global-route estimate is
@@ -97,8 +105,7 @@ progress route "start detailed route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set rounds [expr {$detailed_route_rounds eq "" ? {} : [list -droute_end_iter $detailed_route_rounds]}]
 detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
-  -drc_report_iter_step 5 {*}$rounds -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  -drc_report_iter_step 5 {*}$rounds -verbose 1
 progress route "detailed route done"
 
 # Check antennas, with no rules on this kit, and that every net is routed

@@ -295,8 +295,53 @@ proc eco_round {steps} {
     }
   }
   puts "eco: routing [dict size $touched] changed nets again"
-  global_route -end_incremental
-  detailed_route -output_drc $::out/reports/6_eco_drc.rpt -droute_end_iter $::detailed_route_rounds -verbose 1
+  global_route -end_incremental -allow_congestion
+  pin_access
+  route_changed_nets $::out/reports/6_eco_drc.rpt $::eco_route_retries
+}
+
+# Route the changed nets in detail on access points already computed (drc_report: path; retries: count).
+# The router can stop at a pin of a net that the ECO did not touch (DRT-1231, no access point inside
+# the routing window that holds the pin). Drop the wires of every net that it names and route again.
+proc route_changed_nets {drc_report retries} {
+  set block [ord::get_db_block]
+  set attempt 0
+  set rounds [expr {$::detailed_route_rounds eq "" ? {} : [list -droute_end_iter $::detailed_route_rounds]}]
+  while 1 {
+    utl::teeStringBegin
+    set code [catch {detailed_route -no_pin_access -output_drc $drc_report {*}$rounds -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$code} {
+      return
+    }
+    set pins {}
+    foreach {line name} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    }
+    if {![llength $pins] || [incr attempt] > $retries} {
+      flow_fail "detailed route of the changed nets stopped: $message"
+    }
+    foreach name $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$slash > 0 && $inst ne "NULL"} {
+        set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      } else {
+        set term [$block findBTerm $name]
+      }
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        flow_fail "detailed route stopped at $name, which is on no net"
+      }
+      set net [$term getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: no access point at $name, wires of [$net getName] dropped"
+    }
+    progress eco "detailed route stopped at [llength $pins] pins, routing again (attempt [expr {$attempt + 1}])"
+  }
 }
 
 # Stream a level's DEF to GDS with the kit's and the level's LEF, merged

@@ -42,7 +42,12 @@ set pin_sides {
   ov_rsp_* south
   ov_req_* south
 }
-set pin_layers {west {M4 M6} south {M5}}
+# The lane pins on the west edge take M6 alone. On M4 and M6 a slice
+# mirrored about the x axis cannot have both layers on the top's tracks,
+# since the two layers' track offsets disagree by 8 nm modulo 16 nm, and the
+# top's detailed router found no access to slice 1's M4 pins (DRT-0073,
+# run T13). M6 has about six tracks for each of the edge's 266 pins.
+set pin_layers {west {M6} south {M5}}
 
 # Power grid
 set supply_pin_layer M6
@@ -117,10 +122,10 @@ set hold_bulk_limit 5000
 # reason given above.
 # Slew and capacitance repair on the global routes runs inside an
 # incremental global route, which reroutes every net that a new repeater
-# touches. On S18's routes (up to 690 ps of slew) it ran over 45 minutes
-# without an end. On S23's routes it found 154 slew and 7 load misses,
-# took 2 minutes, and lifted setup from -715.3 to -190.6 ps, since the bank
-# write data nets are long only on the routes (run S23r).
+# touches, in a session of its own that reads the routed database. In the
+# session that had routed, it had not ended its first pass after 30 minutes;
+# from the database it took 85 seconds, found 155 slew misses and added 267
+# buffers (run S24). The bank write data nets are long only on the routes.
 set route_repair_design 1
 set route_repair_setup 0
 set min_routing_layer M2
@@ -148,13 +153,16 @@ set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1}
 # Rounds of the global router against overflow, which leaves what remains
 # to the detailed router, and most rounds of the detailed router
 set global_route_rounds 30
-# The detailed router's end iteration, in the route stage and in the ECO,
-# held low for now so that a routed database with its violations reaches
-# the final stage and sign-off: on the slice the first pass took 59 minutes
-# and left 34,034 violations, and the second had done 30% after 26 minutes
-# (run S18). The router counts from 0, so 1 gives two passes: the rerun
-# took 9,001 s and left 8,798 violations.
-set detailed_route_rounds 1
+# The detailed router's end iteration, in the route stage and in the ECO.
+# Empty gives the router's own count, which runs until no violation is left
+# or its passes stop gaining. On the old outline, with 871 global-route
+# overflows and the balanced tree, the first pass took 59 minutes and left
+# 34,034 violations, and two passes left 8,798 (run S18); the new outline
+# leaves 160 overflows (run S23v).
+set detailed_route_rounds ""
+# Attempts of the ECO's detailed route, each after dropping the wires of
+# the nets whose pins it found no access to
+set eco_route_retries 4
 
 # Layout to merge into the GDS. The kit's memory macros have none.
 set block_gds {}
@@ -168,5 +176,6 @@ foreach filler_vt {L R SL} {
     DECAPx1_ASAP7_75t_$filler_vt FILLER_ASAP7_75t_$filler_vt FILLERxp5_ASAP7_75t_$filler_vt
 }
 
-# Placement picture
-set image_width 800
+# Layout pictures, drawn at this width and scaled to 800 px. Drawn narrower,
+# the GUI leaves out cells too small to show.
+set image_width 2400

@@ -94,6 +94,21 @@ proc distance_to_track {layer axis position} {
   return [expr {($origin - $position) % $step}]
 }
 
+# Return whether an instance has a signal pin on a layer (inst: dbInst; layer: name)
+proc has_signal_pin_on {inst layer} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      if {[[[lindex [$mpin getGeometry] 0] getTechLayer] getName] eq $layer} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Return the centre of the first signal pin of an instance on a layer, in database units (inst: dbInst;
 # layer: name; axis: x or y)
 proc first_pin_centre {inst layer axis} {
@@ -112,11 +127,12 @@ proc first_pin_centre {inst layer axis} {
 }
 
 # Place each slice with its pins on the top's tracks.
-# The slice's lane pins lie on its own M4 and M6 tracks, 12 nm and 16 nm past multiples of their 48 nm and
-# 64 nm pitches. Mirrored about the x axis, a copy at height y with slice height h puts both layers on the
-# top's tracks only if y + h is 24 nm past a multiple of 48 nm and 32 nm past a multiple of 64 nm, which
-# disagree by 8 nm modulo 16 nm, so no slice height serves, and place_macro stops with MPL-0005. Such a copy is placed by hand at the lowest height that puts its M6 pins on the tracks
-# and its M4 pins 8 nm from theirs, the least that can be had, and its M5 pins on their tracks.
+# The slice's lane pins lie on its own M6 tracks, 16 nm past multiples of their 64 nm pitch, and its
+# south pins on its M5 tracks. A copy mirrored about the x axis keeps its M5 pins on the top's tracks,
+# and its M6 pins land on them only at some heights, so place_macro may stop with MPL-0005; such a
+# copy is placed by hand at the lowest height that puts its M6 pins on the tracks. Where the slice
+# also has lane pins on M4, whose offset disagrees with M6's by 8 nm modulo 16 nm, no height puts
+# both layers on track, and the height that leaves the M4 pins 8 nm off is taken.
 foreach slice [instances_of mbx_slice] place $slice_places {
   lassign $place x y orientation
   if {[catch {place_macro -macro_name [$slice getName] -location [list $x $y] -orientation $orientation} message]} {
@@ -124,18 +140,21 @@ foreach slice [instances_of mbx_slice] place $slice_places {
     $slice setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     set x_shift [distance_to_track M5 x [first_pin_centre $slice M5 x]]
     set y_shift [distance_to_track M6 y [first_pin_centre $slice M6 y]]
-    set m4_centre [first_pin_centre $slice M4 y]
-    set m4_miss [distance_to_track M4 y [expr {$m4_centre + $y_shift}]]
-    foreach step {64 128} {
-      set miss [distance_to_track M4 y [expr {$m4_centre + $y_shift + $step}]]
-      if {min($miss, 48 - $miss) < min($m4_miss, 48 - $m4_miss)} {
-        set y_shift [expr {$y_shift + $step}]
-        set m4_miss $miss
+    set m4_miss 0
+    if {[has_signal_pin_on $slice M4]} {
+      set m4_centre [first_pin_centre $slice M4 y]
+      set m4_miss [distance_to_track M4 y [expr {$m4_centre + $y_shift}]]
+      foreach step {64 128} {
+        set miss [distance_to_track M4 y [expr {$m4_centre + $y_shift + $step}]]
+        if {min($miss, 48 - $miss) < min($m4_miss, 48 - $m4_miss)} {
+          set y_shift [expr {$y_shift + $step}]
+          set m4_miss $miss
+        }
       }
     }
     place_macro -macro_name [$slice getName] -orientation $orientation -exact \
       -location [list [expr {$x + double($x_shift) / $units}] [expr {$y + double($y_shift) / $units}]]
-    puts "floorplan: [$slice getName] placed by hand, M4 pins [expr {min($m4_miss, 48 - $m4_miss)}] nm off their tracks ($message)"
+    puts "floorplan: [$slice getName] placed by hand, M6 pins on their tracks, M4 pins [expr {min($m4_miss, 48 - $m4_miss)}] nm off theirs ($message)"
   }
   set box [$slice getBBox]
   puts [format "floorplan: %s at %.3f %.3f %s" [$slice getName] [expr {[$box xMin] / double($units)}] \
@@ -340,14 +359,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 3.0
 
-# Put VSS straps on M8 and M9 at multiples of 10 um and VDD straps halfway between, so that every bump of the
-# 50 um lattices below sits on a crossing of its own net's straps
+# Put VSS straps on M9 at multiples of 10 um and VDD straps halfway between, so that every bump of the
+# 50 um lattices below sits on a strap of its own net. M8 carries the current across to each slice's
+# centre line, so its straps are twice as dense, at the 1 um spacing of wide metal.
 set mesh_offset [expr {10.0 - $inset}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $mesh_offset
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -358,9 +378,18 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the slices' M6 supply pins to the M7 straps above them
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells mbx_slice -halo [lrepeat 4 $macro_halo]
+# Give each slice M7 straps of its own, one pair astride its centre line and the others 11.6 um apart.
+# The IR analysis draws a slice's whole current at the middle of its M6 pins, and from a strap 5 um away
+# that current ran along the pins and cost about 7 mV. The pitch is a little wider than the core's, so
+# that a slice keeps one pair fewer and the top gets back M7 tracks over it.
+# The top's straps stop 1 um from a slice, inside the 2 um that its rows keep. At 2 um the rail of the
+# row next to a slice got no via across the slice's width, and its cells read over 300 mV of drop.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells mbx_slice -halo [lrepeat 4 1.0]
+set pair_width [expr {2 * 0.544 + 0.192}]
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.192 -pitch 11.6 \
+  -offset [expr {fmod(($slice_width - $pair_width) / 2, 11.6)}]
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slice -layers {M7 M8}
 
 # Join the SRAMs' M4 supply pins to the M5 straps above them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo [lrepeat 4 $macro_halo]

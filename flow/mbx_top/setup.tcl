@@ -109,12 +109,11 @@ set hold_bulk_steps {slow 20 fast 10}
 set hold_bulk_rounds 2
 set hold_bulk_limit 5000
 
-# Routing. Slew, capacitance and setup repair on the global routes are left
-# out, as in the slice: each runs inside the incremental global route, which
-# reroutes every changed net. Slew repair ran over 45 minutes on the slice
-# (run S18), and setup repair on the top's routes had not ended after 25
-# minutes (run T9). The misses stay open.
-set route_repair_design 0
+# Routing. Slew and capacitance repair on the global routes runs in a
+# session of its own, read from the routed database, where on the slice it
+# took 85 seconds instead of over 30 minutes (run S24). Setup repair there
+# stays out: on the top's routes it had not ended after 25 minutes (run T9).
+set route_repair_design 1
 set route_repair_setup 0
 set min_routing_layer M2
 set max_routing_layer M7
@@ -144,12 +143,14 @@ set global_route_rounds 30
 # overflow the router dropped them net by net (GRT-0273), routing the whole
 # design again each time, and ran over five hours on one core (run T8)
 set route_clock_ndr 0
-# The detailed router's end iteration, in the route stage and in the ECO,
-# held low for now so that a routed database with its violations reaches
-# the final stage and sign-off: on the slice the first pass took 59 minutes
-# and left 34,034 violations, and two passes took 9,001 s and left 8,798
-# (runs S18, S18r). The router counts from 0: the top takes one pass.
-set detailed_route_rounds 0
+# The detailed router's end iteration, in the route stage and in the ECO.
+# Empty gives the router's own count. With 14,358 global-route overflows the
+# top's first pass left 173,989 violations (run T9); on the new outline the
+# global route leaves none (run T13j).
+set detailed_route_rounds ""
+# Attempts of the ECO's detailed route, each after dropping the wires of
+# the nets whose pins it found no access to
+set eco_route_retries 4
 
 # Layout to merge into the GDS: the routed slice. The kit's memory macros
 # have none.
@@ -164,5 +165,6 @@ foreach filler_vt {L R SL} {
     DECAPx1_ASAP7_75t_$filler_vt FILLER_ASAP7_75t_$filler_vt FILLERxp5_ASAP7_75t_$filler_vt
 }
 
-# Placement picture
-set image_width 2600
+# Layout pictures, drawn at this width and scaled to 800 px. Drawn narrower,
+# the GUI leaves out cells too small to show.
+set image_width 5000

@@ -174,7 +174,7 @@ machine (commit 282c222), 29 minutes at a lower priority beside two layout runs 
 | Target | What it does |
 |---|---|
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | one level to placement, clock tree, routing, or the final database and GDS |
-| `make image-LEVEL` | the placement picture in `doc/images`; `IMAGE_STAGE=6_final` with `flow/lib/image.tcl` draws the routed layout |
+| `make image-LEVEL` | the placement picture in `doc/images`; `IMAGE_STAGE=6_final` draws the routed layout, and `IMAGE_DIR` another folder |
 | `make views-mbx_slice` | the slice's LEF, Liberty at SS, TT and FF, netlist and SPEF, from the finished slice |
 | `make handoff` | the hand-off views of the slice and both top revisions with their pin orders in `build/handoff`; `make pin-orders` copies the pin orders into `doc/pins` |
 | `make final-mbx_top_b` | revision B, the interface ECO on revision A's routed top, with its constraints of each mode |
