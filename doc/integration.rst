@@ -197,7 +197,8 @@ Power
 
 The block has one supply pair, VDD and VSS, and its supply pins are the vertical M9 straps of
 its mesh. The VSS straps lie on multiples of 10 um in x and the VDD straps 5 um east of them,
-each 1.6 um wide, with M8 straps in the same pattern in y.
+each 1.6 um wide. Under them, M8 straps 1.5 um wide run in x at a 5 um pitch for each net, and
+each slice is fed from M7 straps of its own, one pair of them on the slice's centre line.
 
 The IR-drop analysis assumes VDD and VSS bumps on two 50 um lattices half a pitch apart, so
 that every bump sits on a crossing of its own net's straps.
@@ -219,10 +220,11 @@ the drop must then be analysed again.
 
 The static drop limit is 3% on each rail, and because the drops of the two levels add, it is
 split into 2.2% for the top and 0.8% for each slice. Each of the 18 SRAM macros is counted at
-1.5 mW. The drop has not been measured on the current outline. On the earlier outline the top
-read 2.77% on VDD and 2.78% on VSS (run T9, against its share of 2.0% at that time), and the
-slice read 0.574% on VDD and 0.607% on VSS and drew 45.43 mW at TT on the workload run (run
-S18f). The top's own power has not been read.
+1.5 mW. On the earlier outline the top read 2.77% on VDD and 2.78% on VSS at sign-off (run T9),
+and the slice read 0.574% on VDD and 0.607% on VSS and drew 45.43 mW at TT on the workload run
+(run S18f). The current grid was sized by an analysis of the placed top of the current outline
+with T9's power, calibrated against T9's sign-off figure: 1.47% on VDD and 1.74% on VSS (study
+G1). Sign-off has not yet read the drop of a routed top of the current outline.
 
 
 Estimates from the SRAM model

@@ -527,8 +527,12 @@ Power grid
 ----------
 
 A slice has M1 and M2 rails on its rows, tied to M5 and M6 straps, and its M6 straps are its
-power pins. The top has the same rails and straps in its own rows, and M7 straps join both the
-top's M6 straps and the slices' M6 pins to a mesh of M8 (horizontal) and M9 (vertical) straps.
+power pins. The top has the same rails and straps in its own rows, with M5 straps at 5.4 um,
+and M7 straps join both the top's M6 straps and the slices' M6 pins to a mesh of M8 straps
+(horizontal, 1.5 um at 5 um) and M9 straps (vertical, 1.6 um at 10 um). Each slice has M7
+straps of its own, a pair on its centre line and the others 11.6 um apart, and the slice grid
+stops 1 um from a slice, inside the 2 um that the rows keep, so that the rail of the row next
+to a slice gets its vias.
 The top is fed at assumed bumps, 77 for VDD and 63 for VSS on 50 um lattices, given to the
 IR-drop analysis as source points on the M9 straps. Their positions are in the integration
 notes. Every SRAM is counted at 1.5 mW.
@@ -604,7 +608,16 @@ slice, since the drops of the two levels add. At the typical corner's 0.70 V thi
 the path from the bumps through M9, M8 and M7 to the slice pins and the top's own rows, and
 5.6 mV inside a slice from its M6 pins to its cells. The top takes the larger share because its
 straps carry the current of all four slices. The split was 2.0% and 1.0% until the slice read
-0.607% on VSS (run S18f) and the top 2.78% on VSS (run T9).
+0.607% on VSS (run S18f) and the top 2.78% on VSS (run T9). The slice's 0.8% leaves it room
+for about 30% more power than S18f drew.
+
+The analysis draws a slice's whole current at the middle of its M6 pins, so the top's figure
+covers the path from the bumps to those points. On T9 that path was 1.25% in the mesh, 0.25%
+in M7 and its vias and 1.28% along the slice's M6 pins from the nearest M7 strap to their
+middle (study G1). The strap pair on each slice's centre line, the denser M8 and the finer M5
+bring the placed top of the current outline to 1.47% on VDD and 1.74% on VSS in the same
+analysis, 1.14% of it in the mesh, 0.25% in M7 and 0.35% in the slice's pins. The worst rail
+then sums to 0.61 + 1.74 = 2.35%, within 3%.
 
 Port budgets of the top
 -----------------------
