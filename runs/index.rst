@@ -82,4 +82,6 @@ between commits.
    T13e  mbx_top   T13a tree, M7 top layer       global route   \-        \-         \-     103,489  \-      \-      T13-top-tree-route
    T13j  mbx_top   T13d tree, M8 without room    global route   -252.7    -103.1     -154.6 0        \-      \-      T13-top-tree-route
    B1    mbx_top_b T9 routed top, ECO stage      global route   \-        \-         \-     \-       \-      \-      B1-revision-b-eco
+   S24   mbx_slice S23m placement, M6 lane pins  detailed route -117.2    -119.3     -92.4  176      1,985   \-      S24-slice-route
+   G1    mbx_top   T9 and T12, grid variants     IR analysis    \-        \-         \-     \-       \-      \-      G1-top-grid
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

@@ -110,11 +110,39 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Put the M5 straps between the banks' pin edges, as far from each as the
+# pitch allows. The banks' pins face east and are reached by via from M5,
+# and a strap pair over bank 1's pin edge left 1,860 of the 2,035 routing
+# violations there after five passes (run S24).
+set strap_pitch 5.4
+set strap_width 0.12
+set strap_spacing 0.072
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
+set strap_offset 0.0
+set strap_clearance -1.0
+for {set offset 0.0} {$offset < $strap_pitch} {set offset [expr {$offset + 0.048}]} {
+  set clearance $strap_pitch
+  foreach bank $banks {
+    set phase [expr {fmod([[$bank getBBox] xMax] / double($units) - $core_left - $offset + $strap_width / 2 + $strap_pitch, $strap_pitch)}]
+    set distance [expr {$phase < $pair_width ? 0.0 : min($phase - $pair_width, $strap_pitch - $phase)}]
+    set clearance [expr {min($clearance, $distance)}]
+  }
+  if {$clearance > $strap_clearance} {
+    set strap_offset $offset
+    set strap_clearance $clearance
+  }
+}
+if {$strap_clearance < 0.5} {
+  flow_fail "no M5 strap offset keeps 0.5 um from every bank's pin edge"
+}
+puts [format "floorplan: M5 straps at offset %.3f um, %.3f um from the nearest bank pin edge" $strap_offset $strap_clearance]
+
 # Build the grid: M1 and M2 rails, M5 and M6 straps, with the supply pins on M6
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
