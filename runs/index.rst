@@ -84,4 +84,5 @@ between commits.
    B1    mbx_top_b T9 routed top, ECO stage      global route   \-        \-         \-     \-       \-      \-      B1-revision-b-eco
    S24   mbx_slice S23m placement, M6 lane pins  detailed route -117.2    -119.3     -92.4  176      1,985   \-      S24-slice-route
    G1    mbx_top   T9 and T12, grid variants     IR analysis    \-        \-         \-     \-       \-      \-      G1-top-grid
+   T14   mbx_top   S24 tree views, G1 grid       global route   -678.4    -93.4      -213.4 52       \-      \-      T14-top-route
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

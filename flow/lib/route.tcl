@@ -85,10 +85,12 @@ if {$resume ne "detail"} {
   if {$route_repair_setup} {
     repair_timing -setup -repair_tns $tree_repair_tns_percent -max_iterations $tree_repair_max_iterations
   }
-  if {[info exists hold_bulk_cell]} {
-    repair_hold_in_bulk $hold_margin_ps $hold_bulk_cell $hold_bulk_steps $hold_bulk_rounds $hold_bulk_limit placement
+  if {![info exists route_repair_hold] || $route_repair_hold} {
+    if {[info exists hold_bulk_cell]} {
+      repair_hold_in_bulk $hold_margin_ps $hold_bulk_cell $hold_bulk_steps $hold_bulk_rounds $hold_bulk_limit placement
+    }
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
   }
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair_timing.rpt -allow_congestion
   estimate_parasitics -global_routing

@@ -109,11 +109,17 @@ set hold_bulk_steps {slow 20 fast 10}
 set hold_bulk_rounds 2
 set hold_bulk_limit 5000
 
-# Routing. Slew and capacitance repair on the global routes runs in a
-# session of its own, read from the routed database, where on the slice it
-# took 85 seconds instead of over 30 minutes (run S24). Setup repair there
-# stays out: on the top's routes it had not ended after 25 minutes (run T9).
-set route_repair_design 1
+# Routing. Slew, capacitance and setup repair on the global routes are left
+# out. Even in a session of its own, read from the routed database, where
+# the slice's took 85 seconds (run S24), the top's slew repair listed 67,184
+# nets and printed nothing further in 20 minutes (run T14); setup repair on
+# the top's routes had not ended after 25 minutes (run T9). The ECO stage
+# repairs on the detailed routes.
+set route_repair_design 0
+# Hold is left to the ECO stage too. In a session read from the routed
+# database, the hold repair after the bulk cells stopped with EST-0104
+# (inconsistent parasitics state, run T14).
+set route_repair_hold 0
 set route_repair_setup 0
 set min_routing_layer M2
 set max_routing_layer M7

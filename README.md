@@ -8,25 +8,26 @@ Credits return to the senders on 32 credit-return links, full queues spill to an
 of two more macros at the top (`mbx_top`), and an AXI4-Lite slave sets thresholds, priorities,
 enables and credit limits. The slice is hardened once and placed four times on an L-shaped die.
 
-![Top placed on the 2:1 outline, run T12: cell density over the four slices and two overflow macros](doc/images/mbx_top_placed.png)
+![Top placed on the 2:1 outline, run T14: the four slices and two overflow macros over the cell density](doc/images/mbx_top_placed.png)
 
-The outline is now about twice as wide as tall: a 220 x 110.70 um slice with its four banks
-flush with its east edge, and a 706.32 x 382.32 um L die (270,040 um2, aspect 1.85). On that
-outline the slice places at -35.3 ps at SS and its global route leaves 181 overflow (run S23,
-against 871 in S22g), with setup at -190.6 ps on the global routes after their slew repair
-(S23r). Its clock tree, built with the split clock gates as leaves, comes out at -79.8 ps (45 ps
-lost from placement), with a mean register arrival of 270.7 ps, registers within -27.9 to
-+34.6 ps of it and no clock pin over 55.2 ps of slew at SS (S23v). The top places at 0.0 ps on the slice's
-tree-stage views (T12), its tree feeds each slice's clock pin along a line of buffers (mean
-register arrival 677.4 ps at SS, 12,042 hold cells against 26,191 in T9), and its global route
-leaves no overflow now that it routes up to M8 with no room there (T13d, T13j). Neither level
-has been routed in detail on the new outline: the slice still overflows, and the top's pin
-access stops at slice 1's lane pins, whose M4 shapes lie 8 nm off the top's tracks.
-**The design is not signed off.** The last routed layouts and sign-off runs (S18f for the
-slice, T9 for the top) are of the older 180 um slice and 590 x 430 um die: the slice's run gave
-SIGNOFF FAIL, and the top's full run could not end (the sign-off process was killed for memory
-at 42.5 GB; each other check was run on its own). Those figures stand in the table below until
-the levels are routed again.
+The outline is about twice as wide as tall: a 220 x 110.70 um slice with its four banks flush
+with its east edge and its lane pins on M6, and a 706.32 x 382.32 um L die (270,040 um2, aspect
+1.85). The slice's tree comes out with a mean register arrival of 270.3 ps at SS, registers
+within -26.1 to +33.2 ps of it and no clock pin over 54.9 ps of slew (S24). Its global route
+leaves 176 overflows, and after the slew repair on the routes, which now runs in a session of
+its own (85 s instead of over 30 minutes), setup reads -117.2 ps there. Routed in detail with
+the router's own iteration count, it stood at 1,985 violations after nine passes, 1,860 of them
+at bank 1's pin edge under an M5 power strap (S24); the floorplan now keeps the M5 straps 1.556
+um clear of every bank's pin edge (S25). At the top, slice 1 now lands on the top's tracks by
+itself, the tree takes 8,556 hold cells (12,042 in T13d, 26,191 in T9), the global route leaves
+52 overflows, and the detailed router passes pin access on every slice pin (T14). The top's
+grid was strengthened from an analysis calibrated on T9, which reads 1.47% and 1.74% of drop
+for it (study G1). **The design is not signed off.** No level of the new outline is routed to
+the end yet. The last routed layouts and sign-off runs (S18f for the slice, T9 for the top)
+are of the older 180 um slice and 590 x 430 um die: the slice's run gave SIGNOFF FAIL, and the
+top's full run could not end (the sign-off process was killed for memory at 42.5 GB; each other
+check was run on its own). Those figures stand in the table below until the levels are routed
+again.
 
 Since the RTL freeze the credit counters hold their value through a flop enable instead of 256
 clock gates (a reviewed change with a formal equivalence proof); port 1 of a slice follows port
@@ -52,20 +53,20 @@ coverage and mutant figures from the landing checks.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placed slice | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS -35.3 ps, TNS -1.8 ns with the follow rule; -20.2 ps, -0.04 ns with turns (S22) | S23 |
-| Core clock at SS, slice after the tree | 943 ps, slack 0 or more, under 50 ps lost from placement | WNS -79.8 ps, TNS -26.8 ns (45 ps lost) with the gates as leaves of the tree (S23v); -173.2 ps with a tree under each gate (S23); -573.7 ps in S18, the routed slice's tree | S23v, S23 |
+| Core clock at SS, slice after the tree | 943 ps, slack 0 or more, under 50 ps lost from placement | WNS -117.6 ps, TNS -87.7 ns (70 ps lost) on the placement with M6 lane pins (S24); -79.8 ps, TNS -26.8 ns on S23's (S23v); -573.7 ps in S18, the routed slice's tree | S24, S23v |
 | Core clock, routed slice (sign-off) | 943 ps, slack 0 or more | SS -1.381 ns (5,477 endpoints), TT -0.977 ns, FF -0.762 ns | S18f |
 | Hold, routed slice (sign-off) | slack 0 or more | SS -0.107 ns, FF -0.120 ns (532 endpoints at FF) | S18f |
-| Slice clock tree at SS | insertion near 300 ps, registers within 47.15 ps | mean 270.7 ps, registers -27.9 to +34.6 ps about it, 256 clock buffers and 2,235 hold cells (S23v); 346.5 ps, -49.3 to +66.7 ps (S23); placement parasitics | S23v, S23 |
+| Slice clock tree at SS | insertion near 300 ps, registers within 47.15 ps | mean 270.3 ps, registers -26.1 to +33.2 ps about it (S24); 270.7 ps, -27.9 to +34.6 ps with 256 clock buffers and 2,235 hold cells (S23v); placement parasitics | S24, S23v |
 | Port-register clock skew, slice | at most 47.15 ps | 123.3 ps at SS (145 of 2,095 port registers) | S18f |
-| Clock-pin slew at TT | at most 60 ps | 605.9 ps at u_admission.main_row[5]_reg (86 of 7,685 pins) on the routed slice; after the new tree 55.2 ps at SS on placement parasitics (S23v), not yet measured at TT or on routes | S18f, S23v |
+| Clock-pin slew at TT | at most 60 ps | 605.9 ps at u_admission.main_row[5]_reg (86 of 7,685 pins) on the routed slice of S18f; 54.9 ps at SS after the new tree and 76.4 ps at SS at a bank's clock pin on the global routes (S24), not yet measured at TT | S18f, S24 |
 | Signal slew and load, slice | at most 320 ps, 46.08 fF | 1,186 pins over in slew at SS (worst 2.071 ns), 8 over in load | S18f |
-| Global routing, slice | no overflow | 160 with the flow's tree and settings (setup -818.5 ps and hold -252.7 ps on the routes before their slew repair, S23v); 181 on S23's tree, whose routes read -190.6 ps after the repair (S23r); 871 in S22g | S23v, S23, S23r |
-| Detailed routing, slice | no violations | 8,798 markers after two passes (9,001 s); 425 shorts in the GDS | S18r, S18f |
+| Global routing, slice | no overflow | 176 with M6 lane pins (S24; setup -394.3 ps before and -117.2 ps after the slew repair on the routes, hold -92.4 ps); 160 in S23v; 871 in S22g | S24, S23v |
+| Detailed routing, slice | no violations | 1,985 after nine passes with the router's own count, 1,860 at bank 1's pin edge under an M5 strap (S24); 8,798 markers after two passes and 425 shorts in the GDS on the old outline (S18r, S18f) | S24, S18f |
 | Static IR drop, slice | at most 0.8% | 0.607% (VSS), 0.574% (VDD) | S18f |
 | Power, slice at TT | (no limit) | 45.43 mW on the workload run | S18f |
 | Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps on the 220 um slice's tree views; -31.7 ps on the old outline (T10) | T12 |
-| Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -232.6 ps, TNS -6.8 ns; hold +5.0 ps with 12,042 hold cells (T13d); -535.9 ps with 26,191 on the old outline (T9) | T13d, T9 |
-| Global routing, top | no overflow | 0 on T13d's tree, routed up to M8 with no room there (raw routes: setup -252.7 ps, hold -154.6 ps); 14,358 in T9 | T13j |
+| Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -242.6 ps, TNS -3.3 ns; hold +5.0 ps with 8,556 hold cells (T14); -232.6 ps with 12,042 (T13d); -535.9 ps with 26,191 on the old outline (T9) | T14, T13d |
+| Global routing, top | no overflow | 52 with the strengthened grid (T14: setup -678.4 ps, hold -213.4 ps on the raw routes); 0 on T13d's tree with the old grid (T13j); 14,358 in T9 | T14, T13j |
 | Detailed routing, top | no violations | 173,989 markers after one pass (5,824 s); at sign-off 125,257 rule violations and 5,327 shorts, no open net; 14,358 global-route overflow | T9 |
 | Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1540, the worst window of traffic seeds 1 to 9; 1534 to 1547 over simulator seeds 1 to 9 | sign-off bench |
 | Dequeue rate, uniform traffic | at least 1500 | 1538, the worst window of traffic seeds 1 to 9; 1538 to 1547 over simulator seeds 1 to 9 | sign-off bench |
@@ -83,7 +84,7 @@ coverage and mutant figures from the landing checks.
 | Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | the routed slice uses M1 to M6 | S18f |
 | Core clock, routed top (sign-off) | 943 ps, slack 0 or more | SS -0.889 ns (3,765 endpoints), TT -0.605 ns, FF -0.410 ns | T9 |
 | Hold, routed top (sign-off) | slack 0 or more | SS -0.231 ns, FF -0.198 ns (4,830 endpoints at FF) | T9 |
-| Static IR drop, top | at most 2.2% | 2.773% (VDD), 2.783% (VSS), at slices 2 and 3, on the old outline | T9 |
+| Static IR drop, top | at most 2.2% | 2.773% (VDD), 2.783% (VSS), at slices 2 and 3, on the old outline (T9); 1.47% and 1.74% in OpenROAD's analysis of the strengthened grid on the placed top, calibrated on T9 (G1), not yet read by sign-off | T9, G1 |
 | Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF FAIL (6 checks, S18f); top: no verdict line, the sign-off process killed for memory at 42.5 GB; 10 checks fail or are open, lvs has no result | S18f, T9 |
 
 ## State
@@ -119,28 +120,28 @@ are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Known weaknesses
 
-- The slice's global route still leaves 160 overflow with the flow's tree (run S23v) and 181
-  with S23's, in the strip and channel under bank 1 and along the top row of bank 1, where only
-  M6 runs east and west over the banks. On S23v's routes setup reads -818.5 ps and hold
-  -252.7 ps before the slew repair, whose result on them is not known.
-- The top's route stage stops at pin access: slice 1 is mirrored about the x axis, no slice
-  height puts both its M4 and its M6 lane pins on the top's tracks, and the router finds no
-  access point for its M4 pins (DRT-0073, run T13).
-- The slice's tree meets its aims only on placement parasitics (run S23v): its slew at TT and
-  its figures on routes are not yet measured, and a bank's read pointer still selects the
-  bank's write data through BUFx2 cells.
+- The slice's global route still leaves 176 overflows with M6 lane pins (run S24), most of one
+  track each, along the row under the banks and the strip under bank 1, where only M6 runs east
+  and west over the banks.
+- The slice's detailed route is not yet clean: S24 stood at 1,985 violations after nine passes,
+  1,860 at bank 1's pin edge under an M5 strap; the floorplan's new strap offset is on trial in
+  S25. Each of the first three passes takes about 20 minutes at 8 threads and 20 GB.
+- The slice's tree meets its aims only on placement parasitics: on the global routes the
+  setup paths' clock skew reaches 243.7 ps and a bank's clock pin 76.4 ps of slew at SS, and the
+  worst path loses 64 ps between the register tree and a split gate's group (run S24).
 - The slice's hold repair inside the incremental global route reads placement parasitics, so
-  the -90.5 ps of hold on the global routes stays (run S23r).
-- The top's mean register arrival is about 680 ps at SS, because the slices' clock pins lie 338
-  to 476 um from the clock port around the macros; with the derates that costs about 12,000
-  hold cells at the ports (run T13d).
+  the -92.4 ps of hold on the global routes stays until the ECO stage (run S24).
+- The top's mean register arrival is 732.9 ps at SS after the tree and 811.1 ps on the global
+  routes, where registers spread from -116.6 to +303.3 ps: the slices' clock pins lie 338 to 476
+  um from the clock port, and the top's clock nets route from M2 (run T14).
+- The top's worst path after the tree ends at the enable of a crossbar clock gate that hangs
+  239 ps ahead of the registers on the tree (run T14).
+- The top of T14 was built on the slice's tree-stage timing views, which read about 40 ps of
+  clock latency apart from a routed slice's.
+- Slew, capacitance and hold repair on the global routes are left out at the top (T14): the
+  slew repair printed nothing in 20 minutes and the hold repair stopped with EST-0104.
 - On the slice-first scan order, slice 1's chains reach their first top flop 350 to 410 um away
   on half a cycle: +68.6 ps and +129.2 ps of setup at placement with ideal clocks.
-- Slew and capacitance repair on the global routes has not been tried at the top on the new
-  outline.
-- The slice's first detailed-routing pass took 59 minutes at 8 threads on the old outline and
-  left 34,034 violations; the router's end iteration is still held at 1 at the slice and 0 at
-  the top, so that a routed database reaches sign-off.
 - A level's `setup.tcl` is an input of every stage's stamp, so a clock-tree or routing setting
   reruns synthesis and placement; and `make -n` rewrites a stamp whose inputs changed.
 - The queue state keeps a term for a drain beside an admission to main, which cannot happen,
