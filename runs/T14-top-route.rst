@@ -65,3 +65,19 @@ Detailed route
 --------------
 
 Pin access completed on every slice pin, slice 1's included, with no DRT-0073.
+
+.. code-block:: text
+
+   Completing 10% with 1185 violations.   elapsed time = 00:12:12, memory = 18689.18 (MB).
+   Completing 20% with 5133 violations.   elapsed time = 00:20:27, memory = 24678.25 (MB).
+   Completing 30% with 5793 violations.   elapsed time = 00:27:03, memory = 24585.34 (MB).
+
+The first pass, at 6 threads, had reached 30% with 5,793 violations after 27 minutes and held
+24.6 GB, beside the slice's detailed route of S25 (17.4 GB) and the landing checks, when the
+machine's free memory fell to nothing. It was stopped there, so no routed top exists, and at
+that pace the first pass would take about 90 minutes.
+
+Next steps that follow from this run: route the top's clock nets from M4, as the slice's, to
+narrow the registers' spread on the routes; hang the crossbar's clock gates lower on the tree;
+find why the channel between slices 0 and 2 overflows with the new grid; and give the top's
+detailed route the machine alone, at 8 threads or more.
