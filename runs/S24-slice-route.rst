@@ -55,7 +55,7 @@ deprecated), which the route stage no longer passes.
    8      1,985      4:14
    ====== ========== =========
 
-From the fourth pass on the count stood near 2,000. The router's report after the fifth pass
+From pass 4 on the count stood near 2,000. The router's report after pass 5
 put 1,860 of its 2,035 violations at x = 152.58 um, the pin edge of bank 1:
 
 .. code-block:: text
@@ -69,7 +69,7 @@ put 1,860 of its 2,035 violations at x = 152.58 um, the pin edge of bank 1:
 The banks' pins face east and are reached by via from M5. The slice's M5 straps repeat every
 5.4 um and the banks every 27.648 um, so each bank's pin edge stands 0.648 um further along
 the strap pattern than the one before, and bank 1's fell under a VSS strap (152.52 to
-152.64 um). The other three banks had 0.4 um or more. The run was stopped after the ninth pass.
+152.64 um). The other three banks had 0.4 um or more. The run was stopped in pass 9.
 The floorplan now chooses the M5 strap offset that keeps the straps furthest from every bank's
 pin edge (3.216 um, 1.556 um of clearance, run S25) and stops if none keeps 0.5 um; the old
 offset of 0.3 um gives bank 1 no clearance and would stop it.

@@ -17,8 +17,9 @@ within -26.1 to +33.2 ps of it and no clock pin over 54.9 ps of slew (S24). Its 
 leaves 176 overflows, and after the slew repair on the routes, which now runs in a session of
 its own (85 s instead of over 30 minutes), setup reads -117.2 ps there. Routed in detail with
 the router's own iteration count, it stood at 1,985 violations after nine passes, 1,860 of them
-at bank 1's pin edge under an M5 power strap (S24); the floorplan now keeps the M5 straps 1.556
-um clear of every bank's pin edge (S25). At the top, slice 1 now lands on the top's tracks by
+at bank 1's pin edge under an M5 power strap (S24). With the floorplan now keeping the M5
+straps 1.556 um clear of every bank's pin edge, the fourth pass ended at 491 violations against
+S24's 2,079, and the router was still converging when these figures were taken (S25). At the top, slice 1 now lands on the top's tracks by
 itself, the tree takes 8,556 hold cells (12,042 in T13d, 26,191 in T9), the global route leaves
 52 overflows, and the detailed router passes pin access on every slice pin (T14). The top's
 grid was strengthened from an analysis calibrated on T9, which reads 1.47% and 1.74% of drop
@@ -61,7 +62,7 @@ coverage and mutant figures from the landing checks.
 | Clock-pin slew at TT | at most 60 ps | 605.9 ps at u_admission.main_row[5]_reg (86 of 7,685 pins) on the routed slice of S18f; 54.9 ps at SS after the new tree and 76.4 ps at SS at a bank's clock pin on the global routes (S24), not yet measured at TT | S18f, S24 |
 | Signal slew and load, slice | at most 320 ps, 46.08 fF | 1,186 pins over in slew at SS (worst 2.071 ns), 8 over in load | S18f |
 | Global routing, slice | no overflow | 176 with M6 lane pins (S24; setup -394.3 ps before and -117.2 ps after the slew repair on the routes, hold -92.4 ps); 160 in S23v; 871 in S22g | S24, S23v |
-| Detailed routing, slice | no violations | 1,985 after nine passes with the router's own count, 1,860 at bank 1's pin edge under an M5 strap (S24); 8,798 markers after two passes and 425 shorts in the GDS on the old outline (S18r, S18f) | S24, S18f |
+| Detailed routing, slice | no violations | 491 after five passes with the M5 straps clear of the banks' pin edges, still converging (S25); 1,985 after nine passes, 1,860 at bank 1's pin edge under an M5 strap (S24); 8,798 markers after two passes and 425 shorts in the GDS on the old outline (S18r, S18f) | S25, S24, S18f |
 | Static IR drop, slice | at most 0.8% | 0.607% (VSS), 0.574% (VDD) | S18f |
 | Power, slice at TT | (no limit) | 45.43 mW on the workload run | S18f |
 | Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps on the 220 um slice's tree views; -31.7 ps on the old outline (T10) | T12 |
@@ -124,8 +125,9 @@ are in [doc/design_review.rst](doc/design_review.rst).
   track each, along the row under the banks and the strip under bank 1, where only M6 runs east
   and west over the banks.
 - The slice's detailed route is not yet clean: S24 stood at 1,985 violations after nine passes,
-  1,860 at bank 1's pin edge under an M5 strap; the floorplan's new strap offset is on trial in
-  S25. Each of the first three passes takes about 20 minutes at 8 threads and 20 GB.
+  1,860 at bank 1's pin edge under an M5 strap; with the new strap offset S25 reached 491 after
+  five passes and had not ended. Each of the first three passes takes about 20 minutes at 8
+  threads and 20 GB.
 - The slice's tree meets its aims only on placement parasitics: on the global routes the
   setup paths' clock skew reaches 243.7 ps and a bank's clock pin 76.4 ps of slew at SS, and the
   worst path loses 64 ps between the register tree and a split gate's group (run S24).
