@@ -36,10 +36,17 @@ Detailed route
    2      6,298          19:30      7,507
    3      847            12:58      2,345
    4      491            3:42       2,079
+   5      436                       2,035
+   6      413                       1,992
+   7      386                       1,992
    ====== ============== ========== ==============
 
 From pass 4 on, S24 stood near 2,000 violations, 1,860 of them at bank 1's pin edge.
 With the straps clear of the pin edges, S25's passes 3 and 4 ended at 847 and 491, a quarter
-of S24's, and the router went on. The run was still in pass 5, at 18.6 to 19.9
-GB, when this record was written, so the remaining violations have not been read by kind or
-place, no routed database exists yet, and the ECO stage, the views and sign-off have not run.
+of S24's, and the router went on, losing about 25 violations a pass. Its report after pass 5
+(436 violations) lists 214 M4 shorts, 83 M4 spacings and 81 M4 end-of-line keep-outs, 236 of
+them between x = 140 and 160 um, at bank 1's pin edge and the channel it faces, where the
+global route overflowed most; the shorts there are between bank 1's word pins and the macro,
+its M4 supply pins or each other. The run was still routing in pass 8, at 18.6 to 19.9 GB,
+when this record was written, so no routed database exists yet, and the ECO stage, the views
+and sign-off have not run on it.

@@ -85,5 +85,5 @@ between commits.
    S24   mbx_slice S23m placement, M6 lane pins  detailed route -117.2    -119.3     -92.4  176      1,985   \-      S24-slice-route
    G1    mbx_top   T9 and T12, grid variants     IR analysis    \-        \-         \-     \-       \-      \-      G1-top-grid
    T14   mbx_top   S24 tree views, G1 grid       global route   -678.4    -93.4      -213.4 52       \-      \-      T14-top-route
-   S25   mbx_slice S24 netlist, straps clear     detailed route -171.4    -145.2     -28.4  194      491     \-      S25-slice-straps
+   S25   mbx_slice S24 netlist, straps clear     detailed route -171.4    -145.2     -28.4  194      386     \-      S25-slice-straps
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

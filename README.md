@@ -62,7 +62,7 @@ coverage and mutant figures from the landing checks.
 | Clock-pin slew at TT | at most 60 ps | 605.9 ps at u_admission.main_row[5]_reg (86 of 7,685 pins) on the routed slice of S18f; 54.9 ps at SS after the new tree and 76.4 ps at SS at a bank's clock pin on the global routes (S24), not yet measured at TT | S18f, S24 |
 | Signal slew and load, slice | at most 320 ps, 46.08 fF | 1,186 pins over in slew at SS (worst 2.071 ns), 8 over in load | S18f |
 | Global routing, slice | no overflow | 176 with M6 lane pins (S24; setup -394.3 ps before and -117.2 ps after the slew repair on the routes, hold -92.4 ps); 160 in S23v; 871 in S22g | S24, S23v |
-| Detailed routing, slice | no violations | 491 after five passes with the M5 straps clear of the banks' pin edges, still converging (S25); 1,985 after nine passes, 1,860 at bank 1's pin edge under an M5 strap (S24); 8,798 markers after two passes and 425 shorts in the GDS on the old outline (S18r, S18f) | S25, S24, S18f |
+| Detailed routing, slice | no violations | 386 after eight passes with the M5 straps clear of the banks' pin edges, most at bank 1's pin channel, still routing (S25); 1,985 after nine passes, 1,860 at bank 1's pin edge under an M5 strap (S24); 8,798 markers after two passes and 425 shorts in the GDS on the old outline (S18r, S18f) | S25, S24, S18f |
 | Static IR drop, slice | at most 0.8% | 0.607% (VSS), 0.574% (VDD) | S18f |
 | Power, slice at TT | (no limit) | 45.43 mW on the workload run | S18f |
 | Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps on the 220 um slice's tree views; -31.7 ps on the old outline (T10) | T12 |
