@@ -59,5 +59,27 @@ threads. T17's passes fall as the slice's did in S28 up to pass 4, and then stan
 and 128. In the report after pass 35 all 53 are shorts between a top net and a slice instance,
 on M2 to M5 within about 1 um of a slice's edge, five or six on each of eight nets (for example
 ``net25504`` at x = 240.0 um on slice 2's west edge, from M2 to M5): the via stack that reaches
-a slice's M6 lane pin from below meets the slice abstract's obstruction. The route was still
-running at this record, so no routed top exists.
+a slice's M6 lane pin from below meets the slice abstract's obstruction. The route ended
+after 9,256 s at 10 threads with 25 markers, all shorts (``reports/5_route_drc.rpt`` of the
+run):
+
+.. code-block:: text
+
+   route: detailed route done (9256 s)
+   route: 25 routing markers left
+
+.. table:: T17's 25 markers at the end of its detailed route
+
+   ======================================= ====== ==========================================
+   Short                                   Count  Where
+   ======================================= ====== ==========================================
+   top net against a slice instance        17     10 at slice 0, 5 at slice 2, 2 at slice 1
+   top net against VDD or VSS              8      M6 at the same slice edges
+   on M6 / on M2, M3, M4 and M5            21 / 4 one via stack from M2 to M6 (``net26103``)
+   ======================================= ====== ==========================================
+
+Thirteen top nets carry them, one to five markers each. On M6 the wire of a top net runs from
+about x = 240.0 to 241.4 um into slice 2's west edge (``net25504``, ``net24859``), where it
+meets both the slice's obstruction and the top's M6 supply stripe beside the slice; at slice 0
+one net (``net26103``) climbs from M2 to M6 at x = 226.8 um beside its edge. The routed
+database of T17 is the routed top that run T18 fills, streams and signs off.

@@ -10,7 +10,8 @@ upright banks stepped by sites alone (S16r, S17); with banks stepped by sites an
 (S18r) two passes left 8,798 violations, the count in its DRC column, and S18f is its first full
 sign-off, whose timing figures are sign-off's own at SS (hold at FF). The top's T9 took one
 detailed pass and is its first full sign-off, with sign-off's figures at SS. S28 is the slice's
-first sign-off on the new outline, with sign-off's figures at SS (hold at FF). The detailed-route rows give the timing of their global routes, since no timing
+first sign-off on the new outline, with sign-off's figures at SS (hold at FF), and T18 the top's,
+with sign-off's figures at SS. The detailed-route rows give the timing of their global routes, since no timing
 was read after detailed routing. Cell counts are the flow's
 synthesis counts, or placed instances where marked i. RTL marked "working copy" was measured
 between commits. Overflow is the total of the global router's layer table, which can differ from
@@ -95,5 +96,6 @@ sign-off's record check holds later runs.
    T15   mbx_top   T14 tree, clock from M4       global route   -1214.3   -72.9      -169.9 52       \-      \-      T15-top-clock-layers
    T16   mbx_top   T15, timing-driven routing    detailed route -420.8    -33.1      -54.9  43       27,942  \-      T15-top-clock-layers
    S28   mbx_slice S27, timing-driven reroutes   sign-off       -180.9    -150.2     -10.8  94       0       49,071  S28-slice-routed
-   T17   mbx_top   S28 tree views                detailed route -296.0    -24.7      -48.1  46       50      \-      T17-top-on-s28-views
+   T17   mbx_top   S28 tree views                detailed route -296.0    -24.7      -48.1  46       25      \-      T17-top-on-s28-views
+   T18   mbx_top   T17 routes, S28 final views   sign-off       -635      -39.4      -129   \-       25      42,474  T18-top-signoff
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================
