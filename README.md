@@ -8,7 +8,7 @@ Credits return to the senders on 32 credit-return links, full queues spill to an
 of two more macros at the top (`mbx_top`), and an AXI4-Lite slave sets thresholds, priorities,
 enables and credit limits. The slice is hardened once and placed four times on an L-shaped die.
 
-![Top placed on the 2:1 outline, run T14: the four slices and two overflow macros over the cell density](doc/images/mbx_top_placed.png)
+![Top routed on the 2:1 outline, run T18: the four slices, the two overflow macros and the routing by layer](doc/images/mbx_top_routed.png)
 
 ![Slice after its ECO stage, run S28: the four banks and the routing by layer](doc/images/mbx_slice_routed.png)
 
@@ -26,16 +26,19 @@ endpoints), and signal slew at 465 pins at SS. The ECO repairs on the extracted 
 the routes that it then replaces, so 387 of those pins lie on data nets whose load grew when it
 routed the level again, and 78 are the scan enables of split clock gates. At the top, placed on
 S28's tree-stage views, the tree takes 7,301 hold cells (26,191 in T9), and the global routes
-read -296.0 ps of setup and -48.1 ps of hold with 46 overflows, and the detailed route fell
-from 28,598 violations after its first pass to 50 after its 38th, all shorts at the slices'
-edges (T17). Global routing that
+read -296.0 ps of setup and -48.1 ps of hold with 46 overflows, and the detailed route ended
+after 9,256 s with 25 markers, all shorts at the west edges of slices 0 to 2 (T17). That top,
+finished without ECO steps on S28's final views, is the first routed top of the new outline
+to go through the full sign-off, which ended with a verdict line in 2 hours 4 minutes at `-j 4`
+with its largest process at 21.5 GB (run T18, SIGNOFF FAIL): placement, the grid, IR drop
+(1.17% and 1.41%), equivalence and the rtl check, crossings, the bench, coverage, mutants and
+gate-level simulation pass; routing, DRC and LVS fail on the 25 shorts (two of them to the
+supplies), setup by 0.635 ns and hold by 0.129 ns at SS on routes that no ECO has repaired,
+with clock skew and signal slew. Global routing that
 favours the nets with the worst slack and routes them on the less resistive layers, with the
 clock nets from M4, keeps the registers' spread on the routes to that of the tree (T16). The
 top's grid was strengthened from an analysis calibrated on T9, which reads 1.47% and 1.74% of
-drop for it (study G1). **The design is not signed off.** No top of the new outline is routed
-in detail to the end yet, and the last full sign-off of the top (T9) is of the older 180 um
-slice and 590 x 430 um die, whose run could not end (the sign-off process was killed for
-memory at 42.5 GB; each other check was run on its own).
+drop for it (study G1). **The design is not signed off.**
 
 Since the RTL freeze the credit counters hold their value through a flop enable instead of 256
 clock gates (a reviewed change with a formal equivalence proof); port 1 of a slice follows port
@@ -78,7 +81,7 @@ coverage and mutant figures from the landing checks.
 | Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps on the 220 um slice's tree views; -31.7 ps on the old outline (T10) | T12 |
 | Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -207.4 ps, TNS -1.9 ns; hold +5.0 ps with 7,301 hold cells, on S28's tree-stage views (T17); -242.6 ps with 8,556 (T14); -535.9 ps with 26,191 on the old outline (T9) | T17, T14 |
 | Global routing, top | no overflow | 46, 45 of them on M6, on S28's tree-stage views (T17: setup -296.0 ps, hold -48.1 ps on the global routes); 43 on T15's tree (T16: -420.8 ps, -54.9 ps); 14,358 in T9 | T17, T16 |
-| Detailed routing, top | no violations | 28,598 after the first pass, 246 after the fourth and 50 after the 38th, all shorts of top nets with a slice's obstruction on M2 to M5 at the slices' edges, on S28's tree-stage views, still running (T17); 27,942 after the first pass on T15's tree (T16); 173,989 markers after one pass on the old outline (T9) | T17, T16, T9 |
+| Detailed routing, top | no violations | 25 after 9,256 s at 10 threads, all shorts at the west edges of slices 0 to 2 (17 with a slice's obstruction, 8 with VDD or VSS, 21 on M6), on S28's tree-stage views (T17), which sign-off reads as 25 markers and 7 shorts between nets (T18); 27,942 after the first pass on T15's tree (T16); 173,989 markers after one pass on the old outline (T9) | T17, T18 |
 | Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1540, the worst window of traffic seeds 1 to 9; 1534 to 1547 over simulator seeds 1 to 9 | sign-off bench |
 | Dequeue rate, uniform traffic | at least 1500 | 1538, the worst window of traffic seeds 1 to 9; 1538 to 1547 over simulator seeds 1 to 9 | sign-off bench |
 | Ingress pin to interrupt (`bench_irq_latency_cycles`) | at most 8 cycles | 7 | sign-off bench, S18f |
@@ -92,11 +95,13 @@ coverage and mutant figures from the landing checks.
 | Slice area | at most 24,500 um2 | 220.00 x 110.70 um, 24,354 um2 | S22 |
 | Channels between slices | 12 um or less | 11.944, 11.984 and 11.848 um (check-utilization) | T12 |
 | Die outline | L, bounding box at most 275,000 um2, aspect 1.8 to 2.2 | L, 706.32 x 382.32 um, 270,040 um2, aspect 1.85, with a 50 um ingress strip (590.22 x 429.84 um, 1.37, in T9) | T12 |
-| Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | the routed slice uses M1 to M6 | S18f |
-| Core clock, routed top (sign-off) | 943 ps, slack 0 or more | SS -0.889 ns (3,765 endpoints), TT -0.605 ns, FF -0.410 ns | T9 |
-| Hold, routed top (sign-off) | slack 0 or more | SS -0.231 ns, FF -0.198 ns (4,830 endpoints at FF) | T9 |
-| Static IR drop, top | at most 2.2% | 2.773% (VDD), 2.783% (VSS), at slices 2 and 3, on the old outline (T9); 1.47% and 1.74% in OpenROAD's analysis of the strengthened grid on the placed top, calibrated on T9 (G1), not yet read by sign-off | T9, G1 |
-| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 24 checks passed, slack, clocks and electrical open on their pending rows (S28); top: no verdict line on the old outline, the sign-off process killed for memory at 42.5 GB (T9) | S28, T9 |
+| Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | the routed slice uses M1 to M6 (S28), the routed top routes its signals up to M7 (T17) | S28, T17 |
+| Core clock, routed top (sign-off) | 943 ps, slack 0 or more | SS -0.635 ns (487 of 26,650 endpoints), TT -0.340 ns, FF -0.190 ns; output setup -0.153 ns at irq[0] at SS, on routes with no ECO repair (T18); SS -0.889 ns on the old outline (T9) | T18 |
+| Hold, routed top (sign-off) | slack 0 or more | SS -0.129 ns, TT -0.110 ns, FF -0.103 ns (1,524 endpoints at FF); shift mode -0.926 ns at SS at the AXI slave's registers (T18); SS -0.231 ns on the old outline (T9) | T18 |
+| Clocks, routed top (sign-off) | port-register skew at most 47.15 ps, clock-pin slew at most 60 ps at TT | clk skew 76.1 ps at SS (319 of 4,375 port registers), 86.2 ps at TT, 96.4 ps at FF; axi_clk 102.3 ps at SS against 94.3 ps; scan_clk 1.136 ns in shift mode against 500 ps; clock-pin slew 167.1 ps at TT at a lockup latch (10 of 12,369 pins) (T18); 177.7 ps and 332.7 ps on the old outline (T9) | T18 |
+| Signal slew and load, top | at most 320 ps and the cells' own load limits | 893 pins over in slew at SS, 413 at TT, the worst 1.321 ns at the test enable of a copied clock gate; 13 pins over their load, the worst 102.9 fF against 92.16 fF (T18); 1,572 slew pins on the old outline (T9) | T18 |
+| Static IR drop, top | at most 2.2% | 1.17% on VDD, 1.41% on VSS on the routed top of the new outline with the strengthened grid (T18); 2.773% and 2.783% on the old outline (T9) | T18 |
+| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 24 checks passed, slack, clocks and electrical open on their pending rows (S28); top SIGNOFF FAIL, 17 passed, routing, DRC, LVS, slack, clocks, electrical and levels open, the record check with no figures of the top (T18) | S28, T18 |
 
 ## State
 
@@ -113,19 +118,20 @@ directly.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the slice's sign-off misses
 on the routed slice of the new outline (setup, hold, port-register skew, signal slew and
-unbuffered inputs, run S28); the top is not routed in detail on the new outline, and the
-failing sign-off checks of its last routed run on the old one stand (routing markers and the
-shorts and DRC errors they leave, setup and hold, clock skew and slew, signal slew and load, the
-IR drop, the AXI slave's re-encoded state register, the slices' scan inputs and the tree-stage
-abstract it was placed on); flat timing on the final netlists; the cell counts. Three rows start with `tool:`, since the sign-off command cannot
-serve the design there. The full sign-off run of the top and its LVS check grew past 42 GB in the
-sign-off process and were killed for memory on this 47 GB machine (run T9, on a layout with
-5,327 shorts); LVS alone, tried again with signoff 1.6d at `-j 2` beside one small run, reached
-43.8 GB and was killed the same way. Each other check was run on its own, and the routing
-check's count of shorts stands in for LVS. The third is revision B's port budgets: the sign-off tool holds
-its ingress and dequeue ports to revision A's locked 380 ps and not to the 500 and 470 ps of its
+unbuffered inputs); the top's sign-off misses on its routed database of the new outline (run
+T18): the 25 routing shorts at the slices' west edges with the two DRC errors and two LVS
+shorts that they make, setup and hold on routes that no ECO has repaired, clock skew and
+slew, signal slew and load, the slice level that no passing run of its own has judged, and
+the record check, which has no figures of the top yet; flat timing on the final netlists; the
+cell counts; revision B, which has not run on a routed top of the new outline. The full
+sign-off of the top and its LVS check, which on T9's layout with 5,327 shorts grew past 42 GB
+and were killed for memory, ended on T18's layout at `-j 4` with the largest process at
+21.5 GB, so their `tool:` rows are removed. One row starts with `tool:`, since the sign-off
+command cannot serve the design there: revision B's port budgets, where the tool holds its
+ingress and dequeue ports to revision A's locked 380 ps and not to the 500 and 470 ps of its
 targets file, so `make check-eco-budgets` reads revision B's constraints as written on its
-layout in its place.
+layout in its place. The sign-off command is still version 1.6d, on which that row was last
+tried.
 
 The design review's findings, the changes since the review and the reviews of those changes
 are in [doc/design_review.rst](doc/design_review.rst).
@@ -159,12 +165,19 @@ are in [doc/design_review.rst](doc/design_review.rst).
   um from the clock port (runs T14, T16).
 - The top's worst path after the tree ends at the enable of a crossbar clock gate that hangs
   239 ps ahead of the registers on the tree (run T14).
-- The top's detailed route stands at about 50 violations from pass 30 on (T17), all shorts of
-  top nets with a slice's obstruction on M2 to M5 within about 1 um of the slice's edge, where a
-  via stack reaches a lane pin on M6 from below.
-- The tops of T14 to T17 were built on the slice's tree-stage timing views, which read about
-  40 ps of clock latency apart from a routed slice's; S28's routed views exist, and no top has
-  been built on them yet.
+- The top's detailed route ends with 25 shorts (T17), all within about 1.5 um of the west
+  edges of slices 0 to 2: M6 wires of top nets that run into a slice's edge, where they meet
+  its obstruction and the top's M6 supply stripe, and one via stack from M2 to M6 that reaches
+  a lane pin beside slice 0's edge. Seven of them short a net to VDD or VSS.
+- The top's final stage runs no ECO steps (T18), so its routes are neither repaired nor
+  rerouted: setup misses by 0.635 ns at SS, where a crossbar register reaches slice 1's
+  `in_data[190]` through a last wire of 561 ps, and hold by 0.129 ns at SS and 0.103 ns at FF.
+- The tops of T14 to T17 were placed and routed on the slice's tree-stage timing views, which
+  read about 40 ps of clock latency apart from a routed slice's; T18 signs off T17's routes on
+  S28's final views, and no top has been placed on final views.
+- In shift mode the AXI slave's registers sit behind the AXI tree's delay line, 1.67 ns of
+  clock at SS: their inputs miss hold by up to 0.926 ns and a lockup latch stands 1.136 ns off
+  the mean scan-clock arrival (T18).
 - Slew, capacitance and hold repair on the global routes are left out at the top (T14): the
   slew repair printed nothing in 20 minutes and the hold repair stopped with EST-0104. On T16's
   global routes the worst setup path is the reset of slice 1, whose wire reaches the slice pin
