@@ -709,7 +709,11 @@ run was made for the review.
      - Repair on the new global routes as the route stage does, then extract and report after
        the detailed route, with a second round where misses remain.
      - The final stage's own extracted report agreeing with sign-off's
-     - Open
+     - Fixed in part (run S29): the route stage routes the ECO's database again, with its
+       repairs on the new global routes in a session of their own, and the final stage
+       extracts and reports the new routes. Its hold repair there reads placement estimates
+       and found no miss where the global routes read -24.9 ps, and no second round runs:
+       open
    * - 2
      - After ``estimate_parasitics -placement`` and ``read_spef`` the slow corner carries the
        SPEF, and the fast corner neither the SPEF nor the estimate (``_00002_`` 0.655 fF against
@@ -717,14 +721,16 @@ run was made for the review.
      - serious
      - Read the SPEF into each corner and stop on a mismatch.
      - Equal wire capacitance at both corners on listed nets
-     - Open
+     - Fixed: every read of extracted parasitics goes into each corner by name and is checked
+       on 201 nets, which stopped on a read without a corner (run S29)
    * - 3
      - The log, record and commit give 166 hold buffers, the database 1,131 new hold cells
        (2,038 new and resized cells in all).
      - minor
      - Count new cells from the database.
      - None needed
-     - Record fixed, the stage's count open
+     - Fixed: the stage counts added cells by master, resized, moved, unchanged and removed
+       cells from the database (run S29)
    * - 4
      - The record gave most slew misses as scan enables (78 of 465 are), left out the TT hold
        miss and the failing record check.
@@ -753,4 +759,4 @@ run was made for the review.
      - note
      - Print the kinds apart.
      - None needed
-     - Open
+     - Fixed with finding 3: fixed cells such as taps count as unchanged

@@ -102,15 +102,29 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/4_cts.odb $(FLOW_BUILD)/%/5_route.h
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/5_route.log flow/lib/route.tcl \
 	  | { $(FLOW_PROGRESS) || true; }
 
-# Apply the level's ECO, fill, and write the database, DEF, netlist and GDS
+# Apply the level's ECO steps, route the level again where they ran (the
+# global route, the repairs on it in a session of their own, the detailed
+# route), then extract, fill, and write the database, DEF, netlist and GDS
 final-%: $(FLOW_BUILD)/%/6_final.gds ;
 
-$(FLOW_BUILD)/%/6_final.hash: flow/lib/final.tcl flow/lib/eco.tcl $(STAGE_LIB) flow/%/eco.tcl flow/%/setup.tcl constraints/%/func.sdc FORCE
+$(FLOW_BUILD)/%/6_final.hash: flow/lib/final.tcl flow/lib/eco.tcl flow/lib/route.tcl $(STAGE_LIB) flow/%/eco.tcl flow/%/setup.tcl constraints/%/func.sdc FORCE
 	$(call stamp)
 
 $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/6_final.hash $$(gds_$$*)
 	@mkdir -p $(@D)/logs
-	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) \
+	rm -f $(@D)/6_eco_placed.odb $(@D)/6_eco_0_global_route.odb $(@D)/6_eco_1_global_route.odb $(@D)/6_eco_route.odb
+	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) FINAL_STEP=eco \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_eco.log flow/lib/final.tcl \
+	  | { $(FLOW_PROGRESS) || true; }
+	set -o pipefail; if [ -f $(@D)/6_eco_placed.odb ]; then \
+	  LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) ROUTE_ECO=1 ROUTE_STOP=global \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_eco_global_route.log flow/lib/route.tcl \
+	    | { $(FLOW_PROGRESS) || true; } && \
+	  LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) ROUTE_ECO=1 RESUME_ROUTE=global \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_eco_route.log flow/lib/route.tcl \
+	    | { $(FLOW_PROGRESS) || true; } && \
+	  test -f $(@D)/6_eco_route.odb; fi
+	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) FINAL_STEP=finish \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/final.tcl \
 	  | { $(FLOW_PROGRESS) || true; }
 

@@ -1,24 +1,24 @@
 # ECO rounds on a routed database
 
-# Run ECO steps on a routed database, then route it again globally and in
-# detail, without the route stage's repairs on the global routes (steps:
-# list of commands). In a new session
-# on the routed slice the first setup repair stopped with GRT-0703 (a global
-# route that misses its pin),
-# with the slew repair's buffers in the same incremental route or not, and a
-# detailed route of the changed nets alone reported about 10,600 untouched
-# nets with broken connections and crashed (run S28). So the
-# steps run on the extracted parasitics with placement estimates for the
-# nets that they change, and the whole level is routed again. The new
-# routes are neither extracted nor repaired here.
+# Run ECO steps on a routed database and legalize what they add, for the
+# route stage to route again (steps: list of commands). In a new session on
+# the routed slice the first setup repair stopped with GRT-0703 (a global
+# route that misses its pin), with the slew repair's buffers in the same
+# incremental route or not, and a detailed route of the changed nets alone
+# reported about 10,600 untouched nets with broken connections and crashed
+# (run S28). So the steps run on the extracted parasitics, with placement
+# estimates for the nets that they change, the signal wires are taken off,
+# and the route stage routes the whole level again, repairs on its new
+# global routes in a session of its own and routes in detail; the final
+# stage extracts and reports the new routes.
 proc eco_round {steps} {
   set block [ord::get_db_block]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::out/reports/eco_before.spef
 
-  # Take the wires off and read the extracted parasitics back. Only the slow
-  # corner was seen to take them (run S28 review).
+  # Take the wires off and read the extracted parasitics back into every
+  # corner
   set wired 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -27,13 +27,15 @@ proc eco_round {steps} {
     }
   }
   estimate_parasitics -placement
-  read_spef $::out/reports/eco_before.spef
+  read_parasitics $::out/reports/eco_before.spef
   puts "eco: wires of $wired nets taken off, their extracted parasitics read back"
+  report_timing_stage 6_eco_extracted
 
-  # Note each cell's master, to hold the unchanged ones in place
+  # Note each cell's master, place and status, to hold the unchanged ones in
+  # place and to count what the steps did
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   # Run the steps and legalize, with the unchanged cells held in place so
@@ -46,7 +48,7 @@ proc eco_round {steps} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -55,34 +57,36 @@ proc eco_round {steps} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: [llength $locked] cells unchanged, [expr {[llength [$block getInsts]] - [llength $locked]}] new, resized or fixed"
+  report_timing_stage 6_eco_repaired
+  eco_cell_counts $before
+}
 
-  # Route globally with the route stage's settings
-  if {[info exists ::global_route_top_layer]} {
-    set_routing_layers -signal $::min_routing_layer-$::global_route_top_layer \
-      -clock $::min_clock_routing_layer-$::global_route_top_layer
-    set_global_routing_layer_adjustment $::global_route_top_layer 1.0
+# Print the cells that the steps added, resized or moved, from the database,
+# the new ones by master (before: dict of cell name to master and location)
+proc eco_cell_counts {before} {
+  set new {}
+  set resized 0
+  set moved 0
+  set same 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      dict incr new $master
+    } elseif {[lindex [dict get $before $name] 0] ne $master} {
+      incr resized
+    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      incr moved
+    } else {
+      incr same
+    }
   }
-  foreach {layer adjustment} $::global_route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+  set added [tcl::mathop::+ 0 {*}[dict values $new]]
+  set removed [expr {[dict size $before] - $same - $resized - $moved}]
+  puts "eco: $added cells added, $resized resized, $moved moved, $same unchanged, $removed removed"
+  foreach master [lsort [dict keys $new]] {
+    puts "eco: added [dict get $new $master] $master"
   }
-  set critical [expr {[info exists ::global_route_critical_percent] ?
-    [list -critical_nets_percentage $::global_route_critical_percent -resistance_aware] : {}}]
-  pin_access
-  global_route -congestion_report_file $::out/reports/6_eco_congestion.rpt \
-    -congestion_iterations $::global_route_rounds -allow_congestion -verbose {*}$critical
-  estimate_parasitics -global_routing
-  report_timing_stage 6_eco_global_route
-
-  # Route in detail on the level's own layers
-  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
-    -clock $::min_clock_routing_layer-$::max_routing_layer
-  set rounds [expr {$::detailed_route_rounds eq "" ? {} : [list -droute_end_iter $::detailed_route_rounds]}]
-  detailed_route -output_drc $::out/reports/6_eco_drc.rpt -drc_report_iter_step 5 {*}$rounds -verbose 1
-  if {![design_is_routed]} {
-    flow_fail "some nets are not routed after the ECO"
-  }
-  puts "eco: [detailed_route_num_drvs] routing markers left"
 }
 
 # Route the changed nets in detail on access points already computed (drc_report: path; retries: count).

@@ -11,9 +11,17 @@ set_thread_count $::env(THREADS)
 
 # RESUME_ROUTE starts the stage from a database that an earlier run kept:
 # "global" from the first global route, to repair again, and "detail" from
-# the repaired one, to route in detail again.
+# the repaired one, to route in detail again. ROUTE_ECO=1 routes the final
+# stage's ECO database again, with its own database and report names.
 set resume [expr {[info exists ::env(RESUME_ROUTE)] ? $::env(RESUME_ROUTE) : ""}]
-set start [dict get {"" 4_cts global 5_0_global_route detail 5_1_global_route} $resume]
+if {[info exists ::env(ROUTE_ECO)] && $::env(ROUTE_ECO)} {
+  set stage 6_eco
+  set first 6_eco_placed
+} else {
+  set stage 5
+  set first 4_cts
+}
+set start [dict get [list "" $first global ${stage}_0_global_route detail ${stage}_1_global_route] $resume]
 open_stage {slow fast} $out/$start.odb 1
 set_propagated_clock [all_clocks]
 
@@ -55,10 +63,10 @@ if {$resume eq ""} {
     progress route "non-default rules taken off $ruled clock nets"
   }
   pin_access
-  global_route -congestion_report_file $out/reports/5_congestion.rpt -congestion_iterations $global_route_rounds \
+  global_route -congestion_report_file $out/reports/${stage}_congestion.rpt -congestion_iterations $global_route_rounds \
     -allow_congestion -verbose {*}$critical
   progress route "global route done"
-  write_db $out/5_0_global_route.odb
+  write_db $out/${stage}_0_global_route.odb
 }
 
 # End the session after the global route where ROUTE_STOP asks for it
@@ -77,12 +85,12 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
 # parasitics.
 if {$resume ne "detail"} {
   estimate_parasitics -global_routing
-  report_timing_stage 5_global_route
+  report_timing_stage ${stage}_global_route
   if {$route_repair_design} {
     global_route -start_incremental {*}$critical
     repair_design {*}[expr {[info exists repair_max_wire_length] ? [list -max_wire_length $repair_max_wire_length] : {}}]
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair_design.rpt -allow_congestion {*}$critical
+    global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion_repair_design.rpt -allow_congestion {*}$critical
     estimate_parasitics -global_routing
     progress route "design repaired"
   } else {
@@ -99,13 +107,13 @@ if {$resume ne "detail"} {
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair_timing.rpt -allow_congestion {*}$critical
+  global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion_repair_timing.rpt -allow_congestion {*}$critical
   estimate_parasitics -global_routing
   progress route "timing repaired"
   check_placement -verbose
-  report_clock_tree 5_global_route
-  report_timing_stage 5_global_route_repaired
-  write_db $out/5_1_global_route.odb
+  report_clock_tree ${stage}_global_route
+  report_timing_stage ${stage}_global_route_repaired
+  write_db $out/${stage}_1_global_route.odb
 }
 if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "repaired"} {
   exit
@@ -116,12 +124,12 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "repaired"} {
 progress route "start detailed route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set rounds [expr {$detailed_route_rounds eq "" ? {} : [list -droute_end_iter $detailed_route_rounds]}]
-detailed_route -output_drc $out/reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
+detailed_route -output_drc $out/reports/${stage}_route_drc.rpt -output_maze $out/logs/${stage}_route_maze.log \
   -drc_report_iter_step 5 {*}$rounds -verbose 1
 progress route "detailed route done"
 
 # Check antennas, with no rules on this kit, and that every net is routed
-check_antennas -report_file $out/reports/5_antennas.rpt
+check_antennas -report_file $out/reports/${stage}_antennas.rpt
 set markers [detailed_route_num_drvs]
 if {![design_is_routed]} {
   flow_fail "some nets are not routed"
@@ -130,5 +138,5 @@ puts "route: $markers routing markers left"
 report_design_area
 
 # Write the database
-write_db $out/5_route.odb
-puts "route: wrote $out/5_route.odb"
+write_db $out/${stage}_route.odb
+puts "route: wrote $out/${stage}_route.odb"

@@ -252,7 +252,60 @@ proc extract_routed_parasitics {file} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $file
-  read_spef $file
+  read_parasitics $file
+}
+
+# Read a SPEF into every corner of the session, then check on a sample of
+# nets that each corner carries the same wire capacitance. A read_spef
+# without a corner, with two corners defined, gave the fast corner other
+# wire capacitance than the slow one (0.47 against 0.84 fF on a net of the
+# routed slice of run S28), so the hold repair and the timing at FF did not
+# read the extracted wires. (file: SPEF path)
+proc read_parasitics {file} {
+  set scenes [get_scenes *]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      read_spef -corner $scene $file
+    }
+  } else {
+    read_spef $file
+  }
+  check_corner_parasitics 200
+}
+
+# Wire capacitance of a net at one corner, in the units of report_net (net: net name; scene: corner name)
+proc net_wire_capacitance {net scene} {
+  sta::redirect_string_begin
+  report_net -scene $scene -digits 4 $net
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([0-9.]+(?:[eE][-+]?[0-9]+)?)} $text -> cap]} {
+    flow_fail "report_net gave no wire capacitance for $net at $scene"
+  }
+  return $cap
+}
+
+# Stop unless every corner gives each of about count nets, taken at even
+# steps through the design, the same wire capacitance within 0.1% (count: nets)
+proc check_corner_parasitics {count} {
+  set scenes [get_scenes *]
+  if {[llength $scenes] < 2} {
+    return
+  }
+  set nets [get_nets *]
+  set step [expr {max(1, [llength $nets] / $count)}]
+  set checked 0
+  for {set i 0} {$i < [llength $nets]} {incr i $step} {
+    set net [get_full_name [lindex $nets $i]]
+    set first [net_wire_capacitance $net [lindex $scenes 0]]
+    foreach scene [lrange $scenes 1 end] {
+      set cap [net_wire_capacitance $net $scene]
+      if {abs($cap - $first) > 1e-3 * max(abs($first), 1e-3)} {
+        flow_fail "parasitics: net $net has wire capacitance $first at [lindex $scenes 0] and $cap at $scene"
+      }
+    }
+    incr checked
+  }
+  puts "parasitics: equal wire capacitance at [join $scenes {, }] on $checked nets"
 }
 
 # Stream a level's DEF to GDS with the kit's and the level's LEF, merged
@@ -304,12 +357,19 @@ proc stream_gds {def gds lefs layouts allow_empty} {
   close $handle
 
   # Stop on any error, and on any warning but the empty macros, the DEF's
-  # finer database unit, which KLayout reports on every ASAP7 DEF, and the
-  # routing blockages (purpose BLK), which have no layer in the GDS
+  # finer database unit, which KLayout reports on every ASAP7 DEF, the
+  # routing blockages (purpose BLK), which have no layer in the GDS, and a
+  # wire drawn as one path where its first or last segment is shorter than
+  # half its width: KLayout's DEF reader otherwise splits a wire into
+  # paths at its bends, and says so when it keeps such a segment joined to
+  # the next (five wires on M2 of the slice's ECO routes, run S29). The
+  # shapes stay those of the DEF's wire, and sign-off's DRC and LVS judge
+  # the GDS's shapes.
   set problems [regexp -all -line -inline {^.*(?:ERROR|[Ee]rror).*$} $text]
   foreach line [regexp -all -line -inline {^.*(?:WARNING|[Ww]arning).*$} $text] {
     if {![string match {*Matches GDS_ALLOW_EMPTY*} $line] && ![string match {*DEF UNITS does not match reader DBU*} $line] &&
-        ![regexp {No mapping for layer '[^']+', purpose 'BLK' - layer is ignored} $line]} {
+        ![regexp {No mapping for layer '[^']+', purpose 'BLK' - layer is ignored} $line] &&
+        ![regexp {^Warning: Joining path \(or parts of it\) because of short-edged begin or end segments \(layer M[0-9]+ } $line]} {
       lappend problems $line
     }
   }
