@@ -753,7 +753,10 @@ run was made for the review.
      - Find why untouched nets lose their connections, or route B's changed nets with the rest
        held, before B runs on a new top.
      - Revision B on a routed top with no marker and the frozen check passing
-     - Open
+     - Open. Run S29 found that the extraction rewrites the routed wires in memory (a database
+       written after it kept 928 of 115,841 patch shapes); B's stage and S28's first ECO
+       extracted before they routed the changed nets, which may be why untouched nets lost
+       their connections, not yet tried
    * - 7
      - The stage's count of "new, resized or fixed" cells takes in 3,698 taps and 4 banks.
      - note

@@ -11,7 +11,7 @@ upright banks stepped by sites alone (S16r, S17); with banks stepped by sites an
 sign-off, whose timing figures are sign-off's own at SS (hold at FF). The top's T9 took one
 detailed pass and is its first full sign-off, with sign-off's figures at SS. S28 is the slice's
 first sign-off on the new outline, with sign-off's figures at SS (hold at FF), and T18 the top's,
-with sign-off's figures at SS. The detailed-route rows give the timing of their global routes, since no timing
+with sign-off's figures at SS; S29 is the slice's sign-off after the ECO stage in sessions. The detailed-route rows give the timing of their global routes, since no timing
 was read after detailed routing. Cell counts are the flow's
 synthesis counts, or placed instances where marked i. RTL marked "working copy" was measured
 between commits. Overflow is the total of the global router's layer table, which can differ from
@@ -98,4 +98,5 @@ sign-off's record check holds later runs.
    S28   mbx_slice S27, timing-driven reroutes   sign-off       -180.9    -150.2     -10.8  94       0       49,071  S28-slice-routed
    T17   mbx_top   S28 tree views                detailed route -296.0    -24.7      -48.1  46       25      \-      T17-top-on-s28-views
    T18   mbx_top   T17 routes, S28 final views   sign-off       -635      -39.4      -129   \-       25      42,474  T18-top-signoff
+   S29   mbx_slice S28 routes, ECO in sessions   sign-off       -135.0    -94.5      -36.9  105      0       49,067  S29-slice-eco-sessions
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

@@ -3,15 +3,15 @@ mbx_slice,bench_dequeue_rate_milli,1538
 mbx_slice,bench_enqueue_rate_milli,1540
 mbx_slice,bench_irq_latency_cycles,7
 mbx_slice,bench_pop_latency_cycles,5
-mbx_slice,cell_area_um2,7429.56
+mbx_slice,cell_area_um2,7453.89
 mbx_slice,core_area_um2,23643.9
 mbx_slice,die_area_um2,24354
 mbx_slice,excepted_endpoints,0
 mbx_slice,exceptions,2
-mbx_slice,hold_slack_ns,-0.010764
+mbx_slice,hold_slack_ns,-0.036855
 mbx_slice,period_ns,0.943
-mbx_slice,power_mw,39.4136
-mbx_slice,setup_slack_ns,-0.180876
+mbx_slice,power_mw,39.5022
+mbx_slice,setup_slack_ns,-0.135019
 mbx_slice,synth_cells,49067
 mbx_slice,timed_endpoints,32294
-mbx_slice,wire_length_um,607601
+mbx_slice,wire_length_um,606531

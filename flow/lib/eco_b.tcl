@@ -166,12 +166,6 @@ check_placement -verbose
 check_macros
 check_supplies {VDD VSS}
 
-# Time the ports and the design again on the extracted wires
-extract_routed_parasitics $out/reports/eco_after.spef
-report_port_groups after
-report_timing_stage 6_eco
-progress eco "timed revision B"
-
 # Write the database, the DEF and the netlist without physical-only cells
 write_db $out/6_final.odb
 write_def $out/6_final.def
@@ -187,3 +181,12 @@ puts "eco: copied revision A's scan chain description to $out/reports/scan_chain
 progress eco "streaming the GDS"
 stream_level_gds $out/6_final.def $out/6_final.gds
 puts "eco: wrote $out/6_final.gds"
+
+# Time the ports and the design again on the extracted wires, after the
+# database is written, since the extraction rewrites the routed wires in
+# memory (the slice's final stage lost most of its patch shapes that way,
+# run S29)
+extract_routed_parasitics $out/reports/eco_after.spef
+report_port_groups after
+report_timing_stage 6_eco
+progress eco "timed revision B"

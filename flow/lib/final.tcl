@@ -3,8 +3,8 @@
 # database and writes 6_eco_placed.odb for the route stage (ROUTE_ECO=1) to
 # route again; with no steps it writes nothing. FINAL_STEP "finish" reads
 # the ECO's routed database, or the routed one where there are no steps,
-# extracts and reports its timing, fills the rows and writes the database,
-# DEF, netlist and GDS.
+# fills the rows, writes the database, DEF, netlist and GDS, and then
+# extracts the ECO's routes and reports their timing.
 
 set level $::env(LEVEL)
 set out $::env(BUILD_DIR)/$level
@@ -35,19 +35,15 @@ if {$step eq "eco"} {
   flow_fail "FINAL_STEP is $step, not eco or finish"
 }
 
-# Read the ECO's routed design, extract its routes into every corner and
-# report its timing, or read the routed design where the level has no steps
+# Read the ECO's routed design, or the routed design where the level has no
+# steps
 if {[llength $eco_steps]} {
   open_stage {slow fast} $out/6_eco_route.odb 1
-  set_propagated_clock [all_clocks]
-  extract_routed_parasitics $out/reports/eco_after.spef
-  report_timing_stage 6_eco_routed
-  progress final "ECO's routed design read and extracted"
 } else {
   open_stage {slow fast} $out/5_route.odb 1
-  set_propagated_clock [all_clocks]
-  progress final "routed design read, no ECO steps"
 }
+set_propagated_clock [all_clocks]
+progress final "routed design read, [llength $eco_steps] ECO steps before it"
 
 # Fill every row and connect the new cells' supplies
 filler_placement $filler_cells
@@ -56,7 +52,11 @@ check_placement -verbose
 check_macros
 check_supplies {VDD VSS}
 
-# Write the database, the DEF and the netlist without physical-only cells
+# Write the database, the DEF and the netlist without physical-only cells.
+# They are written before the extraction below, which rewrites the routed
+# wires in memory: a database written after it kept 928 of the routed
+# database's 115,841 patch shapes, and sign-off found 13,316 minimum-area
+# errors on M2 and four wire ends missing from the GDS (run S29).
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells [list {*}$filler_cells $tap_cell] $out/6_final.v
@@ -67,3 +67,9 @@ puts "final: wrote $out/6_final.odb, $out/6_final.def and $out/6_final.v"
 progress final "streaming the GDS"
 stream_level_gds $out/6_final.def $out/6_final.gds
 puts "final: wrote $out/6_final.gds"
+
+# Extract the ECO's new routes into every corner and report their timing
+if {[llength $eco_steps]} {
+  extract_routed_parasitics $out/reports/eco_after.spef
+  report_timing_stage 6_eco_routed
+}

@@ -357,19 +357,12 @@ proc stream_gds {def gds lefs layouts allow_empty} {
   close $handle
 
   # Stop on any error, and on any warning but the empty macros, the DEF's
-  # finer database unit, which KLayout reports on every ASAP7 DEF, the
-  # routing blockages (purpose BLK), which have no layer in the GDS, and a
-  # wire drawn as one path where its first or last segment is shorter than
-  # half its width: KLayout's DEF reader otherwise splits a wire into
-  # paths at its bends, and says so when it keeps such a segment joined to
-  # the next (five wires on M2 of the slice's ECO routes, run S29). The
-  # shapes stay those of the DEF's wire, and sign-off's DRC and LVS judge
-  # the GDS's shapes.
+  # finer database unit, which KLayout reports on every ASAP7 DEF, and the
+  # routing blockages (purpose BLK), which have no layer in the GDS
   set problems [regexp -all -line -inline {^.*(?:ERROR|[Ee]rror).*$} $text]
   foreach line [regexp -all -line -inline {^.*(?:WARNING|[Ww]arning).*$} $text] {
     if {![string match {*Matches GDS_ALLOW_EMPTY*} $line] && ![string match {*DEF UNITS does not match reader DBU*} $line] &&
-        ![regexp {No mapping for layer '[^']+', purpose 'BLK' - layer is ignored} $line] &&
-        ![regexp {^Warning: Joining path \(or parts of it\) because of short-edged begin or end segments \(layer M[0-9]+ } $line]} {
+        ![regexp {No mapping for layer '[^']+', purpose 'BLK' - layer is ignored} $line]} {
       lappend problems $line
     }
   }
