@@ -10,7 +10,7 @@ enables and credit limits. The slice is hardened once and placed four times on a
 
 ![Top routed on the 2:1 outline, run T18: the four slices, the two overflow macros and the routing by layer](doc/images/mbx_top_routed.png)
 
-![Slice after its ECO stage, run S28: the four banks and the routing by layer](doc/images/mbx_slice_routed.png)
+![Slice after its ECO stage, run S29: the four banks and the routing by layer](doc/images/mbx_slice_routed.png)
 
 The outline is about twice as wide as tall: a 220 x 110.70 um slice with its four banks flush
 with its east edge, their pins facing west on the M4 tracks, and its lane pins on M6, and a
@@ -18,13 +18,16 @@ with its east edge, their pins facing west on the M4 tracks, and its lane pins o
 (run S28): with the banks' pins on the M4 tracks the detailed router reaches every bank pin by a
 plain M4 wire and left no violation after nine passes in 28 minutes at 12 threads, where S26,
 with the pins 12 nm off the tracks, stood at about 250 violations at the banks' pin edges for
-ten passes. The ECO stage then repairs the routed slice on its extracted parasitics and routes
-it again, and ends with no routing marker either. Sign-off of that slice passes placement,
-routing, LVS, equivalence, crossings and the bench, and fails setup by 180.9 ps at SS (2,155
-endpoints, the worst from a lane's done flag to its push data), hold by 10.8 ps at FF (32
-endpoints), and signal slew at 465 pins at SS. The ECO repairs on the extracted parasitics of
-the routes that it then replaces, so 387 of those pins lie on data nets whose load grew when it
-routed the level again, and 78 are the scan enables of split clock gates. At the top, placed on
+ten passes. The ECO stage then repairs the routed slice on its extracted parasitics, read into
+each corner, and the route stage routes it again, repairs slew on the new global routes in a
+session of its own and routes in detail to no routing marker (run S29). Sign-off of that slice
+gives SIGNOFF OPEN: placement, routing, DRC, LVS, IR drop, equivalence, crossings, the bench
+and gate-level simulation pass, and setup misses by 135.0 ps at SS (1,752 endpoints, the
+worst from a lane's done flag to its push data; 180.9 ps in S28), hold by 36.9 ps at FF (153
+endpoints), port-register skew is 72.0 ps against 47.15 ps, and 214 pins exceed the slew limit
+at SS (465 in S28), the worst at the scan enables of split clock gates. The hold repair after
+the reroute reads placement estimates and finds nothing, and S28's 10.8 ps at FF had been read
+with the slow corner's wires. At the top, placed on
 S28's tree-stage views, the tree takes 7,301 hold cells (26,191 in T9), and the global routes
 read -296.0 ps of setup and -48.1 ps of hold with 46 overflows, and the detailed route ended
 after 9,256 s with 25 markers, all shorts at the west edges of slices 0 to 2 (T17). That top,
@@ -54,9 +57,11 @@ the cells and kept every scan chain, but its detailed route was killed for memor
 revision B database is routed (run B1), and `make handoff` and `make signoff` stop when they
 reach it.
 
-The slice's figures come from run S28, which ran commit 5f65b07's flow with the route stage of
-commit dd06b19 and the ECO stage of commit ca6161c (dd06b19's floorplan changes give the same
-bank places); the top's T17 ran the same flow to its global routes. Every SRAM figure
+The slice's routed figures come from run S29, which ran the final stage of this commit's flow
+on the routed database of run S28 (commit 5f65b07's flow with the route stage of commit
+dd06b19); the top's T17 ran the same flow to its detailed routes on S28's tree-stage views, and
+T18 this commit's final stage, with no ECO steps, on T17's routes and S28's final views. The
+top of T18 therefore merges S28's slice, not S29's. Every SRAM figure
 rests on the kit's typical-only `fakeram_256x128` model. The runs are listed
 in [runs/index.rst](runs/index.rst), each with its record. The enqueue and dequeue rates come
 from the sign-off bench on the current RTL, the latencies from the sign-off run S18f, and the
@@ -68,16 +73,16 @@ coverage and mutant figures from the landing checks.
 |---|---|---|---|
 | Core clock at SS, placed slice | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS -39.7 ps, TNS -2.3 ns with the banks facing west (S26); -47.4 ps, -18.9 ns facing east with M6 lane pins (S24) | S26 |
 | Core clock at SS, slice after the tree | 943 ps, slack 0 or more, under 50 ps lost from placement | WNS -48.7 ps, TNS -24.3 ns, 9 ps lost (S26); -117.6 ps, -87.7 ns with the banks facing east (S24); -573.7 ps in S18, the routed slice's tree | S26, S24 |
-| Core clock, routed slice (sign-off) | 943 ps, slack 0 or more | SS -0.181 ns (2,155 of 15,680 endpoints), TT and FF met; scan_out[0] -0.034 ns at SS (S28); SS -1.381 ns on the old outline (S18f) | S28 |
-| Hold, routed slice (sign-off) | slack 0 or more | FF -0.011 ns (32 endpoints), TT -0.002 ns (1), SS met (S28); SS -0.107 ns, FF -0.120 ns on the old outline (S18f) | S28 |
+| Core clock, routed slice (sign-off) | 943 ps, slack 0 or more | SS -0.135 ns (1,752 of 15,680 endpoints), TT and FF met; scan_out[0] -0.034 ns at SS (S29); SS -0.181 ns (S28); SS -1.381 ns on the old outline (S18f) | S29 |
+| Hold, routed slice (sign-off) | slack 0 or more | FF -0.037 ns (153 endpoints), TT -0.002 ns (1), SS met (S29); FF -0.011 ns read with the slow corner's wires (S28); FF -0.120 ns on the old outline (S18f) | S29 |
 | Slice clock tree at SS | insertion near 300 ps, registers within 47.15 ps | mean 271.7 ps, registers -38.3 to +40.5 ps about it after the tree, 302.6 ps and -43.5 to +82.0 ps on the global routes (S26); placement parasitics after the tree | S26 |
-| Port-register clock skew, slice | at most 47.15 ps | 82.9 ps at SS, 77.8 ps at TT (102 of 2,095 port registers, S28); 123.3 ps on the old outline (S18f) | S28 |
-| Clock-pin slew at TT | at most 60 ps | met on the routed slice (S28); 605.9 ps at u_admission.main_row[5]_reg on the old outline (S18f) | S28 |
-| Signal slew and load, slice | at most 320 ps, 46.08 fF | 465 pins over in slew at SS (387 on data nets rerouted by the ECO, 78 scan enables of split clock gates, worst 1.266 ns), 120 at TT; load met; 26 input ports reach logic without a buffer (S28) | S28 |
-| Global routing, slice | no overflow | 94 with the banks' pins on the M4 tracks (S28: setup -221.1 ps, hold -43.2 ps on the repaired routes), 76 on the ECO stage's global route; 141 with the banks' pins off the tracks (S26) | S28, S26 |
-| Detailed routing, slice | no violations | 0 after nine passes in 28 minutes at 12 threads, and 0 after the ECO stage's six, sign-off's routing check passes (S28); 239 to 274 at the banks' pin edges from pass 11 to pass 20 with the pins off the tracks (S26) | S28, S26 |
-| Static IR drop, slice | at most 0.8% | 0.50% on VDD and on VSS (S28) | S28 |
-| Power, slice at TT | (no limit) | 39.41 mW on the workload run (S28); 45.43 mW on the old outline (S18f) | S28 |
+| Port-register clock skew, slice | at most 47.15 ps | 72.0 ps at SS, 67.4 ps at TT, 64.4 ps at FF (102 of 2,095 port registers, S29); 82.9 ps at SS (S28); 123.3 ps on the old outline (S18f) | S29 |
+| Clock-pin slew at TT | at most 60 ps | met on the routed slice (S28, S29) and at the top except 10 pins, the worst 167.1 ps at a lockup latch (T18); 605.9 ps at u_admission.main_row[5]_reg on the old outline (S18f) | S29, T18 |
+| Signal slew and load, slice | at most 320 ps, 46.08 fF | 214 pins over in slew at SS, 70 at TT and at FF, the worst 1.325 ns at the scan enables of split clock gates; load met; 26 input ports reach logic without a buffer (S29); 465 pins at SS (S28) | S29 |
+| Global routing, slice | no overflow | 94 with the banks' pins on the M4 tracks (S28: setup -221.1 ps, hold -43.2 ps on the repaired routes); 105 on the ECO stage's global route (S29), 76 in S28's; 141 with the banks' pins off the tracks (S26) | S28, S29 |
+| Detailed routing, slice | no violations | 0 after nine passes in 28 minutes at 12 threads (S28), and 0 after the ECO stage's eight passes in 39 minutes at 8 threads, sign-off's routing, DRC and LVS checks pass (S29); 239 to 274 at the banks' pin edges with the pins off the tracks (S26) | S28, S29 |
+| Static IR drop, slice | at most 0.8% | 0.51% on VDD and 0.50% on VSS (S29) | S29 |
+| Power, slice at TT | (no limit) | 39.50 mW on the workload run (S29); 45.43 mW on the old outline (S18f) | S29 |
 | Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps on the 220 um slice's tree views; -31.7 ps on the old outline (T10) | T12 |
 | Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -207.4 ps, TNS -1.9 ns; hold +5.0 ps with 7,301 hold cells, on S28's tree-stage views (T17); -242.6 ps with 8,556 (T14); -535.9 ps with 26,191 on the old outline (T9) | T17, T14 |
 | Global routing, top | no overflow | 46, 45 of them on M6, on S28's tree-stage views (T17: setup -296.0 ps, hold -48.1 ps on the global routes); 43 on T15's tree (T16: -420.8 ps, -54.9 ps); 14,358 in T9 | T17, T16 |
@@ -101,7 +106,7 @@ coverage and mutant figures from the landing checks.
 | Clocks, routed top (sign-off) | port-register skew at most 47.15 ps, clock-pin slew at most 60 ps at TT | clk skew 76.1 ps at SS (319 of 4,375 port registers), 86.2 ps at TT, 96.4 ps at FF; axi_clk 102.3 ps at SS against 94.3 ps; scan_clk 1.136 ns in shift mode against 500 ps; clock-pin slew 167.1 ps at TT at a lockup latch (10 of 12,369 pins) (T18); 177.7 ps and 332.7 ps on the old outline (T9) | T18 |
 | Signal slew and load, top | at most 320 ps and the cells' own load limits | 893 pins over in slew at SS, 413 at TT, the worst 1.321 ns at the test enable of a copied clock gate; 13 pins over their load, the worst 102.9 fF against 92.16 fF (T18); 1,572 slew pins on the old outline (T9) | T18 |
 | Static IR drop, top | at most 2.2% | 1.17% on VDD, 1.41% on VSS on the routed top of the new outline with the strengthened grid (T18); 2.773% and 2.783% on the old outline (T9) | T18 |
-| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 24 checks passed, slack, clocks and electrical open on their pending rows (S28); top SIGNOFF FAIL, 17 passed, routing, DRC, LVS, slack, clocks, electrical and levels open, the record check with no figures of the top (T18) | S28, T18 |
+| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 25 checks passed, slack, clocks and electrical open on their pending rows (S29); top SIGNOFF FAIL, 17 passed, routing, DRC, LVS, slack, clocks, electrical and levels open, the record check with no figures of the top (T18) | S29, T18 |
 
 ## State
 
@@ -138,28 +143,32 @@ are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Known weaknesses
 
-- The slice's global route still leaves 94 overflows (76 in the ECO stage's), most of one
-  track each, over and beside banks 0 and 1, in the strip under the banks and along their top
-  rows, where only M6 runs east and west. The detailed router clears them (run S28).
-- The routed slice misses setup by 180.9 ps at SS on 2,155 endpoints (run S28). On the ECO
-  stage's global routes the worst path runs from bank 3's forward entry through a gate that
-  drives 55.6 fF with 332 ps of slew into a gate that takes 425 ps: the ECO repairs on the
-  extracted parasitics before it routes again, and does not repair the new routes.
-- Port-register skew on the routed slice is 82.9 ps at SS against 47.15 ps (102 of 2,095 port
-  registers, run S28): the tree's register leaves and its split gates' groups part on the
+- The slice's global route still leaves 94 overflows (76 in S28's ECO stage, 105 in S29's),
+  most of one track each in S28, over and beside banks 0 and 1, in the strip under the banks
+  and along their top rows, where only M6 runs east and west. The detailed router clears them
+  (runs S28, S29).
+- The routed slice misses setup by 135.0 ps at SS on 1,752 endpoints, the worst from a lane's
+  done flag to its push data (run S29); the cause of that path has not been traced.
+- The routed slice misses hold by 36.9 ps at FF on 153 endpoints (run S29): the ECO's hold
+  cells were placed on the extracted wires of the routes that it then takes off, and the hold
+  repair on the new global routes runs inside an incremental route, where placement estimates
+  stand, and found no miss where the global routes read -24.9 ps. No second ECO round on the
+  extracted new routes runs yet.
+- Port-register skew on the routed slice is 72.0 ps at SS against 47.15 ps (102 of 2,095 port
+  registers, run S29): the tree's register leaves and its split gates' groups part on the
   routes, as on S26's global routes (registers to +82.0 ps).
-- 465 pins exceed the 320 ps slew limit at SS on the routed slice (run S28). 387 lie on 134
-  data nets, 104 of which grew by more than 10% when the ECO routed the level again after its
-  repairs, and 78 are the scan enables of split clock gates (up to 1.266 ns), which the flow's
-  repairs may leave because its constraints hold scan_en at 0 by case analysis (not tested).
-  26 input ports (cfg_addr and others) meet logic with no buffer.
-- The ECO stage repairs on the extracted parasitics of the routes that it then replaces, and
-  neither extracts nor repairs the new routes; its hold repair read extracted parasitics at the
-  slow corner only (review of the ECO stage, doc/design_review.rst).
-- The ECO stage takes every wire off the routed slice and routes it again (22 minutes at 12
-  threads), since on global routes read back from the database's guides the setup repair
-  stopped with GRT-0703 and a detailed route of the changed nets alone crashed (run S28).
-  Revision B's ECO stage still routes its changed nets alone, and has not been run since.
+- 214 pins exceed the 320 ps slew limit at SS on the routed slice (run S29), the worst the scan
+  enables of split clock gates (up to 1.325 ns), which the flow's repairs may leave because its
+  constraints hold scan_en at 0 by case analysis (not tested). 26 input ports (cfg_addr and
+  others) meet logic with no buffer.
+- The ECO stage takes every wire off the routed slice and routes it again (16 minutes of
+  global route and 39 of detailed route at 8 threads in S29), since on global routes read back
+  from the database's guides the setup repair stopped with GRT-0703 and a detailed route of the
+  changed nets alone crashed (run S28). Revision B's ECO stage still routes its changed nets
+  alone, and has not been run since. The extraction rewrites the routed wires in memory (a
+  database written after it kept 928 of 115,841 patch shapes, run S29): the final stages now
+  write before they extract, but revision B still extracts revision A's routes before it routes
+  its changed nets, which may be why untouched nets lost their connections in S28 and B1.
 - The top's mean register arrival is 732.9 ps at SS after the tree and 739.1 ps on the global
   routes, where registers spread from -104.7 to +173.4 ps: the slices' clock pins lie 338 to 476
   um from the clock port (runs T14, T16).
