@@ -15,3 +15,12 @@ mbx_slice,setup_slack_ns,-0.135019
 mbx_slice,synth_cells,49067
 mbx_slice,timed_endpoints,32294
 mbx_slice,wire_length_um,606531
+mbx_top,bench_dequeue_rate_milli,1538
+mbx_top,bench_enqueue_rate_milli,1540
+mbx_top,bench_irq_latency_cycles,7
+mbx_top,bench_pop_latency_cycles,5
+mbx_top,hold_slack_ns,-0.926427
+mbx_top,period_ns,0.943
+mbx_top,power_mw,50.3635
+mbx_top,setup_slack_ns,-0.634905
+mbx_top,synth_cells,42474
