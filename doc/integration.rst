@@ -224,8 +224,8 @@ split into 2.2% for the top and 0.8% for each slice. Each of the 18 SRAM macros 
 and the slice read 0.574% on VDD and 0.607% on VSS and drew 45.43 mW at TT on the workload run
 (run S18f). The current grid was sized by an analysis of the placed top of the current outline
 with T9's power, calibrated against T9's sign-off figure: 1.47% on VDD and 1.74% on VSS (study
-G1). On the routed top of the current outline sign-off reads 1.17% on VDD and 1.41% on VSS
-with each slice's own power (run T18), and the routed slice 0.51% and 0.50% at 39.50 mW at TT
+G1). On the routed top of the current outline sign-off reads 1.28% on VDD and 1.51% on VSS
+with each slice drawn at 39.50 mW, 208.36 mW in all (run T18), and the routed slice 0.51% and 0.50% at 39.50 mW at TT
 (run S29).
 
 

@@ -40,11 +40,20 @@ checks. The IR and LVS checks, which had grown past 42 GB on T9's layout, ended 
 Two probe sessions of about 5 GB ran beside it in its first 20 minutes, and the slice's final
 stage of run S29 from minute 101 on, while the DRC windows ran.
 
+The power and IR checks of that run drew the four slices at 0 W, since the slice's timing
+views carry no power and the configuration named none, and read 50.36 mW and a drop of 1.17%
+on VDD and 1.41% on VSS. The configuration now draws each slice at its own sign-off's 39.50 mW
+(run S29), and the two checks run again alone (``--only power,ir``) read 208.36 mW and 1.28%
+and 1.51%, within the top's 2.2%; the table gives those.
+
 The checks that fail as ``FAIL`` do so on pending rows that nothing fails under any more:
 equiv and rtl (the slices' scan inputs and the AXI slave's state register now match the RTL),
-macros (the abstract of the routed slice), ir and goals (the die's aspect). Those rows are
-removed. The record check has no figures of the top to compare with (no run with
-``--record``).
+macros (the abstract of the routed slice), ir (with the slices at 39.50 mW too) and goals (the
+die's aspect). Those rows are
+removed. The record check had no figures of the top to compare with (no run with
+``--record``); a ``--record`` run of the size, design, bench, power, slack and goals checks on
+the same database then wrote nine of them, and a ``--record --only power`` run the power with
+the slices drawn in.
 
 .. table:: T18 against T9, the last full sign-off of a routed top (sign-off's figures)
 
@@ -63,8 +72,8 @@ removed. The record check has no figures of the top to compare with (no run with
    Port-register skew, clk, SS        177.7 ps                       76.1 ps (319 of 4,375)
    Clock-pin slew at TT               332.7 ps (185 pins)            167.1 ps (10 pins)
    Slew pins over 320 ps at SS        1,572                          893
-   Static IR drop, VDD / VSS          2.773% / 2.783%                1.17% / 1.41%
-   Power at TT                        \-                             50.36 mW
+   Static IR drop, VDD / VSS          2.773% / 2.783%                1.28% / 1.51%
+   Power at TT, slices included       \-                             208.36 mW
    Synthesis cells                    42,516                         42,474
    Wire length                        \-                             1.446 m
    ================================== ============================== ==============================

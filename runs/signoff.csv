@@ -21,6 +21,6 @@ mbx_top,bench_irq_latency_cycles,7
 mbx_top,bench_pop_latency_cycles,5
 mbx_top,hold_slack_ns,-0.926427
 mbx_top,period_ns,0.943
-mbx_top,power_mw,50.3635
+mbx_top,power_mw,208.364
 mbx_top,setup_slack_ns,-0.634905
 mbx_top,synth_cells,42474

@@ -15,6 +15,13 @@ synth = "$build/mbx_top/1_synth.v"
 odb = "$build/mbx_top/6_final.odb"
 gds = "$build/mbx_top/6_final.gds"
 
+# Each slice copy is drawn at the power of the slice's own sign-off on the
+# workload at TT (39.50 mW, run S29). The power and IR checks drew the four
+# slices at 0 W without it (run T18), since the slice's timing views carry
+# no power.
+[power]
+macro_mw.mbx_slice = 39.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mbx_top/func.sdc"]

@@ -34,7 +34,7 @@ after 9,256 s with 25 markers, all shorts at the west edges of slices 0 to 2 (T1
 finished without ECO steps on S28's final views, is the first routed top of the new outline
 to go through the full sign-off, which ended with a verdict line in 2 hours 4 minutes at `-j 4`
 with its largest process at 21.5 GB (run T18, SIGNOFF FAIL): placement, the grid, IR drop
-(1.17% and 1.41%), equivalence and the rtl check, crossings, the bench, coverage, mutants and
+(1.28% and 1.51% with each slice drawn at its own 39.50 mW), equivalence and the rtl check, crossings, the bench, coverage, mutants and
 gate-level simulation pass; routing, DRC and LVS fail on the 25 shorts (two of them to the
 supplies), setup by 0.635 ns and hold by 0.129 ns at SS on routes that no ECO has repaired,
 with clock skew and signal slew. Global routing that
@@ -105,7 +105,7 @@ coverage and mutant figures from the landing checks.
 | Hold, routed top (sign-off) | slack 0 or more | SS -0.129 ns, TT -0.110 ns, FF -0.103 ns (1,524 endpoints at FF); shift mode -0.926 ns at SS at the AXI slave's registers (T18); SS -0.231 ns on the old outline (T9) | T18 |
 | Clocks, routed top (sign-off) | port-register skew at most 47.15 ps, clock-pin slew at most 60 ps at TT | clk skew 76.1 ps at SS (319 of 4,375 port registers), 86.2 ps at TT, 96.4 ps at FF; axi_clk 102.3 ps at SS against 94.3 ps; scan_clk 1.136 ns in shift mode against 500 ps; clock-pin slew 167.1 ps at TT at a lockup latch (10 of 12,369 pins) (T18); 177.7 ps and 332.7 ps on the old outline (T9) | T18 |
 | Signal slew and load, top | at most 320 ps and the cells' own load limits | 893 pins over in slew at SS, 413 at TT, the worst 1.321 ns at the test enable of a copied clock gate; 13 pins over their load, the worst 102.9 fF against 92.16 fF (T18); 1,572 slew pins on the old outline (T9) | T18 |
-| Static IR drop, top | at most 2.2% | 1.17% on VDD, 1.41% on VSS on the routed top of the new outline with the strengthened grid (T18); 2.773% and 2.783% on the old outline (T9) | T18 |
+| Static IR drop, top | at most 2.2% | 1.28% on VDD, 1.51% on VSS on the routed top of the new outline with the strengthened grid, each slice drawn at 39.50 mW (T18; 1.17% and 1.41% with the slices at 0 W); 2.773% and 2.783% on the old outline (T9) | T18 |
 | Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 25 checks passed, slack, clocks and electrical open on their pending rows (S29); top SIGNOFF FAIL, 17 passed, routing, DRC, LVS, slack, clocks, electrical and levels open, the record check with no figures of the top (T18) | S29, T18 |
 
 ## State
