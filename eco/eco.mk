@@ -9,13 +9,22 @@ eco_b_modes := func shift
 # what it changed
 final-mbx_top_b: $(FLOW_BUILD)/mbx_top_b/6_final.gds $(eco_b_modes:%=$(FLOW_BUILD)/mbx_top_b/6_final_%.sdc) check-eco-size
 
-$(FLOW_BUILD)/mbx_top_b/6_final.hash: flow/lib/eco_b.tcl flow/lib/eco.tcl $(STAGE_LIB) flow/mbx_top_b/eco.tcl flow/mbx_top_b/setup.tcl \
+$(FLOW_BUILD)/mbx_top_b/6_final.hash: flow/lib/eco_b.tcl flow/lib/eco.tcl flow/lib/extract.tcl $(STAGE_LIB) flow/mbx_top_b/eco.tcl flow/mbx_top_b/setup.tcl \
   flow/mbx_top/setup.tcl constraints/mbx_top_b/func.sdc constraints/mbx_top/func.sdc FORCE
 	$(call stamp)
 
 $(FLOW_BUILD)/mbx_top_b/6_final.gds: $(FLOW_BUILD)/mbx_top/6_final.odb $(FLOW_BUILD)/mbx_top_b/6_final.hash $(gds_mbx_top)
 	@mkdir -p $(@D)/logs
-	set -o pipefail; LEVEL=mbx_top_b BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) \
+	rm -f $(@D)/reports/eco_before.spef
+	set -o pipefail; LEVEL=mbx_top_b BUILD_DIR=$(FLOW_BUILD) SOURCE_DB=$< SPEF=$(@D)/reports/eco_before.spef \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_eco_extract.log flow/lib/extract.tcl \
+	  | { $(FLOW_PROGRESS) || true; }
+	rm -f $(@D)/6_0_eco_global_route.odb
+	set -o pipefail; LEVEL=mbx_top_b BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) ECO_STOP=global \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_eco.log flow/lib/eco_b.tcl \
+	  | { $(FLOW_PROGRESS) || true; }
+	test -f $(@D)/6_0_eco_global_route.odb
+	set -o pipefail; LEVEL=mbx_top_b BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) RESUME_ECO=detail \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/eco_b.tcl \
 	  | { $(FLOW_PROGRESS) || true; }
 

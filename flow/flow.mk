@@ -90,7 +90,7 @@ $(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/3_place.odb $(FLOW_BUILD)/%/4_cts.has
 # database.
 route-%: $(FLOW_BUILD)/%/5_route.odb ;
 
-$(FLOW_BUILD)/%/5_route.hash: flow/lib/route.tcl $(STAGE_LIB) flow/%/setup.tcl constraints/%/func.sdc FORCE
+$(FLOW_BUILD)/%/5_route.hash: flow/lib/route.tcl flow/lib/eco.tcl $(STAGE_LIB) flow/%/setup.tcl constraints/%/func.sdc FORCE
 	$(call stamp)
 
 $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/4_cts.odb $(FLOW_BUILD)/%/5_route.hash
@@ -102,17 +102,22 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/4_cts.odb $(FLOW_BUILD)/%/5_route.h
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/5_route.log flow/lib/route.tcl \
 	  | { $(FLOW_PROGRESS) || true; }
 
-# Apply the level's ECO steps, route the level again where they ran (the
-# global route, the repairs on it in a session of their own, the detailed
-# route), then extract, fill, and write the database, DEF, netlist and GDS
+# Extract the routed level in a session of its own, apply the level's ECO
+# steps on those parasitics, route the nets that they changed (the global
+# route, then the detailed route around the routes that the other nets
+# keep), then fill, write the database, DEF, netlist and GDS, and extract
 final-%: $(FLOW_BUILD)/%/6_final.gds ;
 
-$(FLOW_BUILD)/%/6_final.hash: flow/lib/final.tcl flow/lib/eco.tcl flow/lib/route.tcl $(STAGE_LIB) flow/%/eco.tcl flow/%/setup.tcl constraints/%/func.sdc FORCE
+$(FLOW_BUILD)/%/6_final.hash: flow/lib/final.tcl flow/lib/eco.tcl flow/lib/route.tcl flow/lib/extract.tcl $(STAGE_LIB) \
+  flow/%/eco.tcl flow/%/setup.tcl constraints/%/func.sdc FORCE
 	$(call stamp)
 
 $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/6_final.hash $$(gds_$$*)
 	@mkdir -p $(@D)/logs
-	rm -f $(@D)/6_eco_placed.odb $(@D)/6_eco_0_global_route.odb $(@D)/6_eco_1_global_route.odb $(@D)/6_eco_route.odb
+	rm -f $(@D)/6_eco_placed.odb $(@D)/6_eco_0_global_route.odb $(@D)/6_eco_route.odb $(@D)/reports/eco_before.spef
+	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) SOURCE_DB=$(@D)/5_route.odb SPEF=$(@D)/reports/eco_before.spef \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_eco_extract.log flow/lib/extract.tcl \
+	  | { $(FLOW_PROGRESS) || true; }
 	set -o pipefail; LEVEL=$* BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) FINAL_STEP=eco \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(@D)/logs/6_eco.log flow/lib/final.tcl \
 	  | { $(FLOW_PROGRESS) || true; }

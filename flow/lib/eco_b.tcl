@@ -61,8 +61,16 @@ set block [ord::get_db_block]
 progress eco "read $start_db"
 
 if {$resume eq ""} {
-  # Time the ports on revision A's extracted wires, against the raised budgets
-  extract_routed_parasitics $out/reports/eco_before.spef
+  # Time the ports on revision A's extracted wires, against the raised
+  # budgets. The session before this one extracted them: an extraction here
+  # would rewrite revision A's routed wires in memory (run S29), and the
+  # route of the changed nets found thousands of untouched nets with broken
+  # connections after one (runs S28, B1).
+  if {![file exists $out/reports/eco_before.spef]} {
+    flow_fail "eco: no parasitics of revision A at $out/reports/eco_before.spef"
+  }
+  estimate_parasitics -placement
+  read_parasitics $out/reports/eco_before.spef
   report_port_groups before
   progress eco "timed revision A"
 
@@ -143,6 +151,13 @@ if {$resume eq ""} {
   global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt -allow_congestion
   progress eco "global route of the changed nets done"
   write_db $out/6_0_eco_global_route.odb
+
+  # End the session here where ECO_STOP asks for it ("global"), and route in
+  # detail in a session of its own (RESUME_ECO=detail), as the level's own
+  # final stage does
+  if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global"} {
+    exit
+  }
 }
 
 # Route the changed nets in detail, on access points computed once for every pin

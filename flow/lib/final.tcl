@@ -1,10 +1,9 @@
-# Final stage, in two sessions around the route stage's second routing of
-# the level. FINAL_STEP "eco" runs the level's ECO steps on the routed
-# database and writes 6_eco_placed.odb for the route stage (ROUTE_ECO=1) to
-# route again; with no steps it writes nothing. FINAL_STEP "finish" reads
-# the ECO's routed database, or the routed one where there are no steps,
-# fills the rows, writes the database, DEF, netlist and GDS, and then
-# extracts the ECO's routes and reports their timing.
+# Final stage
+
+# FINAL_STEP "eco" runs the level's ECO steps on the routed database with
+# the parasitics of an extraction session before it, and writes
+# 6_eco_placed.odb for the route stage (ROUTE_ECO=1). FINAL_STEP "finish"
+# fills, writes and streams the routed result, and extracts it last.
 
 set level $::env(LEVEL)
 set out $::env(BUILD_DIR)/$level
@@ -27,7 +26,7 @@ if {$step eq "eco"} {
   open_stage {slow fast} $out/5_route.odb 1
   set_propagated_clock [all_clocks]
   progress final "routed design read"
-  eco_round $eco_steps
+  eco_round $eco_steps $out/reports/eco_before.spef
   write_db $out/6_eco_placed.odb
   progress final "[llength $eco_steps] ECO steps applied, wrote $out/6_eco_placed.odb"
   exit

@@ -6,15 +6,18 @@ file mkdir $out/reports
 source flow/lib/platform.tcl
 source flow/lib/procs.tcl
 source flow/lib/stages.tcl
+source flow/lib/eco.tcl
 source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
 # RESUME_ROUTE starts the stage from a database that an earlier run kept:
 # "global" from the first global route, to repair again, and "detail" from
-# the repaired one, to route in detail again. ROUTE_ECO=1 routes the final
-# stage's ECO database again, with its own database and report names.
+# the repaired one, to route in detail again. ROUTE_ECO=1 routes the nets
+# that the final stage's ECO left without wires, with its own database and
+# report names.
 set resume [expr {[info exists ::env(RESUME_ROUTE)] ? $::env(RESUME_ROUTE) : ""}]
-if {[info exists ::env(ROUTE_ECO)] && $::env(ROUTE_ECO)} {
+set eco_route [expr {[info exists ::env(ROUTE_ECO)] && $::env(ROUTE_ECO)}]
+if {$eco_route} {
   set stage 6_eco
   set first 6_eco_placed
 } else {
@@ -82,8 +85,10 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
 # repairs run inside an incremental global route, since cells that they add
 # have no routes until it ends. Inside it the global-route estimate is
 # refused (EST-0005), so the bulk hold repair there reads placement
-# parasitics.
-if {$resume ne "detail"} {
+# parasitics. The ECO's route repairs nothing here: the global-route
+# estimate would stand for the detailed routes that the unchanged nets keep,
+# and the ECO's steps ran on their extracted parasitics.
+if {$resume ne "detail" && !$eco_route} {
   estimate_parasitics -global_routing
   report_timing_stage ${stage}_global_route
   if {$route_repair_design} {
@@ -123,9 +128,16 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "repaired"} {
 # iteration count where the level gives none
 progress route "start detailed route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set rounds [expr {$detailed_route_rounds eq "" ? {} : [list -droute_end_iter $detailed_route_rounds]}]
-detailed_route -output_drc $out/reports/${stage}_route_drc.rpt -output_maze $out/logs/${stage}_route_maze.log \
-  -drc_report_iter_step 5 {*}$rounds -verbose 1
+if {$eco_route} {
+  # The ECO's nets without wires, around the routes that the others keep
+  pin_access
+  progress route "pin access done"
+  route_changed_nets $out/reports/${stage}_route_drc.rpt $eco_route_retries
+} else {
+  set rounds [expr {$detailed_route_rounds eq "" ? {} : [list -droute_end_iter $detailed_route_rounds]}]
+  detailed_route -output_drc $out/reports/${stage}_route_drc.rpt -output_maze $out/logs/${stage}_route_maze.log \
+    -drc_report_iter_step 5 {*}$rounds -verbose 1
+}
 progress route "detailed route done"
 
 # Check antennas, with no rules on this kit, and that every net is routed

@@ -273,11 +273,15 @@ proc read_parasitics {file} {
   check_corner_parasitics 200
 }
 
-# Wire capacitance of a net at one corner, in the units of report_net (net: net name; scene: corner name)
+# Wire capacitance of a net at one corner, in the units of report_net (net:
+# net name, since report_net finds no net by its object; scene: corner name)
 proc net_wire_capacitance {net scene} {
   sta::redirect_string_begin
-  report_net -scene $scene -digits 4 $net
+  set code [catch {report_net -scene $scene -digits 4 $net} message]
   set text [sta::redirect_string_end]
+  if {$code} {
+    flow_fail "parasitics: report_net stopped on $net at $scene: $message"
+  }
   if {![regexp {Wire capacitance: ([0-9.]+(?:[eE][-+]?[0-9]+)?)} $text -> cap]} {
     flow_fail "report_net gave no wire capacitance for $net at $scene"
   }
@@ -291,11 +295,19 @@ proc check_corner_parasitics {count} {
   if {[llength $scenes] < 2} {
     return
   }
-  set nets [get_nets *]
+
+  # Take the database's names, which keep the escapes that report_net needs
+  # (a generate block's name from get_full_name is refused with STA-0232)
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
   set step [expr {max(1, [llength $nets] / $count)}]
   set checked 0
   for {set i 0} {$i < [llength $nets]} {incr i $step} {
-    set net [get_full_name [lindex $nets $i]]
+    set net [lindex $nets $i]
     set first [net_wire_capacitance $net [lindex $scenes 0]]
     foreach scene [lrange $scenes 1 end] {
       set cap [net_wire_capacitance $net $scene]
