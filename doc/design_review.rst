@@ -763,3 +763,89 @@ run was made for the review.
      - Print the kinds apart.
      - None needed
      - Fixed with finding 3: fixed cells such as taps count as unchanged
+
+Review of the ECO route that keeps unchanged routes
+===================================================
+
+The final stage's ECO now keeps the routes of the nets that its steps do not change, and the
+detailed router routes the others around them; the extraction moved into a session of its own
+for the level's stage and for revision B's. The change went to a reviewer of its own who had
+the requirements, the plan, the change and the logs of the first trials (S30 on the slice, T19
+at the top). The reviewer compared the kit's three flavors of cell LEF and read the logs and
+reports; no route, repair or sign-off run was made for the review.
+
+.. list-table:: Findings on the ECO route that keeps unchanged routes
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The slice trial (S30) started from S29's repaired routes, so it was a second round
+       against S29's first; no ECO route had yet written a routed database.
+     - serious
+     - Run the stage on the routed slice that a clean build reaches, and let the top's run end.
+     - S31 on S28's routed slice, T19 at the top
+     - Open: S31 reached its global route (56 overflows, 4,631 of 54,120 wires taken off) and its detailed route did not run; T19's route of the changed nets stopped with DRT-1231 in its third pass on four attempts, so both levels route the whole level again after their steps
+   * - 2
+     - Flavor swaps count as resized cells, so their nets lose their wires (338 of 461 resized
+       cells in S30, 334 of 354 at the top), though the kit's L, R and SL cells differ only in
+       their implant layers.
+     - moderate
+     - Compare masters without the flavor, lock swapped cells and keep their wires.
+     - S31's and T19's counts
+     - Fixed: 619 swaps on the slice keep their routes (S31)
+   * - 3
+     - The legalizer sees no wires, and the detailed router holds routed nets fixed for three
+       passes, so new cells under kept M2 wires stand as shorts until then (S30's first pass:
+       15,810 markers, 1,707 shorts and 2,400 end-of-line keep-outs on M2).
+     - moderate
+     - Take the wires off kept nets whose M1 or M2 shapes lie under a new, resized or moved
+       cell or within one M2 pitch of it.
+     - S31's first pass against S30's
+     - Fixed in the stage (2,641 kept nets on the slice, 4,541 at the top); T19's first pass still left 43,351 markers, and S31's first pass did not run
+   * - 4
+     - A pin without an access point on a net that has no wires uses up every retry of the
+       changed-net route.
+     - minor
+     - Stop at once when nothing can be taken off.
+     - None needed
+     - Fixed
+   * - 5
+     - ``route.tcl`` sources ``eco.tcl`` but the route stage's stamp does not list it.
+     - minor
+     - List it.
+     - None needed
+     - Fixed
+   * - 6
+     - The make rule decided from the text of the level's ECO file whether to extract, apart
+       from the stage's own test.
+     - minor
+     - Always extract.
+     - None needed
+     - Fixed
+   * - 7
+     - The parasitics check sampled names from ``get_full_name``, which lose a generate
+       block's escapes, so ``report_net`` refused them (2 of 201 at the top) and that class was
+       never sampled.
+     - minor
+     - Sample the database's escaped names and fail on any refusal.
+     - T19's ECO session
+     - Fixed: equal at both corners on 201 nets of the top with none refused (T19)
+   * - 8
+     - Names from the routed level's marker report were counted before they were found, and a
+       missing report read as none.
+     - minor
+     - Count the names found and not found, and fail without a report.
+     - T19's ECO session
+     - Fixed: 14 names in T19's report, 11 more nets to route again, none missing
+   * - 9
+     - The README and run records still described the stage that took every wire off.
+     - minor
+     - Update them and record S30, S31 and T19.
+     - None needed
+     - Fixed

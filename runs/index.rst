@@ -11,7 +11,10 @@ upright banks stepped by sites alone (S16r, S17); with banks stepped by sites an
 sign-off, whose timing figures are sign-off's own at SS (hold at FF). The top's T9 took one
 detailed pass and is its first full sign-off, with sign-off's figures at SS. S28 is the slice's
 first sign-off on the new outline, with sign-off's figures at SS (hold at FF), and T18 the top's,
-with sign-off's figures at SS; S29 is the slice's sign-off after the ECO stage in sessions. The detailed-route rows give the timing of their global routes, since no timing
+with sign-off's figures at SS; S29 is the slice's sign-off after the ECO stage in sessions. S30,
+S31 and T19 give the ECO session's figures on the extracted routes and placement estimates, and
+S30's and T19's DRC column the markers after the first pass of the route of the changed nets,
+which ended in neither run. The detailed-route rows give the timing of their global routes, since no timing
 was read after detailed routing. Cell counts are the flow's
 synthesis counts, or placed instances where marked i. RTL marked "working copy" was measured
 between commits. Overflow is the total of the global router's layer table, which can differ from
@@ -99,4 +102,7 @@ sign-off's record check holds later runs.
    T17   mbx_top   S28 tree views                detailed route -296.0    -24.7      -48.1  46       25      \-      T17-top-on-s28-views
    T18   mbx_top   T17 routes, S28 final views   sign-off       -635      -39.4      -129   \-       25      42,474  T18-top-signoff
    S29   mbx_slice S28 routes, ECO in sessions   sign-off       -135.0    -94.5      -36.9  105      0       49,067  S29-slice-eco-sessions
+   S30   mbx_slice S29 routes, changed nets      detailed route -83.4     -45.7      +5.0   \-       15,810  \-      S31-slice-eco-kept-routes
+   S31   mbx_slice S28 routes, kept routes       global route   -115.8    -103.5     +5.0   56       \-      \-      S31-slice-eco-kept-routes
+   T19   mbx_top   T17 routes, kept routes       global route   -200.7    -0.7       +2.6   0        43,351  \-      T19-top-eco
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

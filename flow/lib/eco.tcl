@@ -212,6 +212,17 @@ proc eco_round {steps spef} {
   puts "eco: [llength $names] nets in the routed level's marker report, $marked more to route again,\
     [llength $missing] not found[expr {[llength $missing] ? " ([lrange $missing 0 4])" : ""}]"
 
+  # Take every signal wire off where the level routes the whole of it
+  # again (eco_keep_routes 0): the route of the changed nets alone stopped
+  # with DRT-1231 in its third pass on every attempt at the top (run T19)
+  if {!$::eco_keep_routes} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
+
   # Take the wires off and list the nets
   set dropped 0
   foreach name [dict keys $rerouted] {

@@ -17,6 +17,7 @@ set_thread_count $::env(THREADS)
 # report names.
 set resume [expr {[info exists ::env(RESUME_ROUTE)] ? $::env(RESUME_ROUTE) : ""}]
 set eco_route [expr {[info exists ::env(ROUTE_ECO)] && $::env(ROUTE_ECO)}]
+set changed_only [expr {$eco_route && $eco_keep_routes}]
 if {$eco_route} {
   set stage 6_eco
   set first 6_eco_placed
@@ -85,10 +86,11 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
 # repairs run inside an incremental global route, since cells that they add
 # have no routes until it ends. Inside it the global-route estimate is
 # refused (EST-0005), so the bulk hold repair there reads placement
-# parasitics. The ECO's route repairs nothing here: the global-route
-# estimate would stand for the detailed routes that the unchanged nets keep,
-# and the ECO's steps ran on their extracted parasitics.
-if {$resume ne "detail" && !$eco_route} {
+# parasitics. An ECO route of the changed nets alone repairs nothing here:
+# the global-route estimate would stand for the detailed routes that the
+# unchanged nets keep, and the ECO's steps ran on their extracted
+# parasitics.
+if {$resume ne "detail" && !$changed_only} {
   estimate_parasitics -global_routing
   report_timing_stage ${stage}_global_route
   if {$route_repair_design} {
@@ -128,7 +130,7 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "repaired"} {
 # iteration count where the level gives none
 progress route "start detailed route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-if {$eco_route} {
+if {$changed_only} {
   # The ECO's nets without wires, around the routes that the others keep
   pin_access
   progress route "pin access done"

@@ -172,9 +172,14 @@ set global_route_critical_percent 10
 # 34,034 violations, and two passes left 8,798 (run S18); the new outline
 # leaves 160 overflows (run S23v).
 set detailed_route_rounds ""
-# Attempts of revision B's detailed route of its changed nets, each after
+# Attempts of the ECO's detailed route of its changed nets, each after
 # dropping the wires of the nets whose pins it found no access to
 set eco_route_retries 4
+# Route the whole level again after the ECO steps (0), or only the nets
+# that they changed (1). The route of the changed nets alone stopped with
+# DRT-1231 in its third pass on each of four attempts at the top (run T19),
+# while the whole reroute routed the slice clean (run S29).
+set eco_keep_routes 0
 
 # Layout to merge into the GDS. The kit's memory macros have none.
 set block_gds {}

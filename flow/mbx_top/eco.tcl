@@ -1,13 +1,9 @@
 # Top ECO
 
-# Steps on the routed top, run on its extracted parasitics: slew and load
-# repair, setup and hold repair, then the drivers of clock pins over 60 ps
-# of slew at the worst corner (167.1 ps at TT at a lockup latch at
-# sign-off, run T18). The route stage then routes only the nets that the
-# steps changed, since the top's whole detailed route takes 9,256 s at 10
-# threads (run T17).
-set eco_steps [list \
-  repair_design \
-  [list repair_timing -setup -repair_tns $tree_repair_tns_percent -max_iterations $tree_repair_max_iterations] \
-  [list repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent] \
-  {upsize_clock_drivers 60.0 {2 4 6f 12 16f 24} 4}]
+# No steps on the routed top for now, so that the final stage fills and
+# streams the routed top as it is. With the slice's steps (run T19) the
+# repairs took setup from -632.7 to -200.7 ps and hold from -139.7 to
+# +2.6 ps on the extracted routes, but the route of the changed nets alone
+# stopped with DRT-1231 in its third pass on every attempt, 65 minutes
+# each, and a route of the whole top takes 9,256 s at 10 threads (run T17).
+set eco_steps {}

@@ -164,9 +164,14 @@ set route_clock_ndr 0
 # top's first pass left 173,989 violations (run T9); on the new outline the
 # global route leaves none (run T13j).
 set detailed_route_rounds ""
-# Attempts of the ECO's detailed route, each after dropping the wires of
-# the nets whose pins it found no access to
+# Attempts of the ECO's detailed route of its changed nets, each after
+# dropping the wires of the nets whose pins it found no access to
 set eco_route_retries 4
+# Route the whole level again after the ECO steps (0), or only the nets
+# that they changed (1). The route of the changed nets alone stopped with
+# DRT-1231 in its third pass on each of four attempts at the top (run T19),
+# while the whole reroute routed the slice clean (run S29).
+set eco_keep_routes 0
 
 # Layout to merge into the GDS: the routed slice. The kit's memory macros
 # have none.

@@ -55,12 +55,14 @@ views and pin orders of the slice and of both top revisions. Revision B's ECO st
 edge and raises the ingress and dequeue budgets; on the old routed top of T9 it changed 5.8% of
 the cells and kept every scan chain, but its detailed route was killed for memory, so no
 revision B database is routed (run B1), and `make handoff` and `make signoff` stop when they
-reach it.
+reach it. Its stage now reads revision A's parasitics from an extraction session of its own
+and ends after its global route; on T18's top it changed 2,846 nets (run T19's record), and its
+detailed route has not run.
 
-The slice's routed figures come from run S29, which ran the final stage of this commit's flow
+The slice's routed figures come from run S29, which ran the final stage of commit 3b7ea3e's flow
 on the routed database of run S28 (commit 5f65b07's flow with the route stage of commit
 dd06b19); the top's T17 ran the same flow to its detailed routes on S28's tree-stage views, and
-T18 this commit's final stage, with no ECO steps, on T17's routes and S28's final views. The
+T18 that commit's final stage, with no ECO steps, on T17's routes and S28's final views. The
 top of T18 therefore merges S28's slice, not S29's. Every SRAM figure
 rests on the kit's typical-only `fakeram_256x128` model. The runs are listed
 in [runs/index.rst](runs/index.rst), each with its record. The enqueue and dequeue rates come
@@ -135,8 +137,8 @@ and were killed for memory, ended on T18's layout at `-j 4` with the largest pro
 command cannot serve the design there: revision B's port budgets, where the tool holds its
 ingress and dequeue ports to revision A's locked 380 ps and not to the 500 and 470 ps of its
 targets file, so `make check-eco-budgets` reads revision B's constraints as written on its
-layout in its place. The sign-off command is still version 1.6d, on which that row was last
-tried.
+layout in its place. It was tried again on version 1.6d with revision B's ECO database on T18:
+constraints at 450 and 420 ps, under the targets, still pass the tool's budget items.
 
 The design review's findings, the changes since the review and the reviews of those changes
 are in [doc/design_review.rst](doc/design_review.rst).
@@ -161,14 +163,13 @@ are in [doc/design_review.rst](doc/design_review.rst).
   enables of split clock gates (up to 1.325 ns), which the flow's repairs may leave because its
   constraints hold scan_en at 0 by case analysis (not tested). 26 input ports (cfg_addr and
   others) meet logic with no buffer.
-- The ECO stage takes every wire off the routed slice and routes it again (16 minutes of
-  global route and 39 of detailed route at 8 threads in S29), since on global routes read back
-  from the database's guides the setup repair stopped with GRT-0703 and a detailed route of the
-  changed nets alone crashed (run S28). Revision B's ECO stage still routes its changed nets
-  alone, and has not been run since. The extraction rewrites the routed wires in memory (a
-  database written after it kept 928 of 115,841 patch shapes, run S29): the final stages now
-  write before they extract, but revision B still extracts revision A's routes before it routes
-  its changed nets, which may be why untouched nets lost their connections in S28 and B1.
+- The ECO stage can keep the routes of the nets that its steps leave alone and route only the
+  others (`eco_keep_routes 1`), with the extraction in a session of its own, since an
+  extraction rewrites the routed wires in memory (run S29). At the top that route never ended:
+  each of four attempts passed two passes (43,351 markers after the first, 2,161 after the
+  second) and stopped in the third with DRT-1231, a flop pin without an access point, 65
+  minutes an attempt (run T19). Both levels therefore route the whole level again after their
+  ECO steps, and the top runs none.
 - The top's mean register arrival is 732.9 ps at SS after the tree and 739.1 ps on the global
   routes, where registers spread from -104.7 to +173.4 ps: the slices' clock pins lie 338 to 476
   um from the clock port (runs T14, T16).
@@ -181,6 +182,8 @@ are in [doc/design_review.rst](doc/design_review.rst).
 - The top's final stage runs no ECO steps (T18), so its routes are neither repaired nor
   rerouted: setup misses by 0.635 ns at SS, where a crossbar register reaches slice 1's
   `in_data[190]` through a last wire of 561 ps, and hold by 0.129 ns at SS and 0.103 ns at FF.
+  On T17's extracted routes the slice's steps took setup to -200.7 ps and hold to +2.6 ps with
+  3,543 new cells (run T19), unrouted.
 - The tops of T14 to T17 were placed and routed on the slice's tree-stage timing views, which
   read about 40 ps of clock latency apart from a routed slice's; T18 signs off T17's routes on
   S28's final views, and no top has been placed on final views.
