@@ -96,6 +96,21 @@ proc nets_under_boxes {boxes} {
   return $found
 }
 
+# Take the wires off the named nets and return how many had wires (names:
+# net names)
+proc drop_wires {names} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
 # Run ECO steps on a routed database and legalize what they add, for the
 # route stage to route the changed nets again (steps: list of commands;
 # spef: the routed database's parasitics). The session never extracts,
@@ -224,14 +239,7 @@ proc eco_round {steps spef} {
   }
 
   # Take the wires off and list the nets
-  set dropped 0
-  foreach name [dict keys $rerouted] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-  }
+  set dropped [drop_wires [dict keys $rerouted]]
   set kept 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

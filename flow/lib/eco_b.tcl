@@ -134,14 +134,7 @@ if {$resume eq ""} {
       }
     }
   }
-  set dropped 0
-  foreach name [dict keys $rerouted] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-  }
+  set dropped [drop_wires [dict keys $rerouted]]
   puts "eco: [dict size $rerouted] changed nets, $dropped of them with wires dropped, to route again"
   set handle [open $out/reports/6_eco_nets.txt w]
   puts $handle [join [lsort -dictionary [dict keys $rerouted]] \n]
