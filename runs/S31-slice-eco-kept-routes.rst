@@ -46,3 +46,6 @@ and T19's 28 GB, so the two could not run side by side, and T19 held the machine
 the session. The slice's figures therefore stay those of S29, and the slice's flow keeps the
 whole reroute after its ECO steps (``eco_keep_routes 0``).
 
+The ECO session of the flow as it now stands (``eco_keep_routes 0``) ran once more on the same
+input (S32, 320 s): the same repairs, and every one of the 54,120 routed nets lost its wires,
+as in S29. Its global and detailed routes did not run.
