@@ -146,7 +146,8 @@ slice) shift the start and the end of the reset alike and shorten nothing. The t
 both resets at these lengths, alone and together. The effect of each reset and the cycles until
 the readies rise are given in the interface specification, section Resets. Note that a core
 reset clears every credit count without returning the credits, so every sender must restore its
-balance for each queue to the reset limit of 4.
+balance for each queue to the reset limit of 4, less one for a message to that queue that it
+still offers on its link, which the block takes after the reset.
 
 
 Port timing

@@ -15,8 +15,8 @@ valid/ready pair transfers at a rising edge at which both are high. Cycle counts
 cycles. The edge that completes a handshake at the pins is edge 0. An output with a latency of
 *n* cycles changes just after edge *n*, so a testbench that samples at rising edges first sees
 the new value at edge *n* + 1. ``dq_data`` keeps its last value while ``dq_valid`` is low,
-and ``cr_queue`` reads 0 while ``cr_valid`` is low. The AXI data outputs are defined only while
-their valid is high.
+and ``cr_queue`` of ``mbx_top`` reads 0 while ``cr_valid`` is low. The AXI data outputs are
+defined only while their valid is high.
 
 The RTL that this document describes is frozen at commit b601898. A later change to the RTL
 needs a reason from a report, a review or a failing test, and is listed in the design review's
@@ -152,9 +152,10 @@ Dequeue word
    [121]     corrected        A single-bit error was corrected.
    [122]     uncorrectable    A double-bit error was detected.
    [124:123] queue            Lane-local queue of the pop.
-   [127:125] remaining        The queue's occupancy (main and overflow) just before this pop,
-                              less one, saturated at 7. A message admitted in the same cycle
-                              is not counted. Zero for an empty answer.
+   [127:125] remaining        The queue's occupancy (main and overflow) in the cycle in
+                              which the pop reads the queue, less one, saturated at 7. A
+                              message admitted in the same cycle is not counted. Zero for
+                              an empty answer.
    ========= ================ ============================================================
 
 A pop never reports a queue empty while the queue holds a message. When the head of a queue is
@@ -327,11 +328,12 @@ whether it goes to the main store or to the overflow store. Bit numbers refer to
 code word. When EN_A and EN_B are both set with equal bit numbers, the two flips cancel.
 
 The slave handles one access at a time. It raises a ready one ``axi_clk`` cycle after it sees
-the matching valid, and when a read and a write are both waiting it serves them in turn. A
-register write takes effect in the slice before its write response is issued. With ``rready``
-high, the R handshake comes 4 ``clk`` cycles after the AR handshake for ID and IRQ_STATUS and 10
-``clk`` cycles after it for a queue register. Both handshakes fall on ``axi_clk`` edges, so one
-more slice cycle costs two ``clk`` cycles here.
+the matching valid, and both write readies when it sees either half of a write, so the half that
+comes later is taken at the first edge at which its valid is high. When a read and a write are
+both waiting it serves them in turn. A register write takes effect in the slice before its write
+response is issued. With ``rready`` high, the R handshake comes 4 ``clk`` cycles after the AR
+handshake for ID and IRQ_STATUS and 10 ``clk`` cycles after it for a queue register. Both
+handshakes fall on ``axi_clk`` edges, so one more slice cycle costs two ``clk`` cycles here.
 
 
 Latency
@@ -355,8 +357,11 @@ credit competes for the credit-return link.
    Last message's ``dq_valid`` to ``irq`` low  1 (max 2)  No new message for the queue.
    ``s_axi_bvalid`` of RELEASE to ``cr_valid`` max 12     The count was not zero. The credit may
                                                           also come before ``s_axi_bvalid``.
-   AXI address handshake to response           6 (max 16) Counted in ``axi_clk`` cycles. The core
-                                                          domain is out of reset.
+   AXI address handshake to response           4, 5 or 2  Counted in ``axi_clk`` cycles. The
+                                               (max 16)   figures are for a write, a queue
+                                                          register read and an ID or IRQ_STATUS
+                                                          read, with ``bready`` and ``rready``
+                                                          high. The core domain is out of reset.
    =========================================== ========== ======================================
 
 The first two rows are the bounds of the requirements, and the figure in front of each bound
@@ -471,6 +476,8 @@ Where requests meet
      - Hardware-state fields are read-only, so they never collide with a write.
    * - A credit release and a pop on one counter in one cycle
      - Both apply. The release is ignored if the count after the pop's decrement is zero.
+   * - A credit release and an admission on one counter in one cycle
+     - Both apply.
    * - A LIMIT write and admissions in flight
      - Messages that reach admission before the write lands use the old ACTIVE limit, later ones the new. Which messages in flight fall on either side is free.
    * - A FLUSH write and messages in flight
@@ -480,7 +487,7 @@ Where requests meet
    * - A doorbell decrement and increment on one level in one cycle
      - The decrement is applied first and stops at zero, then the increment, which saturates at 255.
    * - Two lanes of a slice reading one bank in one cycle
-     - One lane reads and the other waits a cycle. The lanes take priority in turn.
+     - One lane reads and the other waits a cycle. The lane that waited has priority at the next such meeting.
    * - A pop's bank read and a write to that bank, when the bank's write buffer would be full with the cycle's staged words
      - The write takes the bank and the read waits a cycle, which is contention for the latency figures. A bank does this at most every other cycle, so reads are never starved. In every other case the read goes first.
    * - Credits of several lanes for one link
@@ -510,8 +517,10 @@ they may end in either order.
                  ``dq_valid``, ``cr_valid`` and ``irq`` are low. Pops accepted before the reset may
                  get no ``dq_valid`` beat. The AXI slave holds ``s_axi_awready``,
                  ``s_axi_wready`` and ``s_axi_arready`` low. An AXI access in flight when the core
-                 domain enters reset still completes with an OKAY response. A read returns 0, and
-                 a write whose address and data arrive on either side of the reset has no effect.
+                 domain enters reset still completes with an OKAY response. A read returns the
+                 value that the core side read before the reset, or 0 if it had not answered it.
+                 A write takes effect before the reset or not at all, and one whose address and
+                 data arrive on opposite sides of the reset has no effect.
    ``axi_rst_n`` Resets the AXI domain. The slave issues no response and holds every ready low. A
                  register access that the core side has already taken still finishes in the slice
                  (a write takes effect), and one that it has not taken never reaches the slice. No
@@ -557,7 +566,8 @@ slice registers ``rst_n`` once more inside. All ports are on ``clk``.
    Port              Dir   Width  Description
    ================= ===== ====== ===============================================================
    ``clk``           in    1      Core clock.
-   ``rst_n``         in    1      Synchronous reset, active low, registered in the top.
+   ``rst_n``         in    1      Synchronous reset, active low, registered in the top. A ``cfg``
+                                  request in the first cycle with ``rst_n`` high is ignored.
    ``scan_en``       in    1      Scan enable.
    ``scan_in``       in    2      Scan chain inputs. Top chain 2\ *k*\ +\ *j* runs through chain
                                   *j* of slice *k*.
@@ -573,7 +583,8 @@ slice registers ``rst_n`` once more inside. All ports are on ``clk``.
    ``pop_queue``     in    4      Lane *j* at [2\ *j*\ +1:2\ *j*], lane-local queue.
    ``dq_valid``      out   2      Lane *j* answers one pop.
    ``dq_data``       out   256    Lane *j* at [128\ *j*\ +127:128\ *j*], the dequeue word.
-   ``cr_valid``      out   2      Lane *j* credit stream offers a credit.
+   ``cr_valid``      out   2      Lane *j* credit stream offers a credit. An offered credit stays
+                                  unchanged until it is taken.
    ``cr_ready``      in    2      The top takes lane *j*'s credit. It comes from a register next to
                                   the slice pin and follows the top's buffer one cycle late, so it
                                   can be low for up to two cycles in a row while the top has room.
@@ -607,10 +618,10 @@ slice registers ``rst_n`` once more inside. All ports are on ``clk``.
 
 Slice *k*'s ``irq[i]`` drives the top's ``irq[8k+i]``, and its ``cr_queue`` local queue *q*
 becomes the global queue 8\ *k* + *q* on the top's ``cr_queue``. Only one ``cfg`` access may
-be outstanding, so the top waits for each ``cfg_rvalid`` before the next request. A read
-completes three cycles after ``cfg_valid`` and a write two, except for a RELEASE, which
-completes in the cycle in which it is applied. A release is applied in a cycle in which its lane has no credit of a pop
-to return.
+be outstanding, so the top waits for each ``cfg_rvalid`` before the next request.
+``cfg_rvalid`` is high in the third cycle after the one in which ``cfg_valid`` is high for a read,
+and in the second for a write, except for a RELEASE, which completes in the cycle in which it is
+applied. A release is applied in a cycle in which its lane has no credit of a pop to return.
 
 The top drives the slice's ``in_valid`` and ``pop_valid`` from a head register and uses
 ``in_ready`` and ``pop_ready`` in the same cycle to advance it. These two readies must

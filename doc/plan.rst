@@ -230,7 +230,9 @@ waits on its credit stream in about 2% of cycles.
 
 The workload run of the testbench decides. It measures a window of 3,000 cycles for each of the
 traffic seeds 1 to 9, fails on any window below 1.5 messages a slice a cycle, and reports the
-worst. Each simulator seed gives nine different windows, and sign-off runs one seed.
+worst. Every link offers a message to a uniformly chosen queue in every cycle and every lane
+pops, and the rate is the messages of all four slices in the window divided by 4 and by its
+cycles. Each simulator seed gives nine different windows, and sign-off runs one seed.
 
 .. table:: Workload run, messages a slice a cycle
 
