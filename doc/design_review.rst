@@ -849,3 +849,40 @@ reports; no route, repair or sign-off run was made for the review.
      - Update them and record S30, S31 and T19.
      - None needed
      - Fixed
+
+
+Changes to the pop lanes, credit merger and dequeue gates
+=========================================================
+
+Three faults of the frozen RTL were found with legal input at the pins, and each was mended at
+its cause. Each has a check in the testbench that failed on the frozen RTL and passes on the
+mended one.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 30 34 20
+
+   * - Fault
+     - Change
+     - Covered by
+   * - A pop handshaken at the slice before its queue's FLUSH_BUSY was set could be answered
+       empty by the flush, with its message discarded, when it waited for a drained word, for
+       the overflow store, or behind another queue's pop of its lane.
+     - Each entry of a lane's pop input carries a bit that says whether FLUSH_BUSY of its queue
+       was set when the pop was handshaken. Pops without it read as they would without a flush,
+       and the flush reads the queue only once no such pop of the queue waits in the pop input.
+       Pops with it wait until the queue is empty and are answered empty. A pop handshaken at
+       the edge that sets FLUSH_BUSY is an ordinary pop.
+     - ``+test=credit`` (the flush trials run at its end, alone as ``+test=flush_pending``)
+   * - ``cr_queue`` at ``mbx_top`` showed the queue of a dropped credit for one cycle with
+       ``cr_valid`` low, at the first edge of a core reset in the credit merger.
+     - The merger's credit queue register loads 0 while its reset is low.
+     - The bench's check of idle outputs, every cycle (``+test=reset_core``, ``reset_min``)
+   * - ``dq_data`` loaded a word with ``dq_valid`` low at the first edge of a core reset, at the
+       top and at the slice's own ports.
+     - Each dequeue clock gate's enable includes the reset of the ``dq_valid`` register that it
+       goes with, at both levels.
+     - The bench's check of idle outputs, every cycle (``+test=reset_core``, ``reset_min``)
+
+The first change adds 2 bits to each lane's pop input and a 2-bit count of the earlier pops of
+each queue. A flush can now last longer, since it waits for those pops.

@@ -178,17 +178,16 @@ module mbx_credit_merger (
     assign link_valid[s] = (winner != '0);
   end
 
-  // Register the links next to their pins
+  // Register the links next to their pins. The queue is cleared with the valid, because a reset can drop
+  // a credit in flight and cr_queue must then read 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_valid <= '0;
+      credit_queue <= '0;
     end else begin
       credit_valid <= link_valid;
+      credit_queue <= link_queue;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    credit_queue <= link_queue;
   end
 
 endmodule

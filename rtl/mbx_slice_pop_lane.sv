@@ -58,6 +58,9 @@ module mbx_slice_pop_lane #(
   logic            request_valid;
   logic            request_ready;
   logic [3:0]      request_hot;
+  logic            request_late;
+  logic [3:0]      arrival_hot;
+  logic            arrival_late;
   logic [3:0]      flush_ready;
   logic [3:0]      queue_open;
   logic [3:0]      queue_readable;
@@ -77,6 +80,7 @@ module mbx_slice_pop_lane #(
   logic            start_empty;
   logic [2:0]      reserved;
   logic [3:0][1:0] queued;
+  logic [3:0][1:0] ordinary;
   logic            ready_before;
 
   logic            address_valid;
@@ -110,9 +114,14 @@ module mbx_slice_pop_lane #(
   logic [7:0]      stream_data;
   logic            stream_move;
 
+  // Mark a pop that arrives while its queue is being flushed. Such a pop only waits for the flush to empty
+  // the queue, while an earlier pop keeps its place ahead of the flush.
+  assign arrival_hot = 4'd1 << pop_queue;
+  assign arrival_late = (arrival_hot & flush_busy) != '0;
+
   // Pop input, holding the queue one-hot
   mbx_fifo #(
-    .WIDTH (4),
+    .WIDTH (5),
     .DEPTH (2)
   ) u_pop_input (
     .clk       (clk),
@@ -120,19 +129,21 @@ module mbx_slice_pop_lane #(
     .scan_en   (scan_en),
     .in_valid  (pop_valid),
     .in_ready  (pop_ready),
-    .in_data   (4'd1 << pop_queue),
+    .in_data   ({arrival_late, arrival_hot}),
     .out_valid (request_valid),
     .out_ready (request_ready),
-    .out_data  (request_hot)
+    .out_data  ({request_late, request_hot})
   );
 
-  // Count the pops of each queue held in the pop input
+  // Count the pops of each queue held in the pop input, and those among them that came before a flush
   for (genvar q = 0; q < 4; q++) begin : g_queued
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queued[q] <= '0;
+        ordinary[q] <= '0;
       end else begin
-        queued[q] <= queued[q] + 2'(pop_valid && pop_ready && (pop_queue == 2'(q))) - 2'(request_ready && request_hot[q]);
+        queued[q] <= queued[q] + 2'(pop_valid && pop_ready && arrival_hot[q]) - 2'(request_ready && request_hot[q]);
+        ordinary[q] <= ordinary[q] + 2'(pop_valid && pop_ready && arrival_hot[q] && !flush_busy[q]) - 2'(request_ready && request_hot[q] && !request_late);
       end
     end
 
@@ -149,14 +160,15 @@ module mbx_slice_pop_lane #(
     end
   end
 
-  // Prepare every queue of the lane ahead of the choice
+  // Prepare every queue of the lane ahead of the choice. A flush reads only once every pop of the queue
+  // that came before it has taken its own message.
   for (genvar q = 0; q < 4; q++) begin : g_queue
     assign queue_readable[q] = main_nonzero[q] && !head_pending[q];
-    assign queue_open[q] = !empty[q] && !flush_busy[q] && queue_readable[q];
+    assign queue_open[q] = !empty[q] && queue_readable[q];
     assign queue_bank[q] = 4'b0001 << (head[q][1:0] + 2'(q));
     assign queue_row[q] = {1'(LANE), 2'(q), head[q][6:2]};
     assign queue_left[q] = (occupancy[q] > 8'd8) ? 3'd7 : 3'(occupancy[q] - 8'd1);
-    assign flush_ready[q] = flush_busy[q] && queue_readable[q];
+    assign flush_ready[q] = flush_busy[q] && queue_readable[q] && (ordinary[q] == '0);
   end
 
   // Choose the flushed queue a cycle ahead and confirm it on this cycle's flags
@@ -173,9 +185,9 @@ module mbx_slice_pop_lane #(
   // Hold reads while a credit release waits for this lane
   assign room = (reserved < RESERVE) && !release_valid;
 
-  // Choose the pop to start
+  // Choose the pop to start. A late pop never reads, because its queue's flush lasts while the pop waits.
   assign external_empty = request_valid && ((request_hot & empty) != '0);
-  assign external_read = request_valid && ((request_hot & queue_open) != '0) && room;
+  assign external_read = request_valid && !request_late && ((request_hot & queue_open) != '0) && room;
   assign flush_read = flush_any && room;
   assign pick_flush = flush_read && (flush_turn || !request_valid);
 
@@ -253,9 +265,10 @@ module mbx_slice_pop_lane #(
     end
   end
 
+  // Load dq_data only with dq_valid, which the reset holds low
   mbx_clock_gate u_dq_gate (
     .clk         (clk),
-    .enable      (data_valid && !data_flush),
+    .enable      (rst_n && data_valid && !data_flush),
     .test_enable (scan_en),
     .gated_clk   (dq_clk)
   );

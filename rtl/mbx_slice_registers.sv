@@ -166,7 +166,8 @@ module mbx_slice_registers (
       end
     end
 
-    // Flush, which ends only once every external pop that met it has been answered empty
+    // Flush until the queue is empty and no pop of it waits. A pop that arrives during the flush therefore
+    // still finds FLUSH_BUSY set when its lane serves it.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         flush_busy[q] <= 1'b0;

@@ -278,9 +278,10 @@ module mbx_top (
       end
     end
 
+    // Load dq_data only with dq_valid, which the lane reset holds low
     mbx_clock_gate u_dq_gate (
       .clk         (clk),
-      .enable      (slice_dq_valid[lane/2][lane%2]),
+      .enable      (lane_rst_n && slice_dq_valid[lane/2][lane%2]),
       .test_enable (scan_en),
       .gated_clk   (dq_clk)
     );

@@ -44,6 +44,14 @@ package mbx_ref_model_pkg;
   localparam int DQ_CORRECTED = 121;
   localparam int DQ_UNCORRECTABLE = 122;
 
+  // Side of a FLUSH on which a pop was handshaken at the slice. A pop before FLUSH_BUSY is set is an
+  // ordinary pop and still takes the flushed messages at the head of its queue.
+  typedef enum int {
+    POP_PLAIN,
+    POP_BEFORE_FLUSH,
+    POP_NEAR_FLUSH
+  } flush_side_t;
+
   function automatic bit [11:0] queue_address(int queue, bit [5:0] offset);
     return {1'b0, 5'(queue), offset};
   endfunction
@@ -57,6 +65,7 @@ package mbx_ref_model_pkg;
     bit [6:0] flip_bit [2];
     bit       held;
     bit       flushed;
+    longint   stored;
 
     function bit uncorrectable();
       return flips == 2;
@@ -158,6 +167,7 @@ package mbx_ref_model_pkg;
       entry.accepted = accepted;
       entry.held = flushing[queue];
       entry.flushed = 1'b0;
+      entry.stored = -1;
       entry.flips = 0;
 
       // Take the pending error injection
@@ -206,17 +216,31 @@ package mbx_ref_model_pkg;
       return contents[queue].size();
     endfunction
 
-    // Count entries that every pop handshaken at this edge must see
-    function int unsigned surely_visible(int queue, longint pop_edge, int slack);
+    // Count entries that every pop handshaken at this edge must see. Flushed entries count only for a
+    // pop handshaken before the flush began.
+    function int unsigned surely_visible(int queue, longint pop_edge, int slack, bit with_flushed = 1'b0);
+      mbx_entry entry;
       int unsigned count;
       count = 0;
       foreach (contents[queue][i]) begin
-        if (!contents[queue][i].held && !contents[queue][i].flushed
-            && contents[queue][i].accepted + visible_after + slack <= pop_edge) begin
+        entry = contents[queue][i];
+        if (entry.held || (entry.flushed && !with_flushed)) begin
+          continue;
+        end
+        if (entry.accepted + visible_after + slack <= pop_edge || (entry.stored >= 0 && entry.stored < pop_edge)) begin
           count++;
         end
       end
       return count;
+    endfunction
+
+    // Mark every entry as stored by this edge, once a register read has counted it
+    function void mark_stored(int queue, longint edge_index);
+      foreach (contents[queue][i]) begin
+        if (contents[queue][i].stored < 0) begin
+          contents[queue][i].stored = edge_index;
+        end
+      end
     endfunction
 
     // Count entries that a pop handshaken at this edge can have seen
@@ -234,9 +258,11 @@ package mbx_ref_model_pkg;
     // Check one dequeue beat and retire the message it carries. A pop that waited behind a
     // reserved slot can see messages admitted after its handshake, so what it may have seen
     // is bounded by the edge of its answer, and what it must have seen by its handshake.
-    function bit check_pop(int queue, logic [127:0] word, longint pop_edge, longint answer_edge, int slack);
+    function bit check_pop(int queue, logic [127:0] word, longint pop_edge, longint answer_edge, int slack,
+                           flush_side_t side = POP_PLAIN);
       int          found;
       bit          seen_link [LINKS];
+      bit          take_flushed;
       mbx_entry    entry;
       logic [119:0] expected;
       int unsigned lower;
@@ -245,6 +271,7 @@ package mbx_ref_model_pkg;
       error = "";
       popped = null;
       credit_added = 1'b0;
+      take_flushed = side != POP_PLAIN;
 
       // Compare the fixed fields
       if (word[124:123] !== 2'(queue)) begin
@@ -258,8 +285,10 @@ package mbx_ref_model_pkg;
           error = $sformatf("empty answer with data %h flags %b", word[119:0], word[122:121]);
           return 1'b0;
         end
-        if (surely_visible(queue, pop_edge, slack) != 0) begin
-          error = $sformatf("empty answer while queue %0d holds %0d message(s)", queue, surely_visible(queue, pop_edge, slack));
+        if (surely_visible(queue, pop_edge, slack, side == POP_BEFORE_FLUSH) != 0) begin
+          error = $sformatf("empty answer while queue %0d holds %0d message(s)%s", queue,
+                            surely_visible(queue, pop_edge, slack, side == POP_BEFORE_FLUSH),
+                            (side == POP_BEFORE_FLUSH) ? " for a pop handshaken before its flush" : "");
           return 1'b0;
         end
         if (word[127:125] !== 3'd0) begin
@@ -273,7 +302,7 @@ package mbx_ref_model_pkg;
       found = -1;
       foreach (contents[queue][i]) begin
         entry = contents[queue][i];
-        if (entry.flushed || seen_link[entry.link]) begin
+        if ((entry.flushed && !take_flushed) || seen_link[entry.link]) begin
           continue;
         end
         seen_link[entry.link] = 1'b1;
@@ -311,7 +340,7 @@ package mbx_ref_model_pkg;
       apply_limit(queue);
 
       // Check the remaining count
-      lower = surely_visible(queue, pop_edge, slack);
+      lower = surely_visible(queue, pop_edge, slack, side == POP_BEFORE_FLUSH);
       upper = possibly_visible(queue, answer_edge - answer_latency + 3);
       lower = (lower > 7) ? 7 : lower;
       upper = (upper > 7) ? 7 : upper;
@@ -389,7 +418,8 @@ package mbx_ref_model_pkg;
       return 1'b1;
     endfunction
 
-    // Start a flush of every message the queue holds now
+    // Start a flush of every message the queue holds now. Pops handshaken before the flush can still
+    // take these entries. Each entry's credit is owed once, whether a pop or the flush takes it.
     function void flush(int queue);
       flushing[queue] = 1'b1;
       foreach (contents[queue][i]) begin

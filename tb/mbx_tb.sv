@@ -22,7 +22,8 @@ module mbx_tb;
 
   // Allowances the specification leaves open. Outputs are not judged for a few cycles after a
   // reset pin falls, because the pin passes two synchronizer stages and the reset copies first.
-  // A register write may move irq for a few cycles after its response.
+  // The rules for dq_data and cr_queue while their valids are low have no such allowance and are
+  // judged in every cycle. A register write may move irq for a few cycles after its response.
   localparam int CORE_RESET_ACT = 6;
   localparam int AXI_RESET_ACT = 8;
   localparam int REGISTER_SETTLE = 8;
@@ -172,6 +173,7 @@ module mbx_tb;
   typedef struct packed {
     logic [1:0]  queue;
     logic [63:0] edge_index;
+    logic [63:0] slice_by;
   } pop_record_t;
 
   bit [1:0]      pop_list [LANES][$];
@@ -209,6 +211,8 @@ module mbx_tb;
   // Flush tracking
 
   longint        flush_from [QUEUES];
+  longint        flush_accept [QUEUES];
+  int            flush_met = 0;
 
   // Reset exit tracking
 
@@ -442,6 +446,23 @@ module mbx_tb;
 
   // Checks of the outputs
 
+  // Judge the idle lanes and links in every cycle, resets included
+  logic [1023:0] dq_data_before;
+
+  function automatic void check_idle_outputs();
+    for (int l = 0; l < LANES; l++) begin
+      if (dq_valid[l] === 1'b0 && dq_data[128*l +: 128] !== dq_data_before[128*l +: 128]) begin
+        fail($sformatf("dq_data of lane %0d changed from %h to %h while dq_valid is low", l,
+                       dq_data_before[128*l +: 128], dq_data[128*l +: 128]));
+      end
+    end
+    for (int s = 0; s < SENDERS; s++) begin
+      if (cr_valid[s] === 1'b0 && cr_queue[5*s +: 5] !== 5'd0) begin
+        fail($sformatf("cr_queue of link %0d is %0d while cr_valid is low", s, cr_queue[5*s +: 5]));
+      end
+    end
+  endfunction
+
   function automatic void check_core_in_reset();
     if (ig_ready !== '0) begin
       fail($sformatf("ig_ready %b during core reset", ig_ready));
@@ -492,7 +513,7 @@ module mbx_tb;
         if (latency_exact[queue] && latency != POP_LATENCY) begin
           fail($sformatf("lane %0d queue %0d answered after %0d cycles without contention", l, queue, latency));
         end
-        if (!model.check_pop(queue, word, longint'(record.edge_index), edge_count, slack_of(queue))) begin
+        if (!model.check_pop(queue, word, longint'(record.edge_index), edge_count, slack_of(queue), flush_side(queue, record))) begin
           fail($sformatf("lane %0d queue %0d, pop at cycle %0d: %s", l, queue, record.edge_index, model.error));
         end
         if (model.popped != null && model.flushing[queue] && longint'(record.edge_index) > flush_from[queue]) begin
@@ -523,7 +544,31 @@ module mbx_tb;
         fail($sformatf("pop on lane %0d at cycle %0d never answered", l, pending[l][0].edge_index));
         void'(pending[l].pop_front());
       end
+
+      // Date the slice handshake of the first two waiting pops. With at most one pop ahead of it, a
+      // pop passes the top's head and spare entries into the two-entry slice pop input within two edges.
+      for (int i = 0; i < 2 && i < pending[l].size(); i++) begin
+        if (pending[l][i].slice_by == '1) begin
+          pending[l][i].slice_by = 64'(edge_count + 2);
+        end
+      end
     end
+  endfunction
+
+  // Place a pop against a FLUSH of its queue. A pop surely in the slice before the write was taken
+  // at the pins is ordinary, one taken at the pins after the write response meets FLUSH_BUSY, and
+  // one in between may meet either.
+  function automatic flush_side_t flush_side(int queue, pop_record_t record);
+    if (!model.flushing[queue]) begin
+      return POP_PLAIN;
+    end
+    if (record.slice_by != '1 && longint'(record.slice_by) + 1 < flush_accept[queue]) begin
+      return POP_BEFORE_FLUSH;
+    end
+    if (longint'(record.edge_index) <= flush_from[queue]) begin
+      return POP_NEAR_FLUSH;
+    end
+    return POP_PLAIN;
   endfunction
 
   // Expect a credit on a link by a deadline, one a cycle on each link
@@ -635,6 +680,7 @@ module mbx_tb;
       end
       record.queue = lane_queue[l];
       record.edge_index = 64'(edge_count + 1);
+      record.slice_by = '1;
       if (trace) begin
         $display("trace %0d: lane %0d pops queue %0d", edge_count + 1, l, 4 * l + lane_queue[l]);
       end
@@ -687,8 +733,9 @@ module mbx_tb;
     end
     case ({access.address[5:2], 2'b00})
       REG_FLUSH: begin
-        if (access.data[0]) begin
+        if (access.data[0] && !model.flushing[queue]) begin
           irq_loose[queue] = 1'b1;
+          flush_accept[queue] = write_accept_edge;
         end
       end
       REG_RELEASE: begin
@@ -1061,6 +1108,11 @@ module mbx_tb;
       $display("trace %0d: irq %h", edge_count, irq);
     end
     irq_before = irq;
+
+    if (judging) begin
+      check_idle_outputs();
+    end
+    dq_data_before = dq_data;
 
     if (judging && !core_settling()) begin
       if (core_held()) begin
@@ -2792,6 +2844,149 @@ module mbx_tb;
     end
   endtask
 
+  // Pops handshaken before a flush
+
+  task automatic wait_handshakes(int lane);
+    while (pop_list[lane].size() != 0 || lane_busy[lane]) begin
+      tick();
+    end
+  endtask
+
+  // Local queue 7 of a slice is popped singly behind about a hundred due drains of the slice's other
+  // queues. Once one pop has waited for a drained word, the next pop waits for a whole turn of the
+  // drains. In an even trial FLUSH of queue 7 lands when that pop has no answer 9 cycles after its
+  // handshake, while it is the only pop of its lane. In an odd trial local queue 5, which holds 12
+  // messages of one sender, is popped right behind it, and FLUSH of queue 5 lands. The pop must
+  // return its queue's head message, and the flush takes only what is left.
+  task automatic flush_trial(int trial);
+    int     single;
+    int     target;
+    int     lane;
+    int     waits;
+    int     group [$];
+    bit     busy;
+    longint handshake;
+    longint answer;
+
+    single = 8 * ((trial / 2) % 4) + 7;
+    target = (trial % 2 == 0) ? single : single - 2;
+    lane = single / 4;
+    for (int i = 0; i < 8; i++) begin
+      group.push_back(single - 7 + i);
+    end
+
+    // Fill the slice. One sender fills the queue behind, so that its order is fixed.
+    foreach (group[i]) begin
+      set_limit(group[i], 15);
+    end
+    if (target != single) begin
+      group.delete(5);
+      for (int i = 0; i < 12; i++) begin
+        void'(send(trial, target));
+      end
+    end
+    fill_together(group, MAIN_SLOTS + OVERFLOW_ENTRIES, 3 * trial);
+    settle(300);
+    if (target != single) begin
+      group.push_back(target);
+    end
+    foreach (group[i]) begin
+      expect_occupancy(group[i], int'(model.occupancy(group[i])));
+      model.mark_stored(group[i], edge_count);
+    end
+
+    // Pop 16 of every other full queue, then 120 of local queue 7 back to back
+    foreach (group[i]) begin
+      if (group[i] != single && group[i] != target) begin
+        pop(group[i], OVERFLOW_ENTRIES);
+      end
+    end
+    pop(single, 120);
+    settle();
+
+    // Pop singly until a pop has waited 9 cycles, and let it be answered. Drained words of the queue
+    // came back while it was popped back to back, so this first wait can end at once.
+    waits = 0;
+    for (int i = 0; i < 24 && waits == 0; i++) begin
+      pop(single);
+      wait_handshakes(lane);
+      handshake = longint'(pending[lane][0].edge_index);
+      while (pending[lane].size() != 0 && edge_count < handshake + 9) begin
+        tick();
+      end
+      if (pending[lane].size() != 0) begin
+        waits++;
+      end
+      settle(0);
+    end
+
+    // Pop again, in an even trial until a pop waits 9 cycles, and in an odd trial with the other
+    // queue's pop right behind
+    for (int i = 0; i < 8 && waits == 1; i++) begin
+      pop(single);
+      if (target != single) begin
+        pop(target);
+      end
+      wait_handshakes(lane);
+      handshake = longint'(pending[lane][pending[lane].size() - 1].edge_index);
+      if (target == single) begin
+        while (pending[lane].size() != 0 && edge_count < handshake + 9) begin
+          tick();
+        end
+      end else begin
+        run_cycles(2);
+      end
+      if (pending[lane].size() != 0) begin
+        waits++;
+      end
+    end
+
+    if (waits < 2) begin
+      fail($sformatf("trial %0d: no pop of queue %0d waited", trial, target));
+    end else begin
+      note($sformatf("trial %0d: FLUSH of queue %0d while its pop of cycle %0d waits%s", trial, target, handshake,
+                     (target == single) ? "" : $sformatf(" behind queue %0d", single)));
+      write_queue(target, REG_FLUSH, 32'h0000_0001);
+      settle();
+      answer = last_dequeue[target];
+      note($sformatf("trial %0d: the pop was answered %0d cycles after the FLUSH address and %0d after its response",
+                     trial, answer - flush_accept[target], answer - write_response_edge));
+      if (answer > write_response_edge) begin
+        flush_met++;
+      end
+    end
+
+    // Flush what is left
+    foreach (group[i]) begin
+      if (model.occupancy(group[i]) != 0 && !model.flushing[group[i]]) begin
+        write_queue(group[i], REG_FLUSH, 32'h0000_0001);
+      end
+    end
+    foreach (group[i]) begin
+      if (model.flushing[group[i]]) begin
+        wait_flush(group[i], busy);
+      end
+    end
+    wait_credits();
+    foreach (group[i]) begin
+      expect_queue(group[i], REG_STATUS);
+      set_limit(group[i], LIMIT_RESET);
+    end
+  endtask
+
+  task automatic test_flush_pending();
+    int trials;
+    trials = 8;
+    void'($value$plusargs("flush_trials=%d", trials));
+    contention_slack = 400;
+    note($sformatf("%0d trials of a FLUSH against a waiting pop", trials));
+    for (int trial = 0; trial < trials; trial++) begin
+      flush_trial(trial);
+    end
+    note($sformatf("%0d of %0d waiting pops were answered after their FLUSH response", flush_met, trials));
+    contention_slack = 8;
+  endtask
+
   // Doorbell
 
   task automatic test_doorbell();
@@ -3447,7 +3642,11 @@ module mbx_tb;
       "ordering":   test_ordering();
       "ecc":        test_ecc();
       "overflow":   test_overflow();
-      "credit":     test_credit();
+      "credit": begin
+        test_credit();
+        test_flush_pending();
+      end
+      "flush_pending": test_flush_pending();
       "doorbell":   test_doorbell();
       "registers":  test_registers();
       "reset_core": test_reset_core();
