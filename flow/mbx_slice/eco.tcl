@@ -4,12 +4,8 @@
 # level is routed again: slew and load repair, setup and hold repair, then the drivers of clock pins over 60 ps of slew at the worst
 # corner, sign-off's clock-pin limit at TT (the banks' clock pins read
 # 76.4 ps at SS on the global routes, run S24).
-# The hold repair keeps a margin of 40 ps, because the whole reroute after
-# these steps took the worst hold from +5.0 ps on the extracted routes that
-# the steps read to -36.9 ps at FF on the new routes (run S29).
-set eco_hold_margin_ps 40
 set eco_steps [list \
   repair_design \
   [list repair_timing -setup -repair_tns $tree_repair_tns_percent -max_iterations $tree_repair_max_iterations] \
-  [list repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent] \
+  [list repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent] \
   {upsize_clock_drivers 60.0 {2 4 6f 12 16f 24} 4}]
