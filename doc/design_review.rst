@@ -882,7 +882,73 @@ mended one.
        top and at the slice's own ports.
      - Each dequeue clock gate's enable includes the reset of the ``dq_valid`` register that it
        goes with, at both levels.
-     - The bench's check of idle outputs, every cycle (``+test=reset_core``, ``reset_min``)
+     - The bench's check of idle outputs at the top's pins and at a copy of the slice beside the
+       design, every cycle (``+test=reset_core``, ``reset_min``)
 
 The first change adds 2 bits to each lane's pop input and a 2-bit count of the earlier pops of
 each queue. A flush can now last longer, since it waits for those pops.
+
+The change went to a reviewer of its own, who had the requirements, the plan, the
+specification and the change. The reviewer ran the bench and three hand mutants of the new pop
+lane logic in Verilator (each was caught by ``+test=credit``) and compared logic depth in a
+generic Yosys mapping, and ran no random flush stress at the slice's ports. No function fault
+was found.
+
+.. list-table:: Findings on the changes after the freeze
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - The slice's own ``dq_data`` mend is not tested: the bench sees only the top's pins,
+       where the top's gate hides it.
+     - minor
+     - Check each slice's ``dq_data`` against its ``dq_valid`` in every cycle.
+     - A copy of the slice beside the design in the bench, popped on both lanes in every cycle,
+       whose ``dq_data`` is checked against its ``dq_valid`` in every cycle
+       (``+test=reset_core``, ``reset_min``)
+     - Fixed for that copy, which fails on the frozen pop lane at the 2nd edge after ``rst_n``
+       falls. The slices inside the top are not watched at their own ports, since the bench
+       may not reach inside the design, and the copy answers only empty pops.
+   * - 2
+     - The flush trials pass when no waiting pop meets its FLUSH, since that count is only
+       printed.
+     - moderate
+     - Fail when fewer than half the trials meet it.
+     - ``+test=credit``
+     - Fixed: a trial counts when a pop of the queue still waits as the FLUSH write is taken at
+       the pins, and fewer than half such trials fail the run (8 of 8 on seed 1)
+   * - 3
+     - Pops near a FLUSH pass with a flushed message or an empty answer alike, and only one
+       place in ``+test=credit`` kills the three hand mutants; ``+test=random`` flushes no queue
+       while pops are in flight.
+     - moderate
+     - Count the loosely judged pops, and flush during random traffic.
+     - ``+test=random``
+     - Partly fixed: every run prints the pops before and near a FLUSH (seed 1 of the random
+       run: 1 before, 27 near, 9 of them with a flushed message and 18 empty), and each phase
+       of the random run flushes one queue with pops in flight. Pops near a FLUSH are still
+       judged loosely, and the random run passes on the frozen pop lane.
+   * - 4
+     - The specification's Flush section and the row for a FLUSH write and messages in flight
+       did not say that earlier pops take their messages, nor that a pop still held in the
+       top's pop stage counts as one during the flush.
+     - moderate
+     - Say both.
+     - None needed
+     - Fixed
+   * - 5
+     - The flush choice's ready now waits for a 2-bit count, two logic levels more in front of
+       the pop choice in a generic mapping (8 to 10), with 8 more loads on the lane's
+       ``request_ready``.
+     - low
+     - Register the flush's ready if placed timing shows it.
+     - The routed slice's paths (run S33)
+     - Open: none of the 20 worst setup paths of S33's routed slice passes the new logic (the
+       worst, -175.6 ps, runs from the overflow response's read index into bank 0's entry
+       words), but the pop lane's own slack was not listed

@@ -412,7 +412,12 @@ external pops. An uncorrectable word met by a flush sets ECC_ERR and returns no 
 
 While FLUSH_BUSY is set, admission to the queue is held (the slice port waits and nothing is
 discarded). Every external pop of the queue that is handshaken at the slice's pop input while
-FLUSH_BUSY is set waits until the queue is empty and then returns empty.
+FLUSH_BUSY is set waits until the queue is empty and then returns empty. A pop of the queue
+handshaken there earlier, or at the edge that sets FLUSH_BUSY, returns the message that it would
+return without the flush, and the internal pops start only once every such pop has taken its
+message. A pop that the top still holds in its pop stage when FLUSH_BUSY is set is handshaken at
+the slice during the flush, so software that must keep a message pops it before it writes FLUSH
+and waits for its ``dq_valid``.
 
 FLUSH_BUSY clears at the end of the first cycle that meets all of these conditions:
 
@@ -481,7 +486,7 @@ Where requests meet
    * - A LIMIT write and admissions in flight
      - Messages that reach admission before the write lands use the old ACTIVE limit, later ones the new. Which messages in flight fall on either side is free.
    * - A FLUSH write and messages in flight
-     - Messages admitted before the write lands are flushed. Later ones wait and are admitted after the flush. Which messages in flight fall on either side is free.
+     - Messages admitted before the write lands are flushed, except those that the queue's pops handshaken at the slice before FLUSH_BUSY is set take. Later ones wait and are admitted after the flush. Which messages in flight fall on either side is free.
    * - Clearing the doorbell counts and an admission to the queue in one cycle
      - The counts are not cleared in that cycle, so the new message's count survives.
    * - A doorbell decrement and increment on one level in one cycle

@@ -74,6 +74,77 @@ module mbx_tb;
 
   mbx_top dut (.*);
 
+  // Slice beside the design
+
+  // The slice's own ports are judged on a copy that the bench drives, since the bench may not reach
+  // into dut. It shares clk and rst_n with the top, and its two lanes pop their empty queues in turn
+  // in every cycle, so that pops are in flight whenever rst_n falls.
+  logic [1:0]   side_pop_valid = 2'b11;
+  logic [3:0]   side_pop_queue = '0;
+  logic [1:0]   side_pop_ready;
+  logic [1:0]   side_dq_valid;
+  logic [255:0] side_dq_data;
+  logic [1:0]   side_scan_out;
+  logic [1:0]   side_in_ready;
+  logic [1:0]   side_cr_valid;
+  logic [9:0]   side_cr_sender;
+  logic [5:0]   side_cr_queue;
+  logic [7:0]   side_irq;
+  logic         side_ov_req_valid;
+  logic         side_ov_req_drain;
+  logic [2:0]   side_ov_req_queue;
+  logic [3:0]   side_ov_req_entry;
+  logic [6:0]   side_ov_req_slot;
+  logic [127:0] side_ov_req_data;
+  logic         side_ov_rsp_ready;
+  logic         side_cfg_rvalid;
+  logic [31:0]  side_cfg_rdata;
+  logic [255:0] side_dq_before;
+  bit [1:0]     side_waiting [2][$];
+  bit [1:0]     side_handshake = '0;
+  int           side_reset_samples = 0;
+  longint       side_beats = 0;
+  longint       side_resets = 0;
+
+  mbx_slice side_slice (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .scan_in      (2'b00),
+    .scan_out     (side_scan_out),
+    .in_valid     (2'b00),
+    .in_ready     (side_in_ready),
+    .in_data      (256'd0),
+    .pop_valid    (side_pop_valid),
+    .pop_ready    (side_pop_ready),
+    .pop_queue    (side_pop_queue),
+    .dq_valid     (side_dq_valid),
+    .dq_data      (side_dq_data),
+    .cr_valid     (side_cr_valid),
+    .cr_ready     (2'b11),
+    .cr_sender    (side_cr_sender),
+    .cr_queue     (side_cr_queue),
+    .irq          (side_irq),
+    .ov_req_valid (side_ov_req_valid),
+    .ov_req_ready (1'b0),
+    .ov_req_drain (side_ov_req_drain),
+    .ov_req_queue (side_ov_req_queue),
+    .ov_req_entry (side_ov_req_entry),
+    .ov_req_slot  (side_ov_req_slot),
+    .ov_req_data  (side_ov_req_data),
+    .ov_rsp_valid (1'b0),
+    .ov_rsp_ready (side_ov_rsp_ready),
+    .ov_rsp_queue (3'd0),
+    .ov_rsp_slot  (7'd0),
+    .ov_rsp_data  (128'd0),
+    .cfg_valid    (1'b0),
+    .cfg_write    (1'b0),
+    .cfg_addr     (7'd0),
+    .cfg_wdata    (32'd0),
+    .cfg_rvalid   (side_cfg_rvalid),
+    .cfg_rdata    (side_cfg_rdata)
+  );
+
   // Clocks
 
   real    period_ns = 0.9434;
@@ -212,7 +283,13 @@ module mbx_tb;
 
   longint        flush_from [QUEUES];
   longint        flush_accept [QUEUES];
+  int            flush_waiting [QUEUES];
   int            flush_met = 0;
+  int            flush_late = 0;
+  int            pops_before_flush = 0;
+  int            pops_near_flush = 0;
+  int            near_flushed = 0;
+  int            near_empty = 0;
 
   // Reset exit tracking
 
@@ -393,6 +470,7 @@ module mbx_tb;
     if (core_reset_request && rst_n) begin
       core_reset_edge = edge_count;
       core_reset_done = 1'b0;
+      side_resets++;
     end
     if (axi_reset_request && axi_rst_n) begin
       axi_reset_edge = edge_count;
@@ -411,6 +489,14 @@ module mbx_tb;
     end
     rst_n = !core_reset_request;
     axi_rst_n = !axi_reset_request;
+
+    // Pop the next queue of each lane of the slice beside the design
+    for (int j = 0; j < 2; j++) begin
+      if (side_handshake[j]) begin
+        side_pop_queue[2*j +: 2] = side_pop_queue[2*j +: 2] + 2'd1;
+      end
+    end
+    side_handshake = '0;
 
     for (int k = 0; k < LINKS; k++) begin
       ig_valid[k] = link_busy[k];
@@ -463,6 +549,48 @@ module mbx_tb;
     end
   endfunction
 
+  // Judge the slice beside the design in every cycle, resets included. Pops in flight when rst_n
+  // falls may go unanswered, and every other pop is answered empty, in order, with its own queue.
+  function automatic void check_side_slice();
+    bit [1:0]     queue;
+    logic [127:0] word;
+
+    for (int j = 0; j < 2; j++) begin
+      word = side_dq_data[128*j +: 128];
+      if (side_dq_valid[j] === 1'b0 && word !== side_dq_before[128*j +: 128]) begin
+        fail($sformatf("dq_data of lane %0d of the slice beside the design changed from %h to %h while dq_valid is low, %0d edge(s) after rst_n fell",
+                       j, side_dq_before[128*j +: 128], word, edge_count - core_reset_edge));
+      end else if (side_dq_valid[j] === 1'b1) begin
+        side_beats++;
+        if (side_waiting[j].size() == 0) begin
+          fail($sformatf("dq_valid on lane %0d of the slice beside the design with no pop waiting", j));
+          continue;
+        end
+        queue = side_waiting[j].pop_front();
+        if (word !== {3'd0, queue, 3'b001, 120'd0}) begin
+          fail($sformatf("lane %0d of the slice beside the design answered %h to a pop of empty queue %0d", j, word, queue));
+        end
+      end else if (side_dq_valid[j] !== 1'b0) begin
+        fail($sformatf("dq_valid[%0d] of the slice beside the design is %b", j, side_dq_valid[j]));
+      end
+    end
+  endfunction
+
+  // Record the pops that the coming edge takes. Forget the waiting pops once the slice's reset has
+  // acted, which is on the second edge after rst_n falls, because the slice registers the pin first.
+  function automatic void accept_side_pops();
+    side_reset_samples = rst_n ? 0 : side_reset_samples + 1;
+    for (int j = 0; j < 2; j++) begin
+      side_handshake[j] = rst_n && side_pop_valid[j] && side_pop_ready[j] === 1'b1;
+      if (side_handshake[j]) begin
+        side_waiting[j].push_back(side_pop_queue[2*j +: 2]);
+      end
+      if (side_reset_samples >= 2) begin
+        side_waiting[j].delete();
+      end
+    end
+  endfunction
+
   function automatic void check_core_in_reset();
     if (ig_ready !== '0) begin
       fail($sformatf("ig_ready %b during core reset", ig_ready));
@@ -491,6 +619,7 @@ module mbx_tb;
     int          queue;
     int          latency;
     logic [127:0] word;
+    flush_side_t side;
 
     for (int l = 0; l < LANES; l++) begin
       if (dq_valid[l] === 1'b1) begin
@@ -513,9 +642,11 @@ module mbx_tb;
         if (latency_exact[queue] && latency != POP_LATENCY) begin
           fail($sformatf("lane %0d queue %0d answered after %0d cycles without contention", l, queue, latency));
         end
-        if (!model.check_pop(queue, word, longint'(record.edge_index), edge_count, slack_of(queue), flush_side(queue, record))) begin
+        side = flush_side(queue, record);
+        if (!model.check_pop(queue, word, longint'(record.edge_index), edge_count, slack_of(queue), side)) begin
           fail($sformatf("lane %0d queue %0d, pop at cycle %0d: %s", l, queue, record.edge_index, model.error));
         end
+        count_flush_side(side, word);
         if (model.popped != null && model.flushing[queue] && longint'(record.edge_index) > flush_from[queue]) begin
           fail($sformatf("queue %0d returned a message to a pop during its flush", queue));
         end
@@ -569,6 +700,22 @@ module mbx_tb;
       return POP_NEAR_FLUSH;
     end
     return POP_PLAIN;
+  endfunction
+
+  // Count the pops that met a FLUSH. A pop near one passes with a flushed message or an empty answer.
+  function automatic void count_flush_side(flush_side_t side, logic [127:0] word);
+    if (side == POP_BEFORE_FLUSH) begin
+      pops_before_flush++;
+    end
+    if (side != POP_NEAR_FLUSH) begin
+      return;
+    end
+    pops_near_flush++;
+    if (model.popped != null && model.popped.flushed) begin
+      near_flushed++;
+    end else if (word[DQ_EMPTY] === 1'b1) begin
+      near_empty++;
+    end
   endfunction
 
   // Expect a credit on a link by a deadline, one a cycle on each link
@@ -736,6 +883,12 @@ module mbx_tb;
         if (access.data[0] && !model.flushing[queue]) begin
           irq_loose[queue] = 1'b1;
           flush_accept[queue] = write_accept_edge;
+          flush_waiting[queue] = 0;
+          foreach (pending[queue / 4][i]) begin
+            if (pending[queue / 4][i].queue == 2'(queue % 4)) begin
+              flush_waiting[queue]++;
+            end
+          end
         end
       end
       REG_RELEASE: begin
@@ -1111,8 +1264,11 @@ module mbx_tb;
 
     if (judging) begin
       check_idle_outputs();
+      check_side_slice();
     end
     dq_data_before = dq_data;
+    side_dq_before = side_dq_data;
+    accept_side_pops();
 
     if (judging && !core_settling()) begin
       if (core_held()) begin
@@ -2949,10 +3105,13 @@ module mbx_tb;
       write_queue(target, REG_FLUSH, 32'h0000_0001);
       settle();
       answer = last_dequeue[target];
-      note($sformatf("trial %0d: the pop was answered %0d cycles after the FLUSH address and %0d after its response",
-                     trial, answer - flush_accept[target], answer - write_response_edge));
-      if (answer > write_response_edge) begin
+      note($sformatf("trial %0d: %0d pop(s) of queue %0d waited when the FLUSH write was taken, answered %0d cycles after it and %0d after its response",
+                     trial, flush_waiting[target], target, answer - flush_accept[target], answer - write_response_edge));
+      if (flush_waiting[target] != 0) begin
         flush_met++;
+      end
+      if (answer > write_response_edge) begin
+        flush_late++;
       end
     end
 
@@ -2983,7 +3142,11 @@ module mbx_tb;
     for (int trial = 0; trial < trials; trial++) begin
       flush_trial(trial);
     end
-    note($sformatf("%0d of %0d waiting pops were answered after their FLUSH response", flush_met, trials));
+    note($sformatf("%0d of %0d trials had the pop waiting when the FLUSH write was taken, %0d answered after the response",
+                   flush_met, trials, flush_late));
+    if (2 * flush_met < trials) begin
+      fail($sformatf("only %0d of %0d trials flushed a queue while its pop waited", flush_met, trials));
+    end
     contention_slack = 8;
   endtask
 
@@ -3526,9 +3689,60 @@ module mbx_tb;
     axi_issued++;
   endfunction
 
+  function automatic bit queue_on_links(int queue);
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_busy[k] && link_word[k].queue == 5'(queue)) begin
+        return 1'b1;
+      end
+      foreach (send_list[k][i]) begin
+        if (send_list[k][i].queue == 5'(queue)) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Flush a queue while pops of it are in flight and the other queues keep their traffic. The queue's
+  // own traffic stops first, so that none of its messages is still on the way to the slice when the
+  // FLUSH lands. The fullest queue at the reset limit is chosen, since such a queue never spills.
+  task automatic flush_in_traffic();
+    int  queue;
+    int  start;
+    bit  busy;
+
+    queue = -1;
+    start = $urandom_range(QUEUES - 1);
+    for (int i = 0; i < QUEUES; i++) begin
+      int q;
+      q = (start + i) % QUEUES;
+      if (model.limit_active[q] > LIMIT_RESET || model.limit_request[q] > LIMIT_RESET) begin
+        continue;
+      end
+      if (queue < 0 || model.occupancy(q) > model.occupancy(queue)) begin
+        queue = q;
+      end
+    end
+    if (queue < 0) begin
+      return;
+    end
+
+    set_traffic(~(32'd1 << queue));
+    while (queue_on_links(queue) || edge_count < last_accept[queue] + VISIBLE_AFTER + 2 * contention_slack) begin
+      tick();
+    end
+    pop(queue, $urandom_range(2, 5));
+    run_cycles($urandom_range(6));
+    note($sformatf("FLUSH of queue %0d with %0d message(s) and pops in flight", queue, model.occupancy(queue)));
+    write_queue(queue, REG_FLUSH, 32'h0000_0001);
+    wait_flush(queue, busy);
+    set_traffic('1);
+  endtask
+
   task automatic test_random();
     int queue;
     int limit;
+    int flush_at;
 
     axi_random_ready = 1'b1;
     axi_overlap = 1'b1;
@@ -3539,7 +3753,11 @@ module mbx_tb;
       pop_percent = $urandom_range(40, 100);
       pop_smart = 1'($urandom_range(1));
       note($sformatf("phase %0d: traffic %0d%%, pops %0d%%, smart %0b", phase, traffic_percent, pop_percent, pop_smart));
+      flush_at = $urandom_range(100, 500);
       for (int i = 0; i < 600; i++) begin
+        if (i == flush_at) begin
+          flush_in_traffic();
+        end
         if (axi_list.size() == 0 && $urandom_range(99) < 20) begin
           random_access();
         end
@@ -3673,6 +3891,12 @@ module mbx_tb;
     end
     $display("[%s] %0d enqueued, %0d discarded, %0d dequeued, %0d empty answers, %0d cycles",
              test_name, enqueued, discarded, dequeued, empty_answers, edge_count);
+    $display("[%s] slice beside the design: %0d answers, rst_n fell %0d time(s) after the first reset", test_name, side_beats, side_resets);
+    $display("[%s] pops that met a FLUSH: %0d before it, %0d near it (%0d with a flushed message, %0d empty)",
+             test_name, pops_before_flush, pops_near_flush, near_flushed, near_empty);
+    if (side_beats == 0) begin
+      fail("the slice beside the design answered no pop");
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -47,7 +47,11 @@ Since the RTL freeze the credit counters hold their value through a flop enable 
 clock gates (a reviewed change with a formal equivalence proof); port 1 of a slice follows port
 0 into a shared queue in the same cycle instead of losing its turn, which lifts the workload
 run's worst window from 1499 to 1534 or more on every seed (a reviewed change); one two-entry
-skid stage serves the crossbar ports and the slice's overflow requests; and the top's scan
+skid stage serves the crossbar ports and the slice's overflow requests; a pop handshaken at the
+slice before its queue's FLUSH_BUSY is set returns its message, with the flush taking what is
+left, and `cr_queue` at the top and `dq_data` at both levels keep the values that the
+specification gives while their valids are low as a core reset starts (three faults found with
+legal input at the pins, each with a bench check that failed on the frozen RTL); and the top's scan
 chains enter their slice first, fed straight from the top's scan input as in the RTL, which let
 the equiv and rtl checks match every macro input on a placed top. `make handoff` writes the
 views and pin orders of the slice and of both top revisions. Revision B's ECO stage
