@@ -105,5 +105,6 @@ sign-off's record check holds later runs.
    S30   mbx_slice S29 routes, changed nets      detailed route -83.4     -45.7      +5.0   \-       15,810  \-      S31-slice-eco-kept-routes
    S31   mbx_slice S28 routes, kept routes       global route   -115.8    -103.5     +5.0   56       \-      \-      S31-slice-eco-kept-routes
    T19   mbx_top   T17 routes, kept routes       global route   -200.7    -0.7       +2.6   0        43,351  \-      T19-top-eco
+   S33   mbx_slice 3d4b6c2, from synthesis       sign-off       -175.6    -95.8      -16.4  52       1       49,270  S33-slice-mended-rtl
    T20   mbx_top   3d4b6c2, S33 tree views       global route   -313.2    -17.8      -132.7 49       \-      42,639  T20-top-mended-rtl
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================
