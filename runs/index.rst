@@ -11,7 +11,7 @@ upright banks stepped by sites alone (S16r, S17); with banks stepped by sites an
 sign-off, whose timing figures are sign-off's own at SS (hold at FF). The top's T9 took one
 detailed pass and is its first full sign-off, with sign-off's figures at SS. S28 is the slice's
 first sign-off on the new outline, with sign-off's figures at SS (hold at FF), and T18 the top's,
-with sign-off's figures at SS; S29 is the slice's sign-off after the ECO stage in sessions. S30,
+with sign-off's figures at SS, as T22's on the mended RTL; S29 is the slice's sign-off after the ECO stage in sessions. S30,
 S31 and T19 give the ECO session's figures on the extracted routes and placement estimates, and
 S30's and T19's DRC column the markers after the first pass of the route of the changed nets,
 which ended in neither run. The detailed-route rows give the timing of their global routes, since no timing
@@ -110,4 +110,5 @@ the slice, T18 for the top), against which sign-off's record check holds later r
    S34   mbx_slice S33 routes, metal fix         sign-off       -175.6    -95.8      -16.4  \-       0       49,270  S34-slice-metal-fix
    T21   mbx_top   3d4b6c2, S34 views, detours   clock tree     -493.2    -10.0      +4.3   \-       \-      42,639  T21-top-final-views
    T21b  mbx_top   3d4b6c2, S34 final views      global route   -335.0    -36.5      -46.4  49       \-      42,639  T21-top-final-views
+   T22   mbx_top   T21b routes, six passes       sign-off       -357      -51.3      -77    \-       131     42,639  T22-top-mended-routed
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================
