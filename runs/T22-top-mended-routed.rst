@@ -65,12 +65,21 @@ Sign-off
 ``signoff run signoff/mbx_top.toml -j 5 -D build=BUILD --out OUT`` (signoff 1.6d) ran from the
 repository at commit 9ab3548 on T22's build, without ``--record``.
 
-The checks that had ended when this record was written, after 1 hour 51 minutes: lock, size,
-placement, structure, design, crossings, equiv, grid, bench, rtl, coverage, parasitics,
-corners, macros, gatesim, power, exceptions, constrained, sdc, ir and mutants pass; electrical,
-slack, lvs, clocks and routing are open on their pending rows, which still give T18's figures;
-frozen, rebuilt and antenna are not applicable. The DRC check, on 554 windows, and the checks
-after it had not ended, so the run has no verdict line here.
+The run took 3 hours 29 minutes 47 s, with its largest process at 20.9 GB
+(``/usr/bin/time``), beside the landing checks for about 20 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mbx_top (not signed off): 22 passed; failed: drc, record; open: routing, lvs,
+   slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The DRC check found no error on the 554 windows that it draws from 2,769, and failed only on
+the pending row of T18's two M6 bends, which is removed. The record check failed on T18's
+figures: setup -0.357 ns against the recorded -0.635 ns, outside its tolerance of 0.0189 ns, and
+nine figures of a full run that ``runs/signoff.csv`` does not hold; the run had no ``--record``,
+and the file keeps T18's figures. The other open checks are open on their pending rows, which
+now give T22's figures. Power at TT is 209.04 mW with each slice drawn at 39.50 mW (T18:
+208.36 mW), the wire length 1.448 m and the synthesis count 42,633 cells.
 
 .. table:: T22 against T18 (sign-off's figures)
 
@@ -78,7 +87,7 @@ after it had not ended, so the run has no verdict line here.
    Figure                             T18 (frozen RTL, S28's slice)  T22 (mended RTL, S34's slice)
    ================================== ============================== ==============================
    Routing markers / shorts           25 / 7                         131 / 14
-   DRC errors                         2 M6 bends                     not ended
+   DRC errors (windows drawn)         2 M6 bends (554)               0 (554)
    LVS                                2 shorts (VDD, VSS)            4 shorts, one joining VDD and
                                                                      VSS through net22614 and
                                                                      net22650

@@ -33,10 +33,12 @@ ps against 47.15 ps, and 242 pins exceed the slew limit at SS, the worst at the 
 split clock gates. The top of the mended RTL, placed on S34's final views (T21b), was routed in
 detail with six passes in 2 hours 11 minutes at 14 threads to 127 markers, finished without ECO
 steps with S34's slice merged, and signed off in run T22 (see the weaknesses and
-[runs/T22-top-mended-routed.rst](runs/T22-top-mended-routed.rst)): of the checks that had ended when this was
-written, placement, the grid, IR drop (1.28% and 1.52%), equivalence, the rtl check,
-crossings, the bench, coverage, mutants and gate-level simulation pass, and routing, LVS,
-slack, clocks and electrical are open; the DRC check had not ended. The
+[runs/T22-top-mended-routed.rst](runs/T22-top-mended-routed.rst)): SIGNOFF FAIL after 3 hours 30 minutes at `-j 5`,
+22 checks passed, DRC (0 errors on its 554 windows, on the pending row of T18's two) and the
+record check (setup 278 ps better than T18's recorded figure) failed, and routing, LVS, slack,
+clocks, electrical and levels open. Placement, the grid, IR drop (1.28% and 1.52%),
+equivalence, the rtl check, crossings, the bench, coverage, mutants and gate-level simulation
+pass. The
 frozen RTL's top, on S28's slice, went through runs T17 and T18. At the top, placed on
 S28's tree-stage views, the tree takes 7,301 hold cells (26,191 in T9), and the global routes
 read -296.0 ps of setup and -48.1 ps of hold with 46 overflows, and the detailed route ended
@@ -129,7 +131,7 @@ coverage and mutant figures from the landing checks.
 | Clocks, routed top (sign-off) | port-register skew at most 47.15 ps, clock-pin slew at most 60 ps at TT | clk skew 76.8 ps at SS (196 of 4,375 port registers), 60.4 ps at TT, 71.8 ps at FF; axi_clk 111.3 ps at SS; scan_clk 1.143 ns in shift mode; clock-pin slew 234.1 ps at TT at the overflow store's response registers (12 of 12,373 pins) (T22); clk skew 76.1 ps at SS (319 of 4,375 port registers), 86.2 ps at TT, 96.4 ps at FF; axi_clk 102.3 ps at SS against 94.3 ps; scan_clk 1.136 ns in shift mode against 500 ps; clock-pin slew 167.1 ps at TT at a lockup latch (10 of 12,369 pins) (T18); 177.7 ps and 332.7 ps on the old outline (T9) | T22, T18 |
 | Signal slew and load, top | at most 320 ps and the cells' own load limits | 870 pins over in slew at SS, 389 at TT, the worst 1.848 ns at the test enable of a copied overflow capture gate; 11 pins over their load, the worst 27.5 fF against 23.04 fF (T22); 893 pins over in slew at SS, 413 at TT, the worst 1.321 ns at the test enable of a copied clock gate; 13 pins over their load, the worst 102.9 fF against 92.16 fF (T18); 1,572 slew pins on the old outline (T9) | T22, T18 |
 | Static IR drop, top | at most 2.2% | 1.28% on VDD, 1.52% on VSS with each slice drawn at 39.50 mW (T22); 1.28% and 1.51% on the routed top of the new outline with the strengthened grid, each slice drawn at 39.50 mW (T18; 1.17% and 1.41% with the slices at 0 W); 2.773% and 2.783% on the old outline (T9) | T22, T18 |
-| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks passed, slack, clocks and electrical open on their pending rows (S34, whose figures the record check now holds); S33 gave SIGNOFF FAIL on its routing marker and on the record of S29's slack; SIGNOFF OPEN in S29; top on the mended RTL with routing, LVS, slack, clocks and electrical open and the other checks that had ended passing, the DRC check not ended when this was written (T22); SIGNOFF FAIL, 17 passed, routing, DRC, LVS, slack, clocks, electrical and levels open, the record check with no figures of the top (T18) | S34, T22, T18 |
+| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks passed, slack, clocks and electrical open on their pending rows (S34, whose figures the record check now holds); S33 gave SIGNOFF FAIL on its routing marker and on the record of S29's slack; SIGNOFF OPEN in S29; top on the mended RTL SIGNOFF FAIL, 22 passed, DRC failed on its pending row with 0 errors and the record on T18's figures, routing, LVS, slack, clocks, electrical and levels open (T22); SIGNOFF FAIL, 17 passed, routing, DRC, LVS, slack, clocks, electrical and levels open, the record check with no figures of the top (T18) | S34, T22, T18 |
 
 ## State
 
@@ -148,7 +150,7 @@ Open, each with its figure in [signoff/pending](signoff/pending): the slice's si
 on the routed slice of the new outline (setup, hold, port-register skew, signal slew and
 unbuffered inputs); the top's sign-off misses on its routed database of the mended RTL (run
 T22, on S34's slice): the 127 routing markers at the slices' edges, whose detailed route
-stopped after six passes, with the DRC errors and the four LVS shorts that they make, setup
+stopped after six passes, with the four LVS shorts that they make, setup
 and hold on routes that no ECO has repaired, clock skew and slew, signal slew and load, the
 slice level that no passing run of its own has judged, and the record check, whose figures of
 the top were recorded from T18 on the frozen RTL; flat timing on the final netlists; the cell
