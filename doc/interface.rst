@@ -357,7 +357,7 @@ credit competes for the credit-return link.
    Last message's ``dq_valid`` to ``irq`` low  1 (max 2)  No new message for the queue.
    ``s_axi_bvalid`` of RELEASE to ``cr_valid`` max 12     The count was not zero. The credit may
                                                           also come before ``s_axi_bvalid``.
-   AXI address handshake to response           4, 5 or 2  Counted in ``axi_clk`` cycles. The
+   AXI address handshake to response handshake 4, 5 or 2  Counted in ``axi_clk`` cycles. The
                                                (max 16)   figures are for a write, a queue
                                                           register read and an ID or IRQ_STATUS
                                                           read, with ``bready`` and ``rready``
