@@ -941,7 +941,8 @@ was found.
      - moderate
      - Say both.
      - None needed
-     - Fixed
+     - Fixed. The second statement described a fault, which the top's hold of a FLUSH write
+       now mends (see `FLUSH writes behind pops held at the top`_).
    * - 5
      - The flush choice's ready now waits for a 2-bit count, two logic levels more in front of
        the pop choice in a generic mapping (8 to 10), with 8 more loads on the lane's
@@ -952,3 +953,34 @@ was found.
      - Open: none of the 20 worst setup paths of S33's routed slice passes the new logic (the
        worst, -175.6 ps, runs from the overflow response's read index into bank 0's entry
        words), but the pop lane's own slack was not listed
+
+
+FLUSH writes behind pops held at the top
+========================================
+
+A fourth fault was found with legal input at the pins of ``mbx_top`` after the pop lanes were
+mended. A pop that the top had taken at its pins before a FLUSH write, but still held in the
+lane's pop stage when FLUSH_BUSY was set, entered the slice as a pop of the flush and was
+answered empty, its message flushed. It happens when the slice's pop input is full behind a pop
+that waits for a drained word. The mend lies in the top alone, so the slice is unchanged.
+
+.. list-table:: RTL change at the top
+   :header-rows: 1
+   :widths: 30 34 20
+
+   * - Fault
+     - Change
+     - Covered by
+   * - A pop handshaken at the pins before a FLUSH write of its queue, and held in the top's pop
+       stage when FLUSH_BUSY was set, was answered empty with its message discarded.
+     - The register bus holds a write of 1 to FLUSH in a state of its own and signals the
+       target slice's hold counter in the top. The counter takes from the queue's lane the
+       number of entries that must pass into the slice before every pop of the queue in the
+       stage has passed (2 when the spare entry holds the queue, 1 when only the head register
+       does), counts the head's passes down, and then releases the bus, which sends the write to
+       the slice. The slice's ``cfg_valid`` still comes straight from a register.
+     - ``+test=credit`` (two held trials at its end, alone as ``+test=flush_held``), which
+       failed on simulator seeds 1 to 8 on the RTL before the mend
+
+The change adds 16 flops to the top (12,129 at synthesis). A FLUSH write takes one ``axi_clk``
+cycle more than other writes, and longer while the pop stage holds pops of its queue.

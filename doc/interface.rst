@@ -366,7 +366,8 @@ credit competes for the credit-return link.
 
 The first two rows are the bounds of the requirements, and the figure in front of each bound
 is what the design is built for. Messages that spill to the overflow store are contention and
-have no latency bound. Drains of other queues are not contention for a pop: a pop of a message
+have no latency bound. A write of 1 to FLUSH takes 5 ``axi_clk`` cycles, and longer while the
+top holds pops of its queue (see `Flush`_). Drains of other queues are not contention for a pop: a pop of a message
 in a main slot, or of an empty queue, still answers in 5 cycles while the slice drains.
 
 A message is visible to a pop from the cycle after the edge that admits it. Without
@@ -411,13 +412,21 @@ overflow entries too, and they lower credit and doorbell counts and return credi
 external pops. An uncorrectable word met by a flush sets ECC_ERR and returns no credit.
 
 While FLUSH_BUSY is set, admission to the queue is held (the slice port waits and nothing is
-discarded). Every external pop of the queue that is handshaken at the slice's pop input while
+discarded). At the pins of ``mbx_top``, a pop of the queue handshaken before the FLUSH write's
+address and data handshakes returns the message that it would return without the flush,
+wherever it waits inside the block. The top holds the write until the lane's pop stage has
+passed every pop of the queue that it holds on to the slice, so the write response comes later
+whenever the pop stage holds a pop of the queue, for as long as the pops ahead of it wait (for a
+drained word, for example). A FLUSH write that meets no such pop takes one ``axi_clk`` cycle
+more than other writes. Other register accesses wait behind a held write. A pop of the queue
+handshaken between the write's handshakes and its response returns either its message or, after
+the flush, empty. Later pops follow the rule at the slice's pop input.
+
+At the pop input of ``mbx_slice``, every external pop of the queue that is handshaken while
 FLUSH_BUSY is set waits until the queue is empty and then returns empty. A pop of the queue
 handshaken there earlier, or at the edge that sets FLUSH_BUSY, returns the message that it would
 return without the flush, and the internal pops start only once every such pop has taken its
-message. A pop that the top still holds in its pop stage when FLUSH_BUSY is set is handshaken at
-the slice during the flush, so software that must keep a message pops it before it writes FLUSH
-and waits for its ``dq_valid``.
+message.
 
 FLUSH_BUSY clears at the end of the first cycle that meets all of these conditions:
 
@@ -486,7 +495,7 @@ Where requests meet
    * - A LIMIT write and admissions in flight
      - Messages that reach admission before the write lands use the old ACTIVE limit, later ones the new. Which messages in flight fall on either side is free.
    * - A FLUSH write and messages in flight
-     - Messages admitted before the write lands are flushed, except those that the queue's pops handshaken at the slice before FLUSH_BUSY is set take. Later ones wait and are admitted after the flush. Which messages in flight fall on either side is free.
+     - Messages admitted before the write lands are flushed, except those that the queue's pops take when they were handshaken at the pins of ``mbx_top`` before the write's address and data handshakes (at the pop input of ``mbx_slice``, before FLUSH_BUSY is set). A pop handshaken between those handshakes and the write response may take one too. Messages that arrive later wait and are admitted after the flush. Which messages in flight fall on either side is free.
    * - Clearing the doorbell counts and an admission to the queue in one cycle
      - The counts are not cleared in that cycle, so the new message's count survives.
    * - A doorbell decrement and increment on one level in one cycle

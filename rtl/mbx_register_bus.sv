@@ -12,6 +12,8 @@ module mbx_register_bus (
   output logic [31:0]     acknowledge_data,
   input  logic [31:0]     irq_status,
   output logic [3:0]      cfg_valid,
+  output logic [3:0]      cfg_hold,
+  input  logic            hold_clear,
   output logic            cfg_write,
   output logic [6:0]      cfg_addr,
   output logic [31:0]     cfg_wdata,
@@ -23,6 +25,7 @@ module mbx_register_bus (
 
   typedef enum logic [1:0] {
     IDLE,
+    HOLD,
     BUSY,
     DONE
   } state_t;
@@ -30,6 +33,7 @@ module mbx_register_bus (
   state_t      state;
   logic        start;
   logic        global_access;
+  logic        flush_write;
   logic [1:0]  target;
   logic        abandoned;
   logic        completion;
@@ -47,6 +51,7 @@ module mbx_register_bus (
   // exactly once whatever the clock phase.
   assign start = (state == IDLE) && request;
   assign global_access = request_address[11];
+  assign flush_write = request_write && (request_address[5:2] == 4'h5) && request_wdata[0];
   assign completion = (state == BUSY) && slice_rvalid[target];
 
   // Decode the global registers
@@ -68,8 +73,10 @@ module mbx_register_bus (
       acknowledge <= 1'b0;
       abandoned <= 1'b0;
       cfg_valid <= '0;
+      cfg_hold <= '0;
     end else begin
       cfg_valid <= '0;
+      cfg_hold <= '0;
 
       case (state)
         IDLE: begin
@@ -77,9 +84,24 @@ module mbx_register_bus (
           if (request && global_access) begin
             state <= DONE;
             acknowledge <= 1'b1;
+          end else if (request && flush_write) begin
+            state <= HOLD;
+            cfg_hold[request_address[10:9]] <= 1'b1;
           end else if (request) begin
             state <= BUSY;
             cfg_valid[request_address[10:9]] <= 1'b1;
+          end
+        end
+
+        // Pass a FLUSH write on only once the top's pop stage has handed the slice every pop of
+        // the queue that it held at the write. Those pops are owed the queue's messages.
+        HOLD: begin
+          if (!request) begin
+            abandoned <= 1'b1;
+          end
+          if (hold_clear) begin
+            state <= BUSY;
+            cfg_valid[target] <= 1'b1;
           end
         end
 

@@ -94,6 +94,8 @@ module mbx_top (
   logic [3:0][6:0]        slice_ov_rsp_slot;
   logic [3:0][127:0]      slice_ov_rsp_data;
   logic [3:0]             slice_cfg_valid;
+  logic [3:0]             slice_cfg_hold;
+  logic [3:0]             slice_hold_clear;
   logic                   slice_cfg_write;
   logic [6:0]             slice_cfg_addr;
   logic [31:0]            slice_cfg_wdata;
@@ -114,6 +116,8 @@ module mbx_top (
   logic [7:0]      lane_cr_ready;
   logic [7:0][4:0] lane_cr_sender;
   logic [7:0][1:0] lane_cr_queue;
+  logic [7:0]      lane_passing;
+  logic [7:0][1:0] lane_flush_owed;
   logic [31:0][4:0] link_cr_queue;
 
   // Synchronize the core reset
@@ -270,6 +274,11 @@ module mbx_top (
     assign slice_pop_valid[lane/2][lane%2] = head_valid;
     assign slice_pop_queue[lane/2][2*(lane%2) +: 2] = head_queue;
 
+    // Count the entries to pass on before a held FLUSH of the bus's queue
+    assign lane_passing[lane] = head_valid && slice_pop_ready[lane/2][lane%2];
+    assign lane_flush_owed[lane] = (spare_valid && spare_queue == slice_cfg_addr[5:4]) ? 2'd2 :
+                                   (head_valid && head_queue == slice_cfg_addr[5:4]) ? 2'd1 : 2'd0;
+
     always_ff @(posedge clk) begin
       if (!lane_rst_n) begin
         dq_valid[lane] <= 1'b0;
@@ -295,6 +304,36 @@ module mbx_top (
     assign slice_cr_ready[lane/2][lane%2] = lane_cr_ready[lane];
     assign lane_cr_sender[lane] = slice_cr_sender[lane/2][5*(lane%2) +: 5];
     assign lane_cr_queue[lane] = slice_cr_queue[lane/2][3*(lane%2) +: 2];
+  end
+
+  // Release a held FLUSH write once its lane has passed on the pops taken before it. The bus
+  // holds cfg_addr from the write's start, so the lane and queue stay fixed while it waits.
+  for (genvar k = 0; k < 4; k++) begin : g_slice_hold
+    logic       waiting;
+    logic [1:0] owed;
+    logic [1:0] owed_now;
+    logic [1:0] lane_owed;
+    logic       lane_pass;
+
+    assign lane_owed = lane_flush_owed[2*k + slice_cfg_addr[6]];
+    assign lane_pass = lane_passing[2*k + slice_cfg_addr[6]];
+    assign owed_now = (lane_owed != 2'd0 && lane_pass) ? lane_owed - 2'd1 : lane_owed;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        waiting <= 1'b0;
+        owed <= '0;
+      end else if (slice_cfg_hold[k]) begin
+        waiting <= 1'b1;
+        owed <= owed_now;
+      end else if (waiting && owed == 2'd0) begin
+        waiting <= 1'b0;
+      end else if (waiting && lane_pass) begin
+        owed <= owed - 2'd1;
+      end
+    end
+
+    assign slice_hold_clear[k] = waiting && (owed == 2'd0);
   end
 
   // Interrupt registers
@@ -386,6 +425,8 @@ module mbx_top (
     .acknowledge_data (bus_acknowledge_data),
     .irq_status       (irq),
     .cfg_valid        (slice_cfg_valid),
+    .cfg_hold         (slice_cfg_hold),
+    .hold_clear       (slice_hold_clear != '0),
     .cfg_write        (slice_cfg_write),
     .cfg_addr         (slice_cfg_addr),
     .cfg_wdata        (slice_cfg_wdata),

@@ -44,8 +44,9 @@ package mbx_ref_model_pkg;
   localparam int DQ_CORRECTED = 121;
   localparam int DQ_UNCORRECTABLE = 122;
 
-  // Side of a FLUSH on which a pop was handshaken at the slice. A pop before FLUSH_BUSY is set is an
-  // ordinary pop and still takes the flushed messages at the head of its queue.
+  // Side of a FLUSH on which a pop was handshaken at the pins of mbx_top. A pop before the later of
+  // the write's address and data handshakes still takes the flushed messages at the head of its
+  // queue, and one between that edge and the write response may take one or be answered empty.
   typedef enum int {
     POP_PLAIN,
     POP_BEFORE_FLUSH,
@@ -298,11 +299,12 @@ package mbx_ref_model_pkg;
         return 1'b1;
       end
 
-      // Find the message among the oldest of each link
+      // Find the message among the oldest of each link. A pop that meets a flush takes only what the
+      // flush found, since the messages held at the port are kept for the pops after the flush.
       found = -1;
       foreach (contents[queue][i]) begin
         entry = contents[queue][i];
-        if ((entry.flushed && !take_flushed) || seen_link[entry.link]) begin
+        if (entry.flushed != take_flushed || seen_link[entry.link]) begin
           continue;
         end
         seen_link[entry.link] = 1'b1;
@@ -418,7 +420,8 @@ package mbx_ref_model_pkg;
       return 1'b1;
     endfunction
 
-    // Start a flush of every message the queue holds now. Pops handshaken before the flush can still
+    // Start a flush of every message the queue holds now, at the later of the write's address and data
+    // handshakes. Pops handshaken at the pins before that edge, or up to the write response, can still
     // take these entries. Each entry's credit is owed once, whether a pop or the flush takes it.
     function void flush(int queue);
       flushing[queue] = 1'b1;

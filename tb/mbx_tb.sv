@@ -244,7 +244,6 @@ module mbx_tb;
   typedef struct packed {
     logic [1:0]  queue;
     logic [63:0] edge_index;
-    logic [63:0] slice_by;
   } pop_record_t;
 
   bit [1:0]      pop_list [LANES][$];
@@ -284,12 +283,25 @@ module mbx_tb;
   longint        flush_from [QUEUES];
   longint        flush_accept [QUEUES];
   int            flush_waiting [QUEUES];
+  int            flush_found [QUEUES];
+  logic          flush_pop_ready [QUEUES];
   int            flush_met = 0;
   int            flush_late = 0;
   int            pops_before_flush = 0;
+  int            before_empty = 0;
   int            pops_near_flush = 0;
   int            near_flushed = 0;
   int            near_empty = 0;
+
+  // Answers of one watched lane
+  typedef struct packed {
+    logic [63:0] handshake;
+    logic [63:0] answer;
+    logic        empty;
+  } answer_record_t;
+
+  int             watch_lane = -1;
+  answer_record_t watch_log [$];
 
   // Reset exit tracking
 
@@ -328,6 +340,7 @@ module mbx_tb;
 
   bit        write_active = 1'b0;
   axi_access_t   write_access;
+  bit        write_meets_pops;
   bit        aw_done;
   bit        w_done;
   bit        write_applied;
@@ -647,6 +660,9 @@ module mbx_tb;
           fail($sformatf("lane %0d queue %0d, pop at cycle %0d: %s", l, queue, record.edge_index, model.error));
         end
         count_flush_side(side, word);
+        if (l == watch_lane) begin
+          watch_log.push_back('{handshake: record.edge_index, answer: 64'(edge_count), empty: word[DQ_EMPTY]});
+        end
         if (model.popped != null && model.flushing[queue] && longint'(record.edge_index) > flush_from[queue]) begin
           fail($sformatf("queue %0d returned a message to a pop during its flush", queue));
         end
@@ -675,25 +691,17 @@ module mbx_tb;
         fail($sformatf("pop on lane %0d at cycle %0d never answered", l, pending[l][0].edge_index));
         void'(pending[l].pop_front());
       end
-
-      // Date the slice handshake of the first two waiting pops. With at most one pop ahead of it, a
-      // pop passes the top's head and spare entries into the two-entry slice pop input within two edges.
-      for (int i = 0; i < 2 && i < pending[l].size(); i++) begin
-        if (pending[l][i].slice_by == '1) begin
-          pending[l][i].slice_by = 64'(edge_count + 2);
-        end
-      end
     end
   endfunction
 
-  // Place a pop against a FLUSH of its queue. A pop surely in the slice before the write was taken
-  // at the pins is ordinary, one taken at the pins after the write response meets FLUSH_BUSY, and
-  // one in between may meet either.
+  // Place a pop against a FLUSH of its queue by the pin handshakes. A pop handshaken before the later
+  // of the write's address and data handshakes is ordinary wherever it waits in the block, one
+  // handshaken after the write response meets FLUSH_BUSY, and one in between may meet either.
   function automatic flush_side_t flush_side(int queue, pop_record_t record);
     if (!model.flushing[queue]) begin
       return POP_PLAIN;
     end
-    if (record.slice_by != '1 && longint'(record.slice_by) + 1 < flush_accept[queue]) begin
+    if (longint'(record.edge_index) < flush_accept[queue]) begin
       return POP_BEFORE_FLUSH;
     end
     if (longint'(record.edge_index) <= flush_from[queue]) begin
@@ -706,6 +714,7 @@ module mbx_tb;
   function automatic void count_flush_side(flush_side_t side, logic [127:0] word);
     if (side == POP_BEFORE_FLUSH) begin
       pops_before_flush++;
+      before_empty += int'(word[DQ_EMPTY] === 1'b1);
     end
     if (side != POP_NEAR_FLUSH) begin
       return;
@@ -827,12 +836,14 @@ module mbx_tb;
       end
       record.queue = lane_queue[l];
       record.edge_index = 64'(edge_count + 1);
-      record.slice_by = '1;
       if (trace) begin
         $display("trace %0d: lane %0d pops queue %0d", edge_count + 1, l, 4 * l + lane_queue[l]);
       end
       pending[l].push_back(record);
       lane_handshakes[l]++;
+      if (write_starts_flush() && write_applied && write_access.address[10:6] == 5'(4 * l + lane_queue[l])) begin
+        write_meets_pops = 1'b1;
+      end
     end
   endfunction
 
@@ -871,6 +882,38 @@ module mbx_tb;
 
   // AXI master, stepped before every rising edge of axi_clk
 
+  function automatic int pops_in_flight(int queue);
+    int count;
+    count = 0;
+    foreach (pending[queue / 4][i]) begin
+      if (pending[queue / 4][i].queue == 2'(queue % 4)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit write_starts_flush();
+    return write_active && !write_access.address[11] && {write_access.address[5:2], 2'b00} == REG_FLUSH
+           && write_access.data[0] && write_access.strobe == 4'hF;
+  endfunction
+
+  // Edge from which the open write is timed. A FLUSH waits in the top while pops of its queue that
+  // were handshaken before it are still in the top's pop stage, and those can wait for drained words
+  // for hundreds of cycles. Such a write is therefore not timed while any pop of its queue is in
+  // flight, and is timed from the last answer of its queue after that.
+  function automatic longint write_timed_from(longint start);
+    int queue;
+    queue = write_access.address[10:6];
+    if (!write_meets_pops) begin
+      return start;
+    end
+    if (pops_in_flight(queue) != 0) begin
+      return edge_count;
+    end
+    return later(start, last_dequeue[queue]);
+  endfunction
+
   function automatic void apply_write(axi_access_t access);
     int queue;
     queue = access.address[10:6];
@@ -880,15 +923,13 @@ module mbx_tb;
     end
     case ({access.address[5:2], 2'b00})
       REG_FLUSH: begin
+        write_meets_pops = access.data[0] && pops_in_flight(queue) != 0;
         if (access.data[0] && !model.flushing[queue]) begin
           irq_loose[queue] = 1'b1;
           flush_accept[queue] = write_accept_edge;
-          flush_waiting[queue] = 0;
-          foreach (pending[queue / 4][i]) begin
-            if (pending[queue / 4][i].queue == 2'(queue % 4)) begin
-              flush_waiting[queue]++;
-            end
-          end
+          flush_waiting[queue] = pops_in_flight(queue);
+          flush_found[queue] = int'(model.occupancy(queue));
+          flush_pop_ready[queue] = pop_ready[queue / 4];
         end
       end
       REG_RELEASE: begin
@@ -957,6 +998,7 @@ module mbx_tb;
         void'(axi_list.pop_front());
         write_access = access;
         write_active = 1'b1;
+        write_meets_pops = 1'b0;
         aw_done = 1'b0;
         w_done = 1'b0;
         write_applied = 1'b0;
@@ -1104,8 +1146,9 @@ module mbx_tb;
 
     // Bound the response time
     if (judging && rst_n && s_axi_bvalid === 1'b1 && !bvalid_waiting && write_active && write_applied && !write_hit_by_reset
-        && edge_count - write_accept_edge > AXI_RESPONSE_BOUND) begin
-      fail($sformatf("write response %0d cycles after the address", edge_count - write_accept_edge));
+        && edge_count - write_timed_from(write_accept_edge) > AXI_RESPONSE_BOUND) begin
+      fail($sformatf("write response %0d cycles after the address%s", edge_count - write_accept_edge,
+                     write_meets_pops ? $sformatf(" and %0d after the last answer of its queue", edge_count - write_timed_from(write_accept_edge)) : ""));
     end
     if (judging && rst_n && s_axi_rvalid === 1'b1 && !rvalid_waiting && read_active && ar_done && !read_hit_by_reset
         && edge_count - read_address_edge > AXI_RESPONSE_BOUND) begin
@@ -1188,7 +1231,7 @@ module mbx_tb;
     axi_rready = read_active && (!axi_random_ready || $urandom_range(2) != 0);
 
     // Time out a silent slave
-    if (write_active && edge_count - write_start > AXI_TIMEOUT) begin
+    if (write_active && edge_count - write_timed_from(write_start) > AXI_TIMEOUT) begin
       fail($sformatf("write to %03h never completed", write_access.address));
       drop_axi();
     end
@@ -3150,6 +3193,182 @@ module mbx_tb;
     contention_slack = 8;
   endtask
 
+  // Pops held in the top's pop stage at a flush
+
+  // Every queue of a slice is filled into its overflow entries, and the other seven are popped so that
+  // drains are due for all eight. The slice drains them in turn, so the target queue gets a drained
+  // word about every 32 cycles. The target is popped singly until one pop waits for its drained word,
+  // and then back to back: the first joins the waiting pop in the slice's two-entry pop input, and the
+  // top keeps the later ones in its head register and spare entry. FLUSH of the target is offered 8 to
+  // 47 cycles after the third of these handshakes. Even trials pop three times, and odd trials four,
+  // which keeps a pop in the top's stage for another turn of the drains. Every pop handshaken before
+  // the write's address and data handshakes must get its message.
+  task automatic held_trial(int trial, inout int reached);
+    int     slice;
+    int     target;
+    int     lane;
+    int     group [$];
+    int     in_flight;
+    int     unstarted;
+    int     held;
+    int     owed;
+    int     messages;
+    int     empties;
+    int     empty_start;
+    int     delay;
+    int     burst;
+    bit     waiting;
+    bit     busy;
+    longint first;
+    longint last;
+    longint offered;
+    longint accept;
+    longint response;
+    string  edges;
+
+    slice = trial % 4;
+    target = 8 * slice + (5 * trial + 4) % 8;
+    lane = target / 4;
+    burst = 3 + trial % 2;
+    for (int i = 0; i < 8; i++) begin
+      group.push_back(8 * slice + i);
+    end
+
+    // Fill the slice into its overflow entries
+    note($sformatf("held trial %0d: fill slice %0d, target queue %0d on lane %0d, %0d pops back to back", trial, slice, target, lane, burst));
+    foreach (group[i]) begin
+      set_limit(group[i], 15);
+    end
+    fill_together(group, MAIN_SLOTS + OVERFLOW_ENTRIES, 5 * trial + 1);
+    settle(300);
+    foreach (group[i]) begin
+      expect_occupancy(group[i], int'(model.occupancy(group[i])));
+      model.mark_stored(group[i], edge_count);
+    end
+
+    // Pop 16 of every other queue so that their drains are due, then 120 of the target back to back
+    foreach (group[i]) begin
+      if (group[i] != target) begin
+        pop(group[i], OVERFLOW_ENTRIES);
+      end
+    end
+    pop(target, 120);
+    settle();
+
+    // Pop singly, each after the answer of the one before, until a pop has no answer 9 cycles after
+    // its handshake
+    waiting = 1'b0;
+    for (int i = 0; i < 24 && !waiting; i++) begin
+      pop(target);
+      wait_handshakes(lane);
+      first = longint'(pending[lane][0].edge_index);
+      while (pending[lane].size() != 0 && edge_count < first + 9) begin
+        tick();
+      end
+      waiting = pending[lane].size() != 0;
+    end
+
+    // Pop again back to back, log every answer of the lane, and offer FLUSH with its address and data
+    // together
+    watch_log.delete();
+    watch_lane = lane;
+    empty_start = before_empty;
+    offered = 0;
+    if (waiting) begin
+      pop(target, burst);
+      while (pop_list[lane].size() + int'(lane_busy[lane]) > burst - 3) begin
+        tick();
+      end
+      last = edge_count + 1;
+      delay = $urandom_range(8, 47);
+      while (edge_count < last + delay) begin
+        tick();
+      end
+      edges = "";
+      foreach (pending[lane][i]) begin
+        edges = {edges, $sformatf(" %0d", pending[lane][i].edge_index)};
+      end
+      offered = edge_count + 1;
+      post_write(queue_address(target, REG_FLUSH), 32'h0000_0001);
+      wait_axi();
+      accept = flush_accept[target];
+      response = write_response_edge;
+      settle();
+    end else begin
+      note($sformatf("held trial %0d: no pop of queue %0d waited for a drained word", trial, target));
+    end
+    watch_lane = -1;
+
+    // Place the pops in flight at the write. A pop starts its bank read 3 edges before its answer at the
+    // pins and leaves the slice's two-entry pop input then, so the pops that had not started by the
+    // write's edge fill that input first and the rest of them are in the top's pop stage.
+    if (offered != 0) begin
+      in_flight = 0;
+      unstarted = 0;
+      messages = 0;
+      empties = 0;
+      foreach (watch_log[i]) begin
+        if (longint'(watch_log[i].handshake) < accept && longint'(watch_log[i].answer) >= accept) begin
+          in_flight++;
+          unstarted += int'(longint'(watch_log[i].answer) - 3 > accept);
+          if (watch_log[i].empty) begin
+            empties++;
+          end else begin
+            messages++;
+          end
+        end
+      end
+      held = (unstarted > 2) ? unstarted - 2 : 0;
+      owed = (in_flight < flush_found[target]) ? in_flight : flush_found[target];
+      note($sformatf("held trial %0d: pops of queue %0d unanswered when FLUSH was offered at %0d were handshaken at%s; the write was taken at %0d, response at %0d",
+                     trial, target, offered, edges, accept, response));
+      note($sformatf("held trial %0d: %0d pop(s) in flight at the write, %0d held in the top's pop stage, pop_ready %b; %0d answered with a message, %0d empty, %0d message(s) found by the flush",
+                     trial, in_flight, held, flush_pop_ready[target], messages, empties, flush_found[target]));
+      if (held != 0) begin
+        reached++;
+      end
+      if (messages < owed) begin
+        fail($sformatf("held trial %0d: %0d of %0d pop(s) of queue %0d handshaken before its FLUSH write got no message (%0d empty answers)",
+                       trial, owed - messages, owed, target, before_empty - empty_start));
+      end
+    end
+
+    // Flush what is left
+    foreach (group[i]) begin
+      if (model.occupancy(group[i]) != 0 && !model.flushing[group[i]]) begin
+        write_queue(group[i], REG_FLUSH, 32'h0000_0001);
+      end
+    end
+    foreach (group[i]) begin
+      if (model.flushing[group[i]]) begin
+        wait_flush(group[i], busy);
+      end
+    end
+    wait_credits();
+    foreach (group[i]) begin
+      expect_queue(group[i], REG_STATUS);
+      set_limit(group[i], LIMIT_RESET);
+    end
+  endtask
+
+  task automatic test_flush_held(int trials);
+    int reached;
+    reached = 0;
+    void'($value$plusargs("held_trials=%d", trials));
+    contention_slack = 400;
+    note($sformatf("%0d trials of a FLUSH against pops held in the top's pop stage", trials));
+    for (int trial = 0; trial < trials; trial++) begin
+      held_trial(trial, reached);
+    end
+    note($sformatf("%0d of %0d held trials had pops in the top's pop stage when the FLUSH write was taken", reached, trials));
+    // Require half of the trials to reach the case. The drain timing leaves about one even trial in
+    // four without a held pop, while the odd trials keep one for a whole turn of the drains.
+    if (reached == 0 || 2 * reached < trials) begin
+      fail($sformatf("only %0d of %0d held trials had pops in the top's pop stage at the FLUSH write", reached, trials));
+    end
+    contention_slack = 8;
+  endtask
+
   // Doorbell
 
   task automatic test_doorbell();
@@ -3863,8 +4082,10 @@ module mbx_tb;
       "credit": begin
         test_credit();
         test_flush_pending();
+        test_flush_held(2);
       end
       "flush_pending": test_flush_pending();
+      "flush_held":    test_flush_held(4);
       "doorbell":   test_doorbell();
       "registers":  test_registers();
       "reset_core": test_reset_core();
@@ -3892,8 +4113,8 @@ module mbx_tb;
     $display("[%s] %0d enqueued, %0d discarded, %0d dequeued, %0d empty answers, %0d cycles",
              test_name, enqueued, discarded, dequeued, empty_answers, edge_count);
     $display("[%s] slice beside the design: %0d answers, rst_n fell %0d time(s) after the first reset", test_name, side_beats, side_resets);
-    $display("[%s] pops that met a FLUSH: %0d before it, %0d near it (%0d with a flushed message, %0d empty)",
-             test_name, pops_before_flush, pops_near_flush, near_flushed, near_empty);
+    $display("[%s] pops that met a FLUSH: %0d before it (%0d empty), %0d near it (%0d with a flushed message, %0d empty)",
+             test_name, pops_before_flush, before_empty, pops_near_flush, near_flushed, near_empty);
     if (side_beats == 0) begin
       fail("the slice beside the design answered no pop");
     end

@@ -60,10 +60,13 @@ clock gates (a reviewed change with a formal equivalence proof); port 1 of a sli
 0 into a shared queue in the same cycle instead of losing its turn, which lifts the workload
 run's worst window from 1499 to 1534 or more on every seed (a reviewed change); one two-entry
 skid stage serves the crossbar ports and the slice's overflow requests; a pop handshaken at the
-slice before its queue's FLUSH_BUSY is set returns its message, with the flush taking what is
-left, and `cr_queue` at the top and `dq_data` at both levels keep the values that the
-specification gives while their valids are low as a core reset starts (three faults found with
-legal input at the pins, each with a bench check that failed on the frozen RTL); and the top's scan
+pins before its queue's FLUSH write returns its message, wherever it waits in the block, with
+the flush taking what is left (the slice serves the pops in its pop input first, and the top
+holds the FLUSH write until its pop stage has passed such pops on to the slice), and `cr_queue`
+at the top and `dq_data` at both levels keep the values that the specification gives while
+their valids are low as a core reset starts (four faults found with legal input at the pins,
+each with a bench check that failed on the RTL before its mend; the hold of a FLUSH write at
+the top came after run T22, whose routed top lacks it, and no layout of the top has it yet); and the top's scan
 chains enter their slice first, fed straight from the top's scan input as in the RTL, which let
 the equiv and rtl checks match every macro input on a placed top. `make handoff` writes the
 views and pin orders of the slice and of both top revisions. Revision B's ECO stage
@@ -190,9 +193,20 @@ are in [doc/design_review.rst](doc/design_review.rst).
   constraints hold scan_en at 0 by case analysis (not tested). 46 ports (cfg_addr and others)
   meet logic with no buffer.
 - The bench watches the slices' own `dq_data` only on a copy of the slice beside the design,
-  which answers empty pops alone, since it may not reach inside the design. Pops that the bench
-  cannot place before or after a FLUSH pass with a flushed message or an empty answer alike,
-  and are only counted.
+  which answers empty pops alone, since it may not reach inside the design. Pops handshaken
+  between a FLUSH write's address and data handshakes and its response pass with a flushed
+  message or an empty answer alike, and are only counted. The reference model cannot place a
+  message admitted to a queue in that window, which the top's hold on a FLUSH write stretches
+  to tens of cycles (72 at most in the held trials), so every bench case stops traffic to a
+  queue before it flushes it.
+- The held trials of `+test=credit` judge from the pins alone that pops were in the top's pop
+  stage at the FLUSH write, on the planned pipeline (a pop's bank read starts 3 edges before
+  its answer, behind a two-entry pop input in the slice). Over `+test=flush_held` on
+  simulator seeds 1 to 20 and `+test=credit` on seeds 1 to 8, a trial that pops three times
+  back to back reached the case in 24 of 56 trials and one that pops four times in 56 of 56.
+  The test fails when fewer than half of its trials reach it.
+- A FLUSH write that the top holds for pops of its queue keeps the register bus busy, so every
+  other AXI access waits behind it for as long as those pops wait for drained words.
 - The top of the mended RTL was routed in detail with the router's end iteration at 5 (T22):
   six passes in 7,812 s at 14 threads left 127 markers, where T17's full route on the frozen RTL
   left 25 after 9,256 s. The first two passes took 103 of the 130 minutes (47.8 and 55.4; T17's
