@@ -3051,6 +3051,27 @@ module mbx_tb;
     end
   endtask
 
+  // Flush what is left of a slice's queues and restore their limits
+  task automatic flush_rest(int group [$]);
+    bit busy;
+
+    foreach (group[i]) begin
+      if (model.occupancy(group[i]) != 0 && !model.flushing[group[i]]) begin
+        write_queue(group[i], REG_FLUSH, 32'h0000_0001);
+      end
+    end
+    foreach (group[i]) begin
+      if (model.flushing[group[i]]) begin
+        wait_flush(group[i], busy);
+      end
+    end
+    wait_credits();
+    foreach (group[i]) begin
+      expect_queue(group[i], REG_STATUS);
+      set_limit(group[i], LIMIT_RESET);
+    end
+  endtask
+
   // Local queue 7 of a slice is popped singly behind about a hundred due drains of the slice's other
   // queues. Once one pop has waited for a drained word, the next pop waits for a whole turn of the
   // drains. In an even trial FLUSH of queue 7 lands when that pop has no answer 9 cycles after its
@@ -3063,7 +3084,6 @@ module mbx_tb;
     int     lane;
     int     waits;
     int     group [$];
-    bit     busy;
     longint handshake;
     longint answer;
 
@@ -3158,22 +3178,7 @@ module mbx_tb;
       end
     end
 
-    // Flush what is left
-    foreach (group[i]) begin
-      if (model.occupancy(group[i]) != 0 && !model.flushing[group[i]]) begin
-        write_queue(group[i], REG_FLUSH, 32'h0000_0001);
-      end
-    end
-    foreach (group[i]) begin
-      if (model.flushing[group[i]]) begin
-        wait_flush(group[i], busy);
-      end
-    end
-    wait_credits();
-    foreach (group[i]) begin
-      expect_queue(group[i], REG_STATUS);
-      set_limit(group[i], LIMIT_RESET);
-    end
+    flush_rest(group);
   endtask
 
   task automatic test_flush_pending();
@@ -3218,7 +3223,6 @@ module mbx_tb;
     int     delay;
     int     burst;
     bit     waiting;
-    bit     busy;
     longint first;
     longint last;
     longint offered;
@@ -3333,22 +3337,7 @@ module mbx_tb;
       end
     end
 
-    // Flush what is left
-    foreach (group[i]) begin
-      if (model.occupancy(group[i]) != 0 && !model.flushing[group[i]]) begin
-        write_queue(group[i], REG_FLUSH, 32'h0000_0001);
-      end
-    end
-    foreach (group[i]) begin
-      if (model.flushing[group[i]]) begin
-        wait_flush(group[i], busy);
-      end
-    end
-    wait_credits();
-    foreach (group[i]) begin
-      expect_queue(group[i], REG_STATUS);
-      set_limit(group[i], LIMIT_RESET);
-    end
+    flush_rest(group);
   endtask
 
   task automatic test_flush_held(int trials);
