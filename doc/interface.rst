@@ -366,9 +366,12 @@ credit competes for the credit-return link.
 
 The first two rows are the bounds of the requirements, and the figure in front of each bound
 is what the design is built for. Messages that spill to the overflow store are contention and
-have no latency bound. A write of 1 to FLUSH takes 5 ``axi_clk`` cycles, and longer while the
-top holds pops of its queue (see `Flush`_). Drains of other queues are not contention for a pop: a pop of a message
+have no latency bound. Drains of other queues are not contention for a pop: a pop of a message
 in a main slot, or of an empty queue, still answers in 5 cycles while the slice drains.
+
+A write of 1 to FLUSH takes 5 ``axi_clk`` cycles. While the top holds it for pops of its queue
+that wait in the pop stage (see `Flush`_), the write meets contention and the AXI row's bound
+of 16 does not apply to it. Register accesses behind it wait for their address handshake.
 
 A message is visible to a pop from the cycle after the edge that admits it. Without
 contention, a pop of an empty queue whose handshake comes at least 4 cycles after the message's
@@ -416,9 +419,10 @@ discarded). At the pins of ``mbx_top``, a pop of the queue handshaken before the
 address and data handshakes returns the message that it would return without the flush,
 wherever it waits inside the block. The top holds the write until the lane's pop stage has
 passed every pop of the queue that it holds on to the slice, so the write response comes later
-whenever the pop stage holds a pop of the queue, for as long as the pops ahead of it wait (for a
-drained word, for example). A FLUSH write that meets no such pop takes one ``axi_clk`` cycle
-more than other writes. Other register accesses wait behind a held write. A pop of the queue
+while the pop stage holds a pop of the queue that cannot pass at once, for as long as the pops
+ahead of it wait (for a drained word, for example). A FLUSH write that meets no such pop takes
+one ``axi_clk`` cycle more than other writes. Other register accesses wait behind a held write,
+and an AXI reset drops it (see `Resets`_). A pop of the queue
 handshaken between the write's handshakes and its response returns either its message or, after
 the flush, empty. Later pops follow the rule at the slice's pop input.
 
@@ -537,9 +541,11 @@ they may end in either order.
                  data arrive on opposite sides of the reset has no effect.
    ``axi_rst_n`` Resets the AXI domain. The slave issues no response and holds every ready low. A
                  register access that the core side has already taken still finishes in the slice
-                 (a write takes effect), and one that it has not taken never reaches the slice. No
-                 register access takes place after the reset ends that the master did not issue
-                 after it. Message traffic, pops, credits and interrupts carry on untouched.
+                 (a write takes effect), and one that it has not taken never reaches the slice. A
+                 FLUSH write that the top still holds for pops of its queue (see `Flush`_) is
+                 dropped. No register access takes place after the reset ends that the master did
+                 not issue after it. Message traffic, pops, credits and interrupts carry on
+                 untouched.
    ============= ===================================================================================
 
 .. table:: Minimum reset lengths

@@ -28,6 +28,7 @@ module mbx_axi_slave (
   output logic        request_write,
   output logic [11:2] request_address,
   output logic [31:0] request_wdata,
+  output logic        request_flush,
   input  logic        acknowledge,
   input  logic [31:0] acknowledge_data
 );
@@ -39,6 +40,8 @@ module mbx_axi_slave (
     REQUEST,
     RESPOND
   } state_t;
+
+  localparam logic [3:0] FLUSH = 4'h5;
 
   state_t      state;
   state_t      state_next;
@@ -66,6 +69,7 @@ module mbx_axi_slave (
   logic        awready;
   logic        wready;
   logic        arready;
+  logic        flush_address;
 
   assign address_fire = s_axi_awvalid && s_axi_awready;
   assign data_fire = s_axi_wvalid && s_axi_wready;
@@ -172,12 +176,15 @@ module mbx_axi_slave (
     end
   end
 
-  // Capture the address and the strobe check
+  // Capture the address and the strobe check. Decode a queue's FLUSH register here, so that the
+  // register bus sees it as a register bit on the crossing into the core domain.
   always_ff @(posedge clk) begin
     if (read_fire) begin
       request_address <= s_axi_araddr[11:2];
+      flush_address <= 1'b0;
     end else if (address_fire) begin
       request_address <= s_axi_awaddr[11:2];
+      flush_address <= !s_axi_awaddr[11] && (s_axi_awaddr[5:2] == FLUSH);
     end
     full_strobe <= full_strobe_next;
   end
@@ -212,6 +219,7 @@ module mbx_axi_slave (
 
   assign request = (state == REQUEST);
   assign request_write = !read_access;
+  assign request_flush = !read_access && flush_address && request_wdata[0];
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 

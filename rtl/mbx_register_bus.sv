@@ -8,12 +8,13 @@ module mbx_register_bus (
   input  logic            request_write,
   input  logic [11:2]     request_address,
   input  logic [31:0]     request_wdata,
+  input  logic            request_flush,
   output logic            acknowledge,
   output logic [31:0]     acknowledge_data,
   input  logic [31:0]     irq_status,
   output logic [3:0]      cfg_valid,
   output logic [3:0]      cfg_hold,
-  input  logic            hold_clear,
+  input  logic [3:0]      hold_clear,
   output logic            cfg_write,
   output logic [6:0]      cfg_addr,
   output logic [31:0]     cfg_wdata,
@@ -33,7 +34,6 @@ module mbx_register_bus (
   state_t      state;
   logic        start;
   logic        global_access;
-  logic        flush_write;
   logic [1:0]  target;
   logic        abandoned;
   logic        completion;
@@ -51,7 +51,6 @@ module mbx_register_bus (
   // exactly once whatever the clock phase.
   assign start = (state == IDLE) && request;
   assign global_access = request_address[11];
-  assign flush_write = request_write && (request_address[5:2] == 4'h5) && request_wdata[0];
   assign completion = (state == BUSY) && slice_rvalid[target];
 
   // Decode the global registers
@@ -84,7 +83,7 @@ module mbx_register_bus (
           if (request && global_access) begin
             state <= DONE;
             acknowledge <= 1'b1;
-          end else if (request && flush_write) begin
+          end else if (request && request_flush) begin
             state <= HOLD;
             cfg_hold[request_address[10:9]] <= 1'b1;
           end else if (request) begin
@@ -94,12 +93,12 @@ module mbx_register_bus (
         end
 
         // Pass a FLUSH write on only once the top's pop stage has handed the slice every pop of
-        // the queue that it held at the write. Those pops are owed the queue's messages.
+        // the queue that it held at the write. Those pops are owed the queue's messages. An AXI
+        // reset drops the write, since it must not reach the slice after the reset ends.
         HOLD: begin
           if (!request) begin
-            abandoned <= 1'b1;
-          end
-          if (hold_clear) begin
+            state <= IDLE;
+          end else if (hold_clear[target]) begin
             state <= BUSY;
             cfg_valid[target] <= 1'b1;
           end

@@ -108,6 +108,7 @@ module mbx_top (
   logic        bus_request_write;
   logic [11:2] bus_request_address;
   logic [31:0] bus_request_wdata;
+  logic        bus_request_flush;
   logic        bus_acknowledge;
   logic [31:0] bus_acknowledge_data;
 
@@ -116,9 +117,11 @@ module mbx_top (
   logic [7:0]      lane_cr_ready;
   logic [7:0][4:0] lane_cr_sender;
   logic [7:0][1:0] lane_cr_queue;
+  logic [31:0][4:0] link_cr_queue;
+
+  // Pop stages seen by the FLUSH hold
   logic [7:0]      lane_passing;
   logic [7:0][1:0] lane_flush_owed;
-  logic [31:0][4:0] link_cr_queue;
 
   // Synchronize the core reset
   mbx_sync #(
@@ -408,6 +411,7 @@ module mbx_top (
     .request_write    (bus_request_write),
     .request_address  (bus_request_address),
     .request_wdata    (bus_request_wdata),
+    .request_flush    (bus_request_flush),
     .acknowledge      (bus_acknowledge),
     .acknowledge_data (bus_acknowledge_data)
   );
@@ -421,12 +425,13 @@ module mbx_top (
     .request_write    (bus_request_write),
     .request_address  (bus_request_address),
     .request_wdata    (bus_request_wdata),
+    .request_flush    (bus_request_flush),
     .acknowledge      (bus_acknowledge),
     .acknowledge_data (bus_acknowledge_data),
     .irq_status       (irq),
     .cfg_valid        (slice_cfg_valid),
     .cfg_hold         (slice_cfg_hold),
-    .hold_clear       (slice_hold_clear != '0),
+    .hold_clear       (slice_hold_clear),
     .cfg_write        (slice_cfg_write),
     .cfg_addr         (slice_cfg_addr),
     .cfg_wdata        (slice_cfg_wdata),
