@@ -973,14 +973,96 @@ that waits for a drained word. The mend lies in the top alone, so the slice is u
      - Covered by
    * - A pop handshaken at the pins before a FLUSH write of its queue, and held in the top's pop
        stage when FLUSH_BUSY was set, was answered empty with its message discarded.
-     - The register bus holds a write of 1 to FLUSH in a state of its own and signals the
-       target slice's hold counter in the top. The counter takes from the queue's lane the
-       number of entries that must pass into the slice before every pop of the queue in the
-       stage has passed (2 when the spare entry holds the queue, 1 when only the head register
-       does), counts the head's passes down, and then releases the bus, which sends the write to
-       the slice. The slice's ``cfg_valid`` still comes straight from a register.
+     - The AXI slave decodes the FLUSH register at the address handshake. The register bus
+       holds a write of 1 to FLUSH in a state of its own and signals the target slice's hold
+       counter in the top. The counter takes from the queue's lane the number of entries that
+       must pass into the slice before every pop of the queue in the stage has passed (2 when
+       the spare entry holds the queue, 1 when only the head register does), counts the head's
+       passes down, and then releases the bus, which sends the write to the slice. An AXI reset
+       drops a held write. The slice's ``cfg_valid`` still comes straight from a register.
      - ``+test=credit`` (two held trials at its end, alone as ``+test=flush_held``), which
        failed on simulator seeds 1 to 8 on the RTL before the mend
 
-The change adds 16 flops to the top (12,129 at synthesis). A FLUSH write takes one ``axi_clk``
+The change adds 17 flops to the top (12,130 at synthesis, 42,877 cells). A FLUSH write takes one ``axi_clk``
 cycle more than other writes, and longer while the pop stage holds pops of its queue.
+
+The change went to a reviewer of its own, with the requirements, the plan, the specification
+and the change, in the form before the AXI slave's decode and the drop on an AXI reset. The
+reviewer ran the bench and coverage, a probe bench of its own that judges every pop by its pin
+handshake, with eight placements of the pops, a core and an AXI reset while a write is held, and
+a sweep of the write's offset over 64 trials on two seeds, and eight hand mutants of the hold
+logic, and compared logic depth in a Yosys and ABC mapping with OpenSTA, without wires. It ran
+no placement. The mended RTL passed every probe run, and the RTL before the mend failed them.
+An ordinary write took 8 ``clk`` cycles from its address handshake to its response, a FLUSH
+write that met no held pop 10, and held FLUSH writes 10 to 46.
+
+.. list-table:: Findings on the FLUSH hold
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - An AXI reset while a FLUSH write is held let the write reach the slice 2 to 31 cycles
+       after the reset ended, where the Resets section allows no access that the master did not
+       issue after the reset.
+     - moderate
+     - Drop a held write when the request falls, release the bus only by the target slice's
+       counter, and keep a counter's clear low in the cycle in which a new hold loads it, so that
+       a count left running by a dropped write cannot release a later one. State the drop in the
+       Resets section.
+     - ``+test=reset_axi`` (an AXI reset while a FLUSH write is held behind a pop that waits for
+       a drained word)
+     - Fixed. The reset case fails on the hold without the drop (11 errors on each of seeds 1
+       to 4, FLUSH_BUSY set after the reset among them). The one-cycle case of a count left
+       running is not reached by any test.
+   * - 2
+     - The AXI row of the Latency table bounds every write by 16 cycles, which a held FLUSH
+       write exceeds (23 ``axi_clk`` cycles at the most in the sweep).
+     - moderate
+     - Give a held FLUSH write as contention, without that bound.
+     - The bench's response check, lifted only for a FLUSH with pops of its queue in flight
+     - Fixed
+   * - 3
+     - The FLUSH decode sits on the AXI-to-core crossing in front of the register bus's state
+       and ``cfg_valid`` registers (46 ps less intrinsic slack into ``cfg_valid``), the
+       crossing of T21b's worst setup path.
+     - moderate
+     - Decode the FLUSH register in the AXI slave at the address handshake.
+     - Placed timing of the top
+     - Fixed in the RTL
+   * - 4
+     - ``cfg_addr[6:4]`` drives 16 more compare loads at the lane stages, near the die's west
+       and east edges, beside the slices' unbuffered ``cfg_addr`` inputs.
+     - low
+     - A copy of the queue bits for the hold logic, if placed timing shows it.
+     - Placed timing of the top
+     - Open
+   * - 5
+     - The bench before the held trials judged pops in the top's stage loosely and missed all
+       eight hand mutants, and never reached the hold's drop or count-down.
+     - serious
+     - Judge each pop by its pin handshake and run directed held trials.
+     - ``+test=credit``, ``+test=flush_held``
+     - Fixed: ``+test=credit`` kills 7 of the 8 mutants
+   * - 6
+     - A count that misses a pass in the hold's first cycle makes the write wait forever, which
+       ``+test=credit`` did not catch and ``+test=flush_held`` caught on one seed of three.
+     - moderate
+     - Place a pass in the hold's first cycle in the held trials of ``+test=credit``.
+     - ``+test=credit``, ``+test=flush_held`` (a sweep of a single pop's offset against the write
+       on two lanes)
+     - Fixed for one owed pop: the sweep passes in the hold's first cycle twice in every run, and
+       ``+test=credit`` now fails on the mutant on seeds 1 to 4 ("FLUSH write of queue 13 never
+       completed"). A pass in that cycle with two owed pops is reached only at random.
+   * - 7
+     - The Flush section said the response comes later whenever the pop stage holds a pop of the
+       queue, which is not so when that pop passes in the cycle the write is taken.
+     - low
+     - Say "a pop that cannot pass at once".
+     - None needed
+     - Fixed

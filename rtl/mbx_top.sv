@@ -336,7 +336,9 @@ module mbx_top (
       end
     end
 
-    assign slice_hold_clear[k] = waiting && (owed == 2'd0);
+    // Keep the clear low while a new hold loads. A count left running by a write that an AXI
+    // reset dropped could otherwise release the new write before its own pops have passed.
+    assign slice_hold_clear[k] = waiting && (owed == 2'd0) && !slice_cfg_hold[k];
   end
 
   // Interrupt registers

@@ -66,6 +66,7 @@ package mbx_ref_model_pkg;
     bit [6:0] flip_bit [2];
     bit       held;
     bit       flushed;
+    bit       credited;
     longint   stored;
 
     function bit uncorrectable();
@@ -99,6 +100,8 @@ package mbx_ref_model_pkg;
     int unsigned discards [QUEUES];
     bit [15:0]   inject [QUEUES];
     bit          flushing [QUEUES];
+    bit          ecc_error_before_flush [QUEUES];
+    int unsigned limit_before_flush [QUEUES];
 
     // Queue state
     int unsigned sender_count [QUEUES][SENDERS];
@@ -168,6 +171,7 @@ package mbx_ref_model_pkg;
       entry.accepted = accepted;
       entry.held = flushing[queue];
       entry.flushed = 1'b0;
+      entry.credited = 1'b0;
       entry.stored = -1;
       entry.flips = 0;
 
@@ -364,6 +368,7 @@ package mbx_ref_model_pkg;
         sender_count[queue][entry.message.sender]--;
         credits_due[entry.message.sender][queue]++;
         credit_added = 1'b1;
+        entry.credited = 1'b1;
       end
     endfunction
 
@@ -424,6 +429,8 @@ package mbx_ref_model_pkg;
     // handshakes. Pops handshaken at the pins before that edge, or up to the write response, can still
     // take these entries. Each entry's credit is owed once, whether a pop or the flush takes it.
     function void flush(int queue);
+      ecc_error_before_flush[queue] = ecc_error[queue];
+      limit_before_flush[queue] = limit_active[queue];
       flushing[queue] = 1'b1;
       foreach (contents[queue][i]) begin
         if (!contents[queue][i].held && !contents[queue][i].flushed) begin
@@ -432,6 +439,41 @@ package mbx_ref_model_pkg;
         end
       end
       apply_limit(queue);
+    endfunction
+
+    // Take back a flush whose write never reached the slice. The entries that pops have not taken
+    // yet get their counts and credits back, and messages held at the port count as admitted.
+    // Returns how many of those credits had already been returned, which the flush never owed.
+    function int cancel_flush(int queue);
+      mbx_entry entry;
+      int       returned;
+      returned = 0;
+      foreach (contents[queue][i]) begin
+        entry = contents[queue][i];
+        entry.held = 1'b0;
+        if (!entry.flushed) begin
+          continue;
+        end
+        entry.flushed = 1'b0;
+        if (entry.uncorrectable()) begin
+          continue;
+        end
+        level_total[queue][entry.message.level]++;
+        if (!entry.credited) begin
+          continue;
+        end
+        sender_count[queue][entry.message.sender]++;
+        entry.credited = 1'b0;
+        if (credits_due[entry.message.sender][queue] != 0) begin
+          credits_due[entry.message.sender][queue]--;
+        end else begin
+          returned++;
+        end
+      end
+      ecc_error[queue] = ecc_error_before_flush[queue];
+      limit_active[queue] = limit_before_flush[queue];
+      flushing[queue] = 1'b0;
+      return returned;
     endfunction
 
     // End a flush and let the held messages in

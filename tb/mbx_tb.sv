@@ -1231,7 +1231,11 @@ module mbx_tb;
     axi_rready = read_active && (!axi_random_ready || $urandom_range(2) != 0);
 
     // Time out a silent slave
-    if (write_active && edge_count - write_timed_from(write_start) > AXI_TIMEOUT) begin
+    if (write_active && edge_count - write_timed_from(write_start) > AXI_TIMEOUT && write_starts_flush() && write_applied) begin
+      fail($sformatf("FLUSH write of queue %0d never completed: no response %0d cycles after its handshakes at cycle %0d, %0d after the last answer of its queue, with no pop of the queue in flight",
+                     write_access.address[10:6], edge_count - write_accept_edge, write_accept_edge, edge_count - last_dequeue[write_access.address[10:6]]));
+      drop_axi();
+    end else if (write_active && edge_count - write_timed_from(write_start) > AXI_TIMEOUT) begin
       fail($sformatf("write to %03h never completed", write_access.address));
       drop_axi();
     end
@@ -3202,48 +3206,22 @@ module mbx_tb;
 
   // Every queue of a slice is filled into its overflow entries, and the other seven are popped so that
   // drains are due for all eight. The slice drains them in turn, so the target queue gets a drained
-  // word about every 32 cycles. The target is popped singly until one pop waits for its drained word,
-  // and then back to back: the first joins the waiting pop in the slice's two-entry pop input, and the
-  // top keeps the later ones in its head register and spare entry. FLUSH of the target is offered 8 to
-  // 47 cycles after the third of these handshakes. Even trials pop three times, and odd trials four,
-  // which keeps a pop in the top's stage for another turn of the drains. Every pop handshaken before
-  // the write's address and data handshakes must get its message.
-  task automatic held_trial(int trial, inout int reached);
-    int     slice;
-    int     target;
+  // word about every 32 cycles. The target is popped singly until one pop waits for its drained word.
+  task automatic back_up_lane(int target, int first_sender, output bit waiting);
     int     lane;
     int     group [$];
-    int     in_flight;
-    int     unstarted;
-    int     held;
-    int     owed;
-    int     messages;
-    int     empties;
-    int     empty_start;
-    int     delay;
-    int     burst;
-    bit     waiting;
     longint first;
-    longint last;
-    longint offered;
-    longint accept;
-    longint response;
-    string  edges;
 
-    slice = trial % 4;
-    target = 8 * slice + (5 * trial + 4) % 8;
     lane = target / 4;
-    burst = 3 + trial % 2;
     for (int i = 0; i < 8; i++) begin
-      group.push_back(8 * slice + i);
+      group.push_back(8 * (target / 8) + i);
     end
 
     // Fill the slice into its overflow entries
-    note($sformatf("held trial %0d: fill slice %0d, target queue %0d on lane %0d, %0d pops back to back", trial, slice, target, lane, burst));
     foreach (group[i]) begin
       set_limit(group[i], 15);
     end
-    fill_together(group, MAIN_SLOTS + OVERFLOW_ENTRIES, 5 * trial + 1);
+    fill_together(group, MAIN_SLOTS + OVERFLOW_ENTRIES, first_sender);
     settle(300);
     foreach (group[i]) begin
       expect_occupancy(group[i], int'(model.occupancy(group[i])));
@@ -3271,6 +3249,59 @@ module mbx_tb;
       end
       waiting = pending[lane].size() != 0;
     end
+  endtask
+
+  // Count the pops of the watched lane handshaken before an edge that are still in the top's pop stage
+  // at another. A pop starts its bank read 3 edges before its answer at the pins and leaves the slice's
+  // two-entry pop input then, so the pops that had not started fill that input first and the rest of
+  // them are in the top's pop stage.
+  function automatic int held_at(longint handshaken_by, longint moment);
+    int unstarted;
+    unstarted = 0;
+    foreach (watch_log[i]) begin
+      if (longint'(watch_log[i].handshake) < handshaken_by && longint'(watch_log[i].answer) - 3 > moment) begin
+        unstarted++;
+      end
+    end
+    return (unstarted > 2) ? unstarted - 2 : 0;
+  endfunction
+
+  // The target is popped back to back behind its waiting pop: the first joins the waiting pop in the
+  // slice's two-entry pop input, and the top keeps the later ones in its head register and spare entry.
+  // FLUSH of the target is offered 8 to 47 cycles after the third of these handshakes. Even trials pop
+  // three times, and odd trials four, which keeps a pop in the top's stage for another turn of the
+  // drains. Every pop handshaken before the write's address and data handshakes must get its message.
+  task automatic held_trial(int trial, inout int reached);
+    int     slice;
+    int     target;
+    int     lane;
+    int     group [$];
+    int     in_flight;
+    int     held;
+    int     owed;
+    int     messages;
+    int     empties;
+    int     empty_start;
+    int     delay;
+    int     burst;
+    bit     waiting;
+    longint last;
+    longint offered;
+    longint accept;
+    longint response;
+    string  edges;
+
+    slice = trial % 4;
+    target = 8 * slice + (5 * trial + 4) % 8;
+    lane = target / 4;
+    burst = 3 + trial % 2;
+    for (int i = 0; i < 8; i++) begin
+      group.push_back(8 * slice + i);
+    end
+
+    // Back the lane up behind a pop that waits for a drained word
+    note($sformatf("held trial %0d: fill slice %0d, target queue %0d on lane %0d, %0d pops back to back", trial, slice, target, lane, burst));
+    back_up_lane(target, 5 * trial + 1, waiting);
 
     // Pop again back to back, log every answer of the lane, and offer FLUSH with its address and data
     // together
@@ -3303,18 +3334,14 @@ module mbx_tb;
     end
     watch_lane = -1;
 
-    // Place the pops in flight at the write. A pop starts its bank read 3 edges before its answer at the
-    // pins and leaves the slice's two-entry pop input then, so the pops that had not started by the
-    // write's edge fill that input first and the rest of them are in the top's pop stage.
+    // Place the pops in flight at the write
     if (offered != 0) begin
       in_flight = 0;
-      unstarted = 0;
       messages = 0;
       empties = 0;
       foreach (watch_log[i]) begin
         if (longint'(watch_log[i].handshake) < accept && longint'(watch_log[i].answer) >= accept) begin
           in_flight++;
-          unstarted += int'(longint'(watch_log[i].answer) - 3 > accept);
           if (watch_log[i].empty) begin
             empties++;
           end else begin
@@ -3322,7 +3349,7 @@ module mbx_tb;
           end
         end
       end
-      held = (unstarted > 2) ? unstarted - 2 : 0;
+      held = held_at(accept, accept);
       owed = (in_flight < flush_found[target]) ? in_flight : flush_found[target];
       note($sformatf("held trial %0d: pops of queue %0d unanswered when FLUSH was offered at %0d were handshaken at%s; the write was taken at %0d, response at %0d",
                      trial, target, offered, edges, accept, response));
@@ -3340,11 +3367,72 @@ module mbx_tb;
     flush_rest(group);
   endtask
 
+  // A pop on an idle lane spends one cycle in the top's head register and passes into the slice at the
+  // next edge. Handshaken one edge after the FLUSH write's address and data, it is still in the head
+  // register in the first cycle of the hold and passes in that cycle, so the hold must not count it as
+  // owed. The pop's handshake is swept across the write's on one idle lane of each half, and the steps
+  // start on one axi_clk phase so that each offset lands on the same edge in every run.
+  task automatic first_cycle_sweep(inout int hits);
+    int     targets [2] = '{13, 22};
+    int     lane;
+    int     relative;
+    bit     busy;
+    string  offsets;
+
+    foreach (targets[t]) begin
+      lane = targets[t] / 4;
+      offsets = "";
+      for (int offset = 0; offset < 8; offset++) begin
+        // Store two messages, then offer FLUSH and the pop
+        fill(targets[t], 2, 4 * offset + t);
+        settle();
+        if (axi_clk == 1'b1) begin
+          tick();
+        end
+        watch_log.delete();
+        watch_lane = lane;
+        post_write(queue_address(targets[t], REG_FLUSH), 32'h0000_0001);
+        run_cycles(offset);
+        pop(targets[t]);
+        wait_axi();
+        settle();
+        watch_lane = -1;
+
+        // Note where the pop fell against the write
+        if (watch_log.size() != 1) begin
+          fail($sformatf("sweep: %0d answers on lane %0d for one pop of queue %0d", watch_log.size(), lane, targets[t]));
+          relative = 0;
+        end else begin
+          relative = int'(longint'(watch_log[0].handshake) - flush_accept[targets[t]]);
+        end
+        offsets = {offsets, $sformatf(" %0d", relative)};
+        if (relative == 1) begin
+          hits++;
+        end
+        wait_flush(targets[t], busy);
+        wait_credits();
+        expect_queue(targets[t], REG_STATUS);
+      end
+      note($sformatf("sweep of queue %0d on lane %0d: pops handshaken at the FLUSH write's handshakes%s", targets[t], lane, offsets));
+    end
+  endtask
+
   task automatic test_flush_held(int trials);
     int reached;
+    int hits;
     reached = 0;
+    hits = 0;
     void'($value$plusargs("held_trials=%d", trials));
     contention_slack = 400;
+
+    // Sweep a pop on an idle lane across the write
+    note("a pop that passes into the slice in the first cycle of a FLUSH hold");
+    first_cycle_sweep(hits);
+    note($sformatf("%0d pop(s) passed into the slice in the first cycle of a FLUSH hold", hits));
+    if (hits == 0) begin
+      fail("no pop passed into the slice in the first cycle of a FLUSH hold");
+    end
+
     note($sformatf("%0d trials of a FLUSH against pops held in the top's pop stage", trials));
     for (int trial = 0; trial < trials; trial++) begin
       held_trial(trial, reached);
@@ -3686,13 +3774,143 @@ module mbx_tb;
     end
   endtask
 
+  // An AXI reset while the top holds a FLUSH write drops the write. Lane 5 is backed up behind a pop of
+  // queue 21 that waits for a drained word, and four more pops of the queue follow back to back, so
+  // that the top's pop stage holds two of them for about two turns of the drains. FLUSH is offered
+  // at once, and axi_rst_n falls for its minimum length right after the write's handshakes. The
+  // flush must never take place: the pops get their messages, the queue keeps the rest with its
+  // counts, and a FLUSH written after the reset works.
+  task automatic held_flush_reset();
+    int        target;
+    int        lane;
+    int        group [$];
+    int        returned;
+    int        in_flight;
+    int        messages;
+    int        held;
+    int        polls;
+    int        stored;
+    bit        waiting;
+    bit        busy;
+    longint    accept;
+    longint    acted;
+    longint    released;
+
+    target = 21;
+    lane = target / 4;
+    for (int i = 0; i < 8; i++) begin
+      group.push_back(8 * (target / 8) + i);
+    end
+    contention_slack = 400;
+
+    // Back the lane up behind a pop that waits for a drained word
+    note($sformatf("AXI reset against a held FLUSH: back up lane %0d behind a pop of queue %0d", lane, target));
+    back_up_lane(target, 9, waiting);
+    if (!waiting) begin
+      fail($sformatf("no pop of queue %0d waited for a drained word, so no FLUSH could be held", target));
+      flush_rest(group);
+      contention_slack = 8;
+      return;
+    end
+
+    // Pop four more back to back and offer FLUSH once three are handshaken
+    watch_log.delete();
+    watch_lane = lane;
+    pop(target, 4);
+    while (pop_list[lane].size() + int'(lane_busy[lane]) > 1) begin
+      tick();
+    end
+    post_write(queue_address(target, REG_FLUSH), 32'h0000_0001);
+    while (axi_finished < axi_issued && !(write_active && write_applied)) begin
+      tick();
+    end
+    accept = write_accept_edge;
+
+    // Check at the pins that the write is still open, then reset the AXI domain
+    if (!write_active || s_axi_bvalid === 1'b1) begin
+      fail($sformatf("FLUSH write of queue %0d answered at cycle %0d, before the AXI reset; the top did not hold it", target, edge_count));
+    end
+    note($sformatf("FLUSH of queue %0d taken at %0d with no response, AXI reset for %0d axi_clk cycles", target, accept, AXI_RESET_CYCLES));
+    returned = model.cancel_flush(target);
+    irq_loose[target] = 1'b0;
+    flush_from[target] = RUN_LIMIT;
+    lost_write = 1'b0;
+    axi_reset();
+    if (!lost_write) begin
+      fail($sformatf("FLUSH write of queue %0d got a response while axi_rst_n fell", target));
+    end
+
+    // Read FLUSH_BUSY until the pops are answered
+    polls = 0;
+    while (pops_in_flight(target) != 0 && polls < 60) begin
+      check_read(queue_address(target, REG_STATUS), 32'h0000_0004);
+      polls++;
+    end
+    settle();
+    watch_lane = -1;
+
+    // Check that the write was still held when the reset reached the register bus
+    acted = axi_reset_edge + AXI_RESET_ACT + 2;
+    held = held_at(accept, acted);
+    released = accept;
+    while (held_at(accept, released) != 0) begin
+      released++;
+    end
+    in_flight = 0;
+    messages = 0;
+    foreach (watch_log[i]) begin
+      if (longint'(watch_log[i].handshake) < accept && longint'(watch_log[i].answer) >= accept) begin
+        in_flight++;
+        messages += int'(!watch_log[i].empty);
+      end
+    end
+    note($sformatf("AXI reset at %0d acted by %0d with %0d pop(s) in the top's pop stage, the last of them passed on near %0d; %0d STATUS reads; %0d of %0d pops answered with a message",
+                   axi_reset_edge, acted, held, released, polls, messages, in_flight));
+    if (held == 0) begin
+      fail($sformatf("the top no longer held the FLUSH write of queue %0d when the AXI reset acted", target));
+    end
+    if (messages < in_flight) begin
+      fail($sformatf("%0d of %0d pop(s) of queue %0d handshaken before its dropped FLUSH write got no message", in_flight - messages, in_flight, target));
+    end
+    if (returned != 0) begin
+      fail($sformatf("%0d credit(s) of queue %0d returned for a FLUSH that an AXI reset dropped", returned, target));
+    end
+
+    // Check the queue as if no flush had been written
+    wait_credits();
+    expect_queue(target, REG_STATUS);
+    expect_queue(target, REG_LEVEL_COUNT);
+    for (int n = 0; n < 4; n++) begin
+      expect_queue(target, REG_SENDER_COUNT + 6'(4 * n));
+    end
+    stored = int'(model.occupancy(target));
+    if (stored < 2) begin
+      fail($sformatf("queue %0d holds %0d message(s) after its dropped FLUSH, too few to show that they were kept", target, stored));
+    end
+
+    // Pop one kept message, then flush the rest
+    pop(target);
+    settle();
+    wait_credits();
+    write_queue(target, REG_FLUSH, 32'h0000_0001);
+    wait_flush(target, busy);
+    wait_credits();
+    expect_queue(target, REG_STATUS);
+    note($sformatf("queue %0d kept %0d message(s) through the reset; one was popped and a later FLUSH took the rest, FLUSH_BUSY %0s",
+                   target, stored, busy ? "seen" : "too short to read"));
+    flush_rest(group);
+    contention_slack = 8;
+  endtask
+
   task automatic test_reset_axi();
     bit [31:0] value;
 
-    note("AXI reset in the middle of traffic and register accesses");
     for (int q = 0; q < QUEUES; q++) begin
       write_queue(q, REG_CTRL, 32'h0000_000F);
     end
+    held_flush_reset();
+
+    note("AXI reset in the middle of traffic and register accesses");
     start_traffic();
     axi_background = 80;
     axi_random_ready = 1'b1;

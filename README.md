@@ -119,8 +119,8 @@ coverage and mutant figures from the landing checks.
 | Dequeue rate, uniform traffic | at least 1500 | 1538, the worst window of traffic seeds 1 to 9; 1538 to 1547 over simulator seeds 1 to 9 | sign-off bench |
 | Ingress pin to interrupt (`bench_irq_latency_cycles`) | at most 8 cycles | 7 | sign-off bench, S18f |
 | Pop request to dequeue data (`bench_pop_latency_cycles`) | at most 7 cycles | 5 | sign-off bench, S18f |
-| Line and branch coverage | at least 90% | top 100% of lines and 99.7% of branches, slice 100% and 99.6% | sign-off functional checks on the working tree of this change |
-| Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | top 93.3% and 100% in control, slice 96.7% and 100% | sign-off functional checks on the working tree of this change |
+| Line and branch coverage | at least 90% | top 100% of lines and 99.8% of branches, slice 100% and 99.6% | sign-off functional checks on the working tree of this change |
+| Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | top 90.0% (27 of 30) and 100% in control, slice 96.7% and 100%; of the top's three survivors, the register bus's read-data gate enable with `state == BUSY` stuck at 1 changes no output, since the slice answers only in BUSY (by reasoning, not proved) | sign-off functional checks on the working tree of this change |
 | Cells a slice | about 22,000 (44,000 in the limits) | 49,270 at synthesis of the mended RTL (S33); 49,071 with the follow rule (48,978 before) (S23) | S33, S23 |
 | Cells at the top | about 17,000 (34,000 in the limits) | 42,639 at synthesis of the mended RTL (T20); 42,480 without the FSM pass (42,516 with it) (T10) | T20, T10 |
 | SLVT share | at most 35% | placed slice 6.3% of 54,138 cells, placed top 21 of 63,707 (S19, T10); 0% of 70,108 and 81,577 on the final slice and top of the flow before SLVT swaps | S19, T10, S18f, T9 |
@@ -206,7 +206,12 @@ are in [doc/design_review.rst](doc/design_review.rst).
   back to back reached the case in 24 of 56 trials and one that pops four times in 56 of 56.
   The test fails when fewer than half of its trials reach it.
 - A FLUSH write that the top holds for pops of its queue keeps the register bus busy, so every
-  other AXI access waits behind it for as long as those pops wait for drained words.
+  other AXI access waits behind it for as long as those pops wait for drained words, and the
+  hold has no time limit of its own. The bench's cases of the hold (a pop passing in the hold's
+  first cycle, an AXI reset while a write is held) fall on the same cycles on every simulator
+  seed; a pass in the hold's first cycle with two pops owed is reached only at random, and a
+  count left running by a dropped write meeting a new hold is not reached at all. After the
+  dropped write the reference model restores ECC_ERR and the limit as they were at the write.
 - The top of the mended RTL was routed in detail with the router's end iteration at 5 (T22):
   six passes in 7,812 s at 14 threads left 127 markers, where T17's full route on the frozen RTL
   left 25 after 9,256 s. The first two passes took 103 of the 130 minutes (47.8 and 55.4; T17's
