@@ -20,7 +20,8 @@ synthesis counts, or placed instances where marked i. RTL marked "working copy" 
 between commits. Overflow is the total of the global router's layer table, which can differ from
 the count of its congestion report (131 against 141 in S26). runs/signoff.csv holds the main
 figures that ``signoff run --record`` wrote from the last recorded sign-off of each level (S34 for
-the slice, T18 for the top), against which sign-off's record check holds later runs.
+the slice, T18 for the top), against which sign-off's record check holds later runs. S34r, the slice built again under T23,
+gives the flow's own figures after its ECO stage.
 
 .. table:: Runs
 
@@ -111,4 +112,6 @@ the slice, T18 for the top), against which sign-off's record check holds later r
    T21   mbx_top   3d4b6c2, S34 views, detours   clock tree     -493.2    -10.0      +4.3   \-       \-      42,639  T21-top-final-views
    T21b  mbx_top   3d4b6c2, S34 final views      global route   -335.0    -36.5      -46.4  49       \-      42,639  T21-top-final-views
    T22   mbx_top   T21b routes, six passes       sign-off       -357      -51.3      -77    \-       131     42,639  T22-top-mended-routed
+   S34r  mbx_slice S34 built again, same flow    final stage    -175.6    -95.8      -3.1   52       0       49,270  T23-top-flush-hold
+   T23   mbx_top   a160214, S34r final views     clock tree     -186.0    -1.7       +5.0   \-       \-      42,877  T23-top-flush-hold
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

@@ -66,7 +66,8 @@ holds the FLUSH write until its pop stage has passed such pops on to the slice),
 at the top and `dq_data` at both levels keep the values that the specification gives while
 their valids are low as a core reset starts (four faults found with legal input at the pins,
 each with a bench check that failed on the RTL before its mend; the hold of a FLUSH write at
-the top came after run T22, whose routed top lacks it, and no layout of the top has it yet); and the top's scan
+the top came after run T22, whose routed top lacks it, and run T23 has placed the top with it
+and built its clock tree, but not routed it); and the top's scan
 chains enter their slice first, fed straight from the top's scan input as in the RTL, which let
 the equiv and rtl checks match every macro input on a placed top. `make handoff` writes the
 views and pin orders of the slice and of both top revisions. Revision B's ECO stage
@@ -82,8 +83,11 @@ The slice's routed figures come from run S33, which built the slice of the mende
 3d4b6c2) from synthesis with the flow of commit 2e7cadf, the same as S29's, and S34, which ran
 the final stage's finish step again on S33's routes with the metal fix of commit 1a4f68f.
 That fix names two nets of S33's layout (`metal_fix_nets` in
-[flow/mbx_slice/eco.tcl](flow/mbx_slice/eco.tcl)); a slice synthesized or placed anew names
-its nets anew, and the list is then to be emptied or replaced. The top's T17 ran
+[flow/mbx_slice/eco.tcl](flow/mbx_slice/eco.tcl)). Run S34r built the slice again from
+synthesis with the same flow, at S33's thread counts (8 to the routed level, 10 after it), and
+every stage report equalled S33's and S34's, the metal fix finding both nets; a slice built
+from other inputs or at other thread counts names its nets anew, and the list is then to be
+emptied or replaced. The top's T17 ran
 the flow of commit 5f65b07 to its detailed routes on S28's tree-stage views, and T18 the final
 stage of commit 3b7ea3e, with no ECO steps, on T17's routes and S28's final views, both on the
 frozen RTL. The top of T18 therefore merges S28's slice of the frozen RTL, not S33's. T22 ran
@@ -111,8 +115,8 @@ coverage and mutant figures from the landing checks.
 | Detailed routing, slice | no violations | 0 after the first detailed route in 70.6 minutes at 8 threads, and 0 after the ECO stage's six passes in 54.9 minutes at 10 threads, where sign-off's routing check found one corner-spacing marker on M4 (S33); 0 after the metal fix routed that marker's two nets again, and sign-off's routing, DRC and LVS checks pass (S34); 0 in S28 and S29; 239 to 274 at the banks' pin edges with the pins off the tracks (S26) | S33, S34 |
 | Static IR drop, slice | at most 0.8% | 0.54% on VDD and 0.75% on VSS (S33 and S34); 0.51% and 0.50% (S29) | S33, S34 |
 | Power, slice at TT | (no limit) | 39.52 mW on the workload run (S33 and S34); 39.50 mW (S29); 45.43 mW on the old outline (S18f) | S33, S34 |
-| Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS -0.2 ps on the mended RTL and S34's final views (T21, whose placement T21b shares); 0.0 ps on S33's tree-stage views (T20); 0.0 ps on the 220 um slice's tree views (T12); -31.7 ps on the old outline (T10) | T21, T20, T12 |
-| Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -263.5 ps, TNS -3.6 ns; hold +5.1 ps with 9,524 hold cells, on the mended RTL and S34's final views (T21b); -257.8 ps with 9,121 on S33's tree-stage views (T20); WNS -207.4 ps, TNS -1.9 ns; hold +5.0 ps with 7,301 hold cells, on S28's tree-stage views (T17); -242.6 ps with 8,556 (T14); -535.9 ps with 26,191 on the old outline (T9) | T21b, T20, T17 |
+| Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps with the FLUSH hold, on the final views of S34 built again (T23); -0.2 ps on the mended RTL and S34's final views (T21, whose placement T21b shares); 0.0 ps on S33's tree-stage views (T20); 0.0 ps on the 220 um slice's tree views (T12); -31.7 ps on the old outline (T10) | T23, T21, T20, T12 |
+| Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -186.0 ps, TNS -1.7 ns; hold +5.0 ps with 9,406 hold cells, with the FLUSH hold, on the final views of S34 built again (T23); -263.5 ps, TNS -3.6 ns; hold +5.1 ps with 9,524 hold cells, on the mended RTL and S34's final views (T21b); -257.8 ps with 9,121 on S33's tree-stage views (T20); WNS -207.4 ps, TNS -1.9 ns; hold +5.0 ps with 7,301 hold cells, on S28's tree-stage views (T17); -242.6 ps with 8,556 (T14); -535.9 ps with 26,191 on the old outline (T9) | T23, T21b, T20, T17 |
 | Global routing, top | no overflow | 49, 48 of them on M6, on the mended RTL and S34's final views (T21b: setup -335.0 ps, hold -46.4 ps on the repaired global routes) and on S33's tree-stage views (T20: -313.2 ps, -132.7 ps); 46, 45 of them on M6, on S28's tree-stage views (T17: setup -296.0 ps, hold -48.1 ps on the global routes); 43 on T15's tree (T16: -420.8 ps, -54.9 ps); 14,358 in T9 | T21b, T20, T17 |
 | Detailed routing, top | no violations | 127 after six passes in 7,812 s at 14 threads on the mended RTL and S34's final views, all at the east edge of slices 0 and 1 and both edges of slice 2 (112 with a slice's obstruction, 13 with VDD or VSS, 2 between top nets), which sign-off reads as 131 markers and 14 shorts between nets (T22); 25 after 9,256 s at 10 threads, all shorts at the west edges of slices 0 to 2 (17 with a slice's obstruction, 8 with VDD or VSS, 21 on M6), on S28's tree-stage views (T17), which sign-off reads as 25 markers and 7 shorts between nets (T18); 27,942 after the first pass on T15's tree (T16); 173,989 markers after one pass on the old outline (T9) | T22, T17, T18 |
 | Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1540, the worst window of traffic seeds 1 to 9; 1534 to 1547 over simulator seeds 1 to 9 | sign-off bench |
@@ -122,7 +126,7 @@ coverage and mutant figures from the landing checks.
 | Line and branch coverage | at least 90% | top 100% of lines and 99.8% of branches, slice 100% and 99.6% | sign-off functional checks on the working tree of this change |
 | Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | top 90.0% (27 of 30) and 100% in control, slice 96.7% and 100%; of the top's three survivors, the register bus's read-data gate enable with `state == BUSY` stuck at 1 changes no output, since the slice answers only in BUSY (by reasoning, not proved) | sign-off functional checks on the working tree of this change |
 | Cells a slice | about 22,000 (44,000 in the limits) | 49,270 at synthesis of the mended RTL (S33); 49,071 with the follow rule (48,978 before) (S23) | S33, S23 |
-| Cells at the top | about 17,000 (34,000 in the limits) | 42,639 at synthesis of the mended RTL (T20); 42,480 without the FSM pass (42,516 with it) (T10) | T20, T10 |
+| Cells at the top | about 17,000 (34,000 in the limits) | 42,877 at synthesis with the FLUSH hold (T23); 42,639 at synthesis of the mended RTL (T20); 42,480 without the FSM pass (42,516 with it) (T10) | T23, T20, T10 |
 | SLVT share | at most 35% | placed slice 6.3% of 54,138 cells, placed top 21 of 63,707 (S19, T10); 0% of 70,108 and 81,577 on the final slice and top of the flow before SLVT swaps | S19, T10, S18f, T9 |
 | Slice utilization | 52% | 53.2% placed (check-utilization) | S22 |
 | Slice area | at most 24,500 um2 | 220.00 x 110.70 um, 24,354 um2 | S22 |
@@ -156,8 +160,9 @@ T22, on S34's slice): the 127 routing markers at the slices' edges, whose detail
 stopped after six passes, with the four LVS shorts that they make, setup
 and hold on routes that no ECO has repaired, clock skew and slew, signal slew and load, the
 slice level that no passing run of its own has judged, and the record check, whose figures of
-the top were recorded from T18 on the frozen RTL; flat timing on the final netlists; the cell
-counts; revision B, which has not run on a routed top of the new outline. The full
+the top were recorded from T18 on the frozen RTL; the layout of the top with the FLUSH hold,
+which run T23 has taken through its clock tree on the slice built again (S34r), and its
+sign-off; flat timing on the final netlists; the cell counts; revision B, which has not run on a routed top of the new outline. The full
 sign-off of the top and its LVS check, which on T9's layout with 5,327 shorts grew past 42 GB
 and were killed for memory, ended on T18's layout at `-j 4` with the largest process at
 21.5 GB, so their `tool:` rows are removed. One row starts with `tool:`, since the sign-off
