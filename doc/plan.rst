@@ -50,7 +50,9 @@ pins on the north edge.
    AXI4-Lite slave       On ``axi_clk``, with a register bus to the slices on ``clk``. An     Hub, at the notch
                          access crosses as a request held until its acknowledge is seen.      corner.
                          Each slice's completion and read data are registered before the
-                         4:1 select.
+                         4:1 select. A FLUSH write, decoded at its address handshake, waits
+                         in the register bus until a counter for its slice has seen the
+                         lane's pop stage pass on every pop of the queue that it held.
    Output stages         A head register with one spare entry on every pop request, and a     Next to their pins.
                          register on every dequeue lane, interrupt and credit-return link.
                          The pop stage is written out in ``mbx_top`` instead of using
