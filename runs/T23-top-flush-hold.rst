@@ -89,9 +89,32 @@ transport stage's clock gate (-186.0 ps), a dequeue gate, ``u_slice_1/in_valid[1
 AXI crossing into the register bus's ``cfg_addr`` registers (-51.6 ps, T21b's worst path on its
 global routes).
 
+Built again
+-----------
+
+The build folder did not carry over to the next session, so the slice and the top were built
+again there from a copy of commit 15c65db, whose slice and top inputs equal those above: the
+slice at the same thread counts (``make route-mbx_slice THREADS=8``, then ``make final-mbx_slice
+views-mbx_slice THREADS=10``), beside the top's synthesis, and the top by ``make`` at 12 threads
+from its floorplan. Every stage report of the slice again equals those above, from 3_place
+(-24.0 ps) to 6_eco_routed (-175.6 ps, hold -3.1 ps), the routes left 0 routing markers twice,
+and the metal fix found the same two nets and left 0 markers. That build took 4 hours 44
+minutes (2 hours 18 minutes to the routed level, the first detailed route 77.0 minutes at 8
+threads; the ECO stage's detailed route 69.0 minutes at 10 threads and the metal fix 25.8
+minutes), against 3 hours 46 minutes the first time.
+
+The top, on those views, again gave T23's figures at every stage read: 3_global_place -133.0
+ps, 3_place 0.0 ps, slice 1's clock pin at 398.1 ps against its 386.9 ps target, 4_cts_built
+-555.2 ps, 9,406 hold cells and 4_cts -186.0 ps (TNS -1.7 ns), hold +5.0 ps. The floorplan
+took 6 minutes, placement 16 and the tree stage 25 at 12 threads, and the top's global route
+was started after the tree.
+
 Not run
 -------
 
-The global route was running at the end of the session, and no detailed route, final stage or
-sign-off has run on T23, nor a sign-off of the slice built again. T22's routed top remains the
-top's latest routed and signed-off layout, of the RTL before the FLUSH hold.
+The first global route of T23, at 12 threads with ``ROUTE_STOP=global`` as the route stage's
+first session, ended in 41 minutes (the router 37 minutes 34 s) with 66 overflows in the layer
+table (T21b: 49), read from its log; its timing was not read and no repair on it ran. The
+second build's global route had not ended when this record was written. No detailed route,
+final stage or sign-off has run on T23, nor a sign-off of the slice built again. T22's routed
+top remains the top's latest routed and signed-off layout, of the RTL before the FLUSH hold.
