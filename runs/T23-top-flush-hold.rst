@@ -106,15 +106,25 @@ minutes), against 3 hours 46 minutes the first time.
 The top, on those views, again gave T23's figures at every stage read: 3_global_place -133.0
 ps, 3_place 0.0 ps, slice 1's clock pin at 398.1 ps against its 386.9 ps target, 4_cts_built
 -555.2 ps, 9,406 hold cells and 4_cts -186.0 ps (TNS -1.7 ns), hold +5.0 ps. The floorplan
-took 6 minutes, placement 16 and the tree stage 25 at 12 threads, and the top's global route
-was started after the tree.
+took 6 minutes, placement 16 and the tree stage 25 at 12 threads. The global route (the route
+stage's first session, 12 threads) again left 66 overflows in the layer table, in 47 minutes
+(the router 40 minutes 51 s), and the route stage's second session read its timing:
+
+.. code-block:: text
+
+   report: 5_global_route setup wns -313.0 ps, tns -43938.5 ps, hold wns -58.5 ps, tns -8883.0 ps
+   route: design repair on the global routes left out (61 s)
+   route: timing repaired (93 s)
+   report: 5_global_route_repaired setup wns -313.0 ps, tns -43938.5 ps, hold wns -58.5 ps, tns -8883.0 ps
+
+The repair on the global routes changed no figure (T21b: -335.0 ps, hold -46.4 ps after it).
+Its detailed route was stopped a minute after it started, since it could not end within the
+time left to the build; the paths of the global routes were not read.
 
 Not run
 -------
 
-The first global route of T23, at 12 threads with ``ROUTE_STOP=global`` as the route stage's
-first session, ended in 41 minutes (the router 37 minutes 34 s) with 66 overflows in the layer
-table (T21b: 49), read from its log; its timing was not read and no repair on it ran. The
-second build's global route had not ended when this record was written. No detailed route,
+The first build's global route ended in 41 minutes (the router 37 minutes 34 s) with the same
+66 overflows (T21b: 49); its timing was not read. No detailed route,
 final stage or sign-off has run on T23, nor a sign-off of the slice built again. T22's routed
 top remains the top's latest routed and signed-off layout, of the RTL before the FLUSH hold.

@@ -113,5 +113,5 @@ gives the flow's own figures after its ECO stage.
    T21b  mbx_top   3d4b6c2, S34 final views      global route   -335.0    -36.5      -46.4  49       \-      42,639  T21-top-final-views
    T22   mbx_top   T21b routes, six passes       sign-off       -357      -51.3      -77    \-       131     42,639  T22-top-mended-routed
    S34r  mbx_slice S34 built again, same flow    final stage    -175.6    -95.8      -3.1   52       0       49,270  T23-top-flush-hold
-   T23   mbx_top   a160214, S34r final views     clock tree     -186.0    -1.7       +5.0   \-       \-      42,877  T23-top-flush-hold
+   T23   mbx_top   a160214, S34r final views     global route   -313.0    -43.9      -58.5  66       \-      42,877  T23-top-flush-hold
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

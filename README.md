@@ -19,8 +19,9 @@ queue's FLUSH_BUSY is set, is answered empty and its message is flushed, against
 word and Flush sections of the interface specification. The current RTL holds the FLUSH
 write until the pop stage has passed those pops on to the slice (commit a160214), and the bench
 returns every such message. Its layout, run T23 on the slice built again from S34's inputs, has
-reached its clock tree (setup -186.0 ps, hold +5.0 ps at SS), and one global route of that tree
-left 66 overflows with its timing unread; it has no detailed route, final stage or sign-off.
+reached its global route: -186.0 ps of setup and +5.0 ps of hold at SS after the tree, 66
+overflows and -313.0 ps and -58.5 ps on the repaired global routes; it has no detailed route,
+final stage or sign-off.
 Every routed and signed-off figure of the top below is T22's, of the RTL without the hold. The slice's RTL has
 not changed since S34, whose layout it is.
 
@@ -127,7 +128,7 @@ coverage and mutant figures from the landing checks.
 | Power, slice at TT | (no limit) | 39.52 mW on the workload run (S33 and S34); 39.50 mW (S29); 45.43 mW on the old outline (S18f) | S33, S34 |
 | Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps with the FLUSH hold, on the final views of S34 built again (T23); -0.2 ps on the mended RTL and S34's final views (T21, whose placement T21b shares); 0.0 ps on S33's tree-stage views (T20); 0.0 ps on the 220 um slice's tree views (T12); -31.7 ps on the old outline (T10) | T23, T21, T20, T12 |
 | Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -186.0 ps, TNS -1.7 ns; hold +5.0 ps with 9,406 hold cells, with the FLUSH hold, on the final views of S34 built again (T23); -263.5 ps, TNS -3.6 ns; hold +5.1 ps with 9,524 hold cells, on the mended RTL and S34's final views (T21b); -257.8 ps with 9,121 on S33's tree-stage views (T20); WNS -207.4 ps, TNS -1.9 ns; hold +5.0 ps with 7,301 hold cells, on S28's tree-stage views (T17); -242.6 ps with 8,556 (T14); -535.9 ps with 26,191 on the old outline (T9) | T23, T21b, T20, T17 |
-| Global routing, top | no overflow | 66 with the FLUSH hold, on the final views of S34 built again, timing not read (T23); 49, 48 of them on M6, on the mended RTL and S34's final views (T21b: setup -335.0 ps, hold -46.4 ps on the repaired global routes) and on S33's tree-stage views (T20: -313.2 ps, -132.7 ps); 46, 45 of them on M6, on S28's tree-stage views (T17: setup -296.0 ps, hold -48.1 ps on the global routes); 43 on T15's tree (T16: -420.8 ps, -54.9 ps); 14,358 in T9 | T23, T21b, T20, T17 |
+| Global routing, top | no overflow | 66 with the FLUSH hold, on the final views of S34 built again (T23: setup -313.0 ps, hold -58.5 ps on the repaired global routes); 49, 48 of them on M6, on the mended RTL and S34's final views (T21b: setup -335.0 ps, hold -46.4 ps on the repaired global routes) and on S33's tree-stage views (T20: -313.2 ps, -132.7 ps); 46, 45 of them on M6, on S28's tree-stage views (T17: setup -296.0 ps, hold -48.1 ps on the global routes); 43 on T15's tree (T16: -420.8 ps, -54.9 ps); 14,358 in T9 | T23, T21b, T20, T17 |
 | Detailed routing, top | no violations | 127 after six passes in 7,812 s at 14 threads on the mended RTL and S34's final views, all at the east edge of slices 0 and 1 and both edges of slice 2 (112 with a slice's obstruction, 13 with VDD or VSS, 2 between top nets), which sign-off reads as 131 markers and 14 shorts between nets (T22); 25 after 9,256 s at 10 threads, all shorts at the west edges of slices 0 to 2 (17 with a slice's obstruction, 8 with VDD or VSS, 21 on M6), on S28's tree-stage views (T17), which sign-off reads as 25 markers and 7 shorts between nets (T18); 27,942 after the first pass on T15's tree (T16); 173,989 markers after one pass on the old outline (T9) | T22, T17, T18 |
 | Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1540, the worst window of traffic seeds 1 to 9; 1534 to 1547 over simulator seeds 1 to 9 | sign-off bench |
 | Dequeue rate, uniform traffic | at least 1500 | 1538, the worst window of traffic seeds 1 to 9; 1538 to 1547 over simulator seeds 1 to 9 | sign-off bench |
@@ -171,7 +172,7 @@ stopped after six passes, with the four LVS shorts that they make, setup
 and hold on routes that no ECO has repaired, clock skew and slew, signal slew and load, the
 slice level that no passing run of its own has judged, and the record check, whose figures of
 the top were recorded from T18 on the frozen RTL; the layout and sign-off of the top with the
-FLUSH hold (run T23, to its clock tree and one global route); flat timing on the final netlists; the cell counts; revision B, which has not run on a routed top of the new outline. The full
+FLUSH hold (run T23, to its global route); flat timing on the final netlists; the cell counts; revision B, which has not run on a routed top of the new outline. The full
 sign-off of the top and its LVS check, which on T9's layout with 5,327 shorts grew past 42 GB
 and were killed for memory, ended on T18's layout at `-j 4` with the largest process at
 21.5 GB, so their `tool:` rows are removed. One row starts with `tool:`, since the sign-off
