@@ -126,5 +126,6 @@ Not run
 
 The first build's global route ended in 41 minutes (the router 37 minutes 34 s) with the same
 66 overflows (T21b: 49); its timing was not read. No detailed route,
-final stage or sign-off has run on T23, nor a sign-off of the slice built again. T22's routed
-top remains the top's latest routed and signed-off layout, of the RTL before the FLUSH hold.
+final stage or sign-off ran in T23's two builds, nor a sign-off of the slice built again. Run
+T24 (``runs/T24-top-flush-hold-routed.rst``) built both a third time by ``make``, with the same
+figures, and carried the top on to its detailed route, final stage and sign-off.

@@ -20,8 +20,8 @@ synthesis counts, or placed instances where marked i. RTL marked "working copy" 
 between commits. Overflow is the total of the global router's layer table, which can differ from
 the count of its congestion report (131 against 141 in S26). runs/signoff.csv holds the main
 figures that ``signoff run --record`` wrote from the last recorded sign-off of each level (S34 for
-the slice, T18 for the top), against which sign-off's record check holds later runs. S34r, the slice built again under T23,
-gives the flow's own figures after its ECO stage.
+the slice, T24 for the top), against which sign-off's record check holds later runs. S34r, the slice built again under T23,
+gives the flow's own figures after its ECO stage; T24 built it again at 14 threads after the tree, with every figure equal.
 
 .. table:: Runs
 
@@ -114,4 +114,5 @@ gives the flow's own figures after its ECO stage.
    T22   mbx_top   T21b routes, six passes       sign-off       -357      -51.3      -77    \-       131     42,639  T22-top-mended-routed
    S34r  mbx_slice S34 built again, same flow    final stage    -175.6    -95.8      -3.1   52       0       49,270  T23-top-flush-hold
    T23   mbx_top   a160214, S34r final views     global route   -313.0    -43.9      -58.5  66       \-      42,877  T23-top-flush-hold
+   T24   mbx_top   a160214, T23 built again      sign-off       -383      -52.5      -82    66       32      42,877  T24-top-flush-hold-routed
    ===== ========= ============================= ============== ========= ========== ====== ======== ======= ======= ================

@@ -8,22 +8,13 @@ Credits return to the senders on 32 credit-return links, full queues spill to an
 of two more macros at the top (`mbx_top`), and an AXI4-Lite slave sets thresholds, priorities,
 enables and credit limits. The slice is hardened once and placed four times on an L-shaped die.
 
-![Top of commit 3d4b6c2 routed on the 2:1 outline, run T22, without the FLUSH hold: the four slices of S34, the two overflow macros and the routing by layer](doc/images/mbx_top_routed.png)
+![Top of commit a160214 routed on the 2:1 outline, run T24: the four slices of S34's RTL and flow, built again in the same run, the two overflow macros and the routing by layer](doc/images/mbx_top_routed.png)
 
 ![Slice after its ECO stage, run S33, whose routes S34 keeps but for two nets: the four banks and the routing by layer](doc/images/mbx_slice_routed.png)
 
-**The latest finished layout of the top is not of this RTL.** It is run T22's, of the RTL of
-commit 3d4b6c2, which lacks the top's hold on a FLUSH write: there a pop that the top has taken
-at its pins before a FLUSH write of its queue, and that a lane's pop stage still holds when the
-queue's FLUSH_BUSY is set, is answered empty and its message is flushed, against the Dequeue
-word and Flush sections of the interface specification. The current RTL holds the FLUSH
-write until the pop stage has passed those pops on to the slice (commit a160214), and the bench
-returns every such message. Its layout, run T23 on the slice built again from S34's inputs, has
-reached its global route: -186.0 ps of setup and +5.0 ps of hold at SS after the tree, 66
-overflows and -313.0 ps and -58.5 ps on the repaired global routes; it has no detailed route,
-final stage or sign-off.
-Every routed and signed-off figure of the top below is T22's, of the RTL without the hold. The slice's RTL has
-not changed since S34, whose layout it is.
+The routed and signed-off top below (run T24) is of the current RTL (commit a160214), on the
+slice of S34's RTL and flow built again in the same run. The slice's RTL has not changed since
+S34, whose layout it is.
 
 The outline is about twice as wide as tall: a 220 x 110.70 um slice with its four banks flush
 with its east edge, their pins facing west on the M4 tracks, and its lane pins on M6, and a
@@ -43,15 +34,15 @@ misses by 175.6 ps at SS (1,828 endpoints, the worst from the overflow response'
 into bank 0's entry words; 135.0 ps in S29), hold by 16.4 ps at FF (45 endpoints, the worst
 from `cr_ready[1]` into a lane's credit register; 36.9 ps in S29), port-register skew is 74.0
 ps against 47.15 ps, and 242 pins exceed the slew limit at SS, the worst at the scan enables of
-split clock gates. The top of the mended RTL, placed on S34's final views (T21b), was routed in
-detail with six passes in 2 hours 11 minutes at 14 threads to 127 markers, finished without ECO
-steps with S34's slice merged, and signed off in run T22 (see the weaknesses and
-[runs/T22-top-mended-routed.rst](runs/T22-top-mended-routed.rst)): SIGNOFF FAIL after 3 hours 30 minutes at `-j 5`,
-22 checks passed, DRC (0 errors on its 554 windows, on the pending row of T18's two) and the
-record check (setup 278 ps better than T18's recorded figure) failed, and routing, LVS, slack,
-clocks, electrical and levels open. Placement, the grid, IR drop (1.28% and 1.52%),
-equivalence, the rtl check, crossings, the bench, coverage, mutants and gate-level simulation
-pass. The
+split clock gates. The top of this RTL, placed on the final views of that slice built again
+(T23, built again in T24), was routed in detail by the router's own 63 passes in 2 hours 24 minutes at 14 threads to
+30 markers, finished without ECO steps with that slice merged, and signed off in run T24 (see
+the weaknesses and [runs/T24-top-flush-hold-routed.rst](runs/T24-top-flush-hold-routed.rst)):
+SIGNOFF FAIL after 49 minutes at `-j 10`, 21 checks passed, DRC failed on two M6 bends at one of
+the routing's shorts (0 other errors on its 554 windows), and routing, LVS, slack, clocks,
+electrical and levels open. Placement, the grid, IR drop (1.28% and 1.53%), equivalence, the
+rtl check, crossings, the bench, coverage, mutants and gate-level simulation, the held trials
+of the FLUSH hold among them, pass on it; the run recorded its figures. The
 frozen RTL's top, on S28's slice, went through runs T17 and T18. At the top, placed on
 S28's tree-stage views, the tree takes 7,301 hold cells (26,191 in T9), and the global routes
 read -296.0 ps of setup and -48.1 ps of hold with 46 overflows, and the detailed route ended
@@ -94,17 +85,20 @@ The slice's routed figures come from run S33, which built the slice of the mende
 3d4b6c2) from synthesis with the flow of commit 2e7cadf, the same as S29's, and S34, which ran
 the final stage's finish step again on S33's routes with the metal fix of commit 1a4f68f.
 That fix names two nets of S33's layout (`metal_fix_nets` in
-[flow/mbx_slice/eco.tcl](flow/mbx_slice/eco.tcl)). Run S34r built the slice again from
-synthesis with the same flow, at S33's thread counts (8 to the routed level, 10 after it), and
-every stage report equalled S33's and S34's, the metal fix finding both nets; a slice built
-from other inputs or at other thread counts names its nets anew, and the list is then to be
-emptied or replaced. The top's T17 ran
+[flow/mbx_slice/eco.tcl](flow/mbx_slice/eco.tcl)). Runs S34r and T24 built the slice again
+from synthesis with the same flow, S34r at S33's thread counts (8 to the routed level, 10 after
+it) and T24 at 8 to the tree and 14 after it, and every stage report equalled S33's and S34's,
+the metal fix finding both nets; a slice built from other inputs names its nets anew, and the
+list is then to be emptied or replaced. Other thread counts for placement and the tree have not
+been tried. The top's T17 ran
 the flow of commit 5f65b07 to its detailed routes on S28's tree-stage views, and T18 the final
 stage of commit 3b7ea3e, with no ECO steps, on T17's routes and S28's final views, both on the
 frozen RTL. The top of T18 therefore merges S28's slice of the frozen RTL, not S33's. T22 ran
 the route stage of commit 9ab3548 on T21b's global routes of the mended RTL with the detailed
 router's end iteration at 5 (the flow leaves it to the router), and the finish step of the same
-commit, which merges S34's slice. Every SRAM figure
+commit, which merges S34's slice; T22's layout is of the RTL before the top's hold on a FLUSH
+write. T24 ran the committed flow of commit 5809c1f, whose inputs equal a160214's, from
+synthesis to the top's final stage, the slice included, by `make`. Every SRAM figure
 rests on the kit's typical-only `fakeram_256x128` model. The runs are listed
 in [runs/index.rst](runs/index.rst), each with its record. The enqueue and dequeue rates come
 from the sign-off bench on the current RTL, the latencies from the sign-off run S18f, and the
@@ -126,10 +120,10 @@ coverage and mutant figures from the landing checks.
 | Detailed routing, slice | no violations | 0 after the first detailed route in 70.6 minutes at 8 threads, and 0 after the ECO stage's six passes in 54.9 minutes at 10 threads, where sign-off's routing check found one corner-spacing marker on M4 (S33); 0 after the metal fix routed that marker's two nets again, and sign-off's routing, DRC and LVS checks pass (S34); 0 in S28 and S29; 239 to 274 at the banks' pin edges with the pins off the tracks (S26) | S33, S34 |
 | Static IR drop, slice | at most 0.8% | 0.54% on VDD and 0.75% on VSS (S33 and S34); 0.51% and 0.50% (S29) | S33, S34 |
 | Power, slice at TT | (no limit) | 39.52 mW on the workload run (S33 and S34); 39.50 mW (S29); 45.43 mW on the old outline (S18f) | S33, S34 |
-| Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps with the FLUSH hold, on the final views of S34 built again (T23); -0.2 ps on the mended RTL and S34's final views (T21, whose placement T21b shares); 0.0 ps on S33's tree-stage views (T20); 0.0 ps on the 220 um slice's tree views (T12); -31.7 ps on the old outline (T10) | T23, T21, T20, T12 |
-| Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -186.0 ps, TNS -1.7 ns; hold +5.0 ps with 9,406 hold cells, with the FLUSH hold, on the final views of S34 built again (T23); -263.5 ps, TNS -3.6 ns; hold +5.1 ps with 9,524 hold cells, on the mended RTL and S34's final views (T21b); -257.8 ps with 9,121 on S33's tree-stage views (T20); WNS -207.4 ps, TNS -1.9 ns; hold +5.0 ps with 7,301 hold cells, on S28's tree-stage views (T17); -242.6 ps with 8,556 (T14); -535.9 ps with 26,191 on the old outline (T9) | T23, T21b, T20, T17 |
-| Global routing, top | no overflow | 66 with the FLUSH hold, on the final views of S34 built again (T23: setup -313.0 ps, hold -58.5 ps on the repaired global routes); 49, 48 of them on M6, on the mended RTL and S34's final views (T21b: setup -335.0 ps, hold -46.4 ps on the repaired global routes) and on S33's tree-stage views (T20: -313.2 ps, -132.7 ps); 46, 45 of them on M6, on S28's tree-stage views (T17: setup -296.0 ps, hold -48.1 ps on the global routes); 43 on T15's tree (T16: -420.8 ps, -54.9 ps); 14,358 in T9 | T23, T21b, T20, T17 |
-| Detailed routing, top | no violations | 127 after six passes in 7,812 s at 14 threads on the mended RTL and S34's final views, all at the east edge of slices 0 and 1 and both edges of slice 2 (112 with a slice's obstruction, 13 with VDD or VSS, 2 between top nets), which sign-off reads as 131 markers and 14 shorts between nets (T22); 25 after 9,256 s at 10 threads, all shorts at the west edges of slices 0 to 2 (17 with a slice's obstruction, 8 with VDD or VSS, 21 on M6), on S28's tree-stage views (T17), which sign-off reads as 25 markers and 7 shorts between nets (T18); 27,942 after the first pass on T15's tree (T16); 173,989 markers after one pass on the old outline (T9) | T22, T17, T18 |
+| Core clock at SS, placed top | 943 ps, slack 0 or more (within 5%, 47.15 ps, at placement) | WNS 0.0 ps with the FLUSH hold, on the final views of S34's slice built again (T23, and T24 built again); -0.2 ps on the RTL before the hold and S34's final views (T21, whose placement T21b shares); 0.0 ps on S33's tree-stage views (T20); 0.0 ps on the 220 um slice's tree views (T12); -31.7 ps on the old outline (T10) | T24, T23, T21, T20, T12 |
+| Core clock at SS, top after the tree | 943 ps, slack 0 or more | WNS -186.0 ps, TNS -1.7 ns; hold +5.0 ps with 9,406 hold cells, with the FLUSH hold, on the final views of S34's slice built again (T23, and T24 built again); -263.5 ps, TNS -3.6 ns; hold +5.1 ps with 9,524 hold cells, on the RTL before the hold and S34's final views (T21b); -257.8 ps with 9,121 on S33's tree-stage views (T20); WNS -207.4 ps, TNS -1.9 ns; hold +5.0 ps with 7,301 hold cells, on S28's tree-stage views (T17); -242.6 ps with 8,556 (T14); -535.9 ps with 26,191 on the old outline (T9) | T24, T23, T21b, T20, T17 |
+| Global routing, top | no overflow | 66, 65 of them on M6, with the FLUSH hold, on the final views of S34's slice built again (T23 and T24: setup -313.0 ps, hold -58.5 ps on the repaired global routes); 49, 48 of them on M6, on the RTL before the hold and S34's final views (T21b: setup -335.0 ps, hold -46.4 ps on the repaired global routes) and on S33's tree-stage views (T20: -313.2 ps, -132.7 ps); 46, 45 of them on M6, on S28's tree-stage views (T17: setup -296.0 ps, hold -48.1 ps on the global routes); 43 on T15's tree (T16: -420.8 ps, -54.9 ps); 14,358 in T9 | T24, T23, T21b, T20, T17 |
+| Detailed routing, top | no violations | 30 after the router's own 63 passes in 8,628 s at 14 threads, with the FLUSH hold, all on M6 at the east edge of slices 0 and 1 and both edges of slice 2 (20 with a slice's obstruction, 10 with VDD or VSS), which sign-off reads as 32 markers and 9 shorts between nets (T24); 127 after six passes in 7,812 s at 14 threads on the RTL before the hold (T22); 25 after 9,256 s at 10 threads, all shorts at the west edges of slices 0 to 2, on S28's tree-stage views (T17), which sign-off reads as 25 markers and 7 shorts between nets (T18); 173,989 markers after one pass on the old outline (T9) | T24, T22, T17, T18 |
 | Enqueue rate, uniform traffic | at least 1500 a slice a cycle x1000 | 1540, the worst window of traffic seeds 1 to 9; 1534 to 1547 over simulator seeds 1 to 9 | sign-off bench |
 | Dequeue rate, uniform traffic | at least 1500 | 1538, the worst window of traffic seeds 1 to 9; 1538 to 1547 over simulator seeds 1 to 9 | sign-off bench |
 | Ingress pin to interrupt (`bench_irq_latency_cycles`) | at most 8 cycles | 7 | sign-off bench, S18f |
@@ -137,19 +131,19 @@ coverage and mutant figures from the landing checks.
 | Line and branch coverage | at least 90% | top 100% of lines and 99.8% of branches, slice 100% and 99.6% | sign-off functional checks on the working tree of this change |
 | Mutants caught (sign-off bar) | 85% of 30, 70% of 20 in control | top 90.0% (27 of 30) and 100% in control, slice 96.7% and 100%; of the top's three survivors, the register bus's read-data gate enable with `state == BUSY` stuck at 1 changes no output, since the slice answers only in BUSY (by reasoning, not proved) | sign-off functional checks on the working tree of this change |
 | Cells a slice | about 22,000 (44,000 in the limits) | 49,270 at synthesis of the mended RTL (S33); 49,071 with the follow rule (48,978 before) (S23) | S33, S23 |
-| Cells at the top | about 17,000 (34,000 in the limits) | 42,877 at synthesis with the FLUSH hold (T23); 42,639 at synthesis of the mended RTL (T20); 42,480 without the FSM pass (42,516 with it) (T10) | T23, T20, T10 |
+| Cells at the top | about 17,000 (34,000 in the limits) | 42,877 at synthesis with the FLUSH hold (T23, T24; sign-off counts 42,871); 42,639 at synthesis of the RTL before the hold (T20); 42,480 without the FSM pass (42,516 with it) (T10) | T24, T23, T20, T10 |
 | SLVT share | at most 35% | placed slice 6.3% of 54,138 cells, placed top 21 of 63,707 (S19, T10); 0% of 70,108 and 81,577 on the final slice and top of the flow before SLVT swaps | S19, T10, S18f, T9 |
 | Slice utilization | 52% | 53.2% placed (check-utilization) | S22 |
 | Slice area | at most 24,500 um2 | 220.00 x 110.70 um, 24,354 um2 | S22 |
 | Channels between slices | 12 um or less | 11.944, 11.984 and 11.848 um (check-utilization) | T12 |
 | Die outline | L, bounding box at most 275,000 um2, aspect 1.8 to 2.2 | L, 706.32 x 382.32 um, 270,040 um2, aspect 1.85, with a 50 um ingress strip (590.22 x 429.84 um, 1.37, in T9) | T12 |
 | Layers | slices M1 to M6, top M1 to M7, power M8 and M9 | the routed slice uses M1 to M6 (S28), the routed top routes its signals up to M7 (T17) | S28, T17 |
-| Core clock, routed top (sign-off) | 943 ps, slack 0 or more | SS -0.357 ns (824 of 26,653 endpoints), TT -0.114 ns, FF -0.001 ns; output setup -0.182 ns at irq[0] at SS, on the mended RTL with no ECO repair (T22); SS -0.635 ns (487 of 26,650 endpoints), TT -0.340 ns, FF -0.190 ns; output setup -0.153 ns at irq[0] at SS, on routes with no ECO repair, frozen RTL (T18); SS -0.889 ns on the old outline (T9) | T22, T18 |
-| Hold, routed top (sign-off) | slack 0 or more | SS -0.077 ns, TT -0.066 ns, FF -0.067 ns (1,392 endpoints at FF); output hold -0.007 ns at cr_queue at FF (20 outputs); shift mode -0.934 ns at SS (T22); SS -0.129 ns, TT -0.110 ns, FF -0.103 ns (1,524 endpoints at FF); shift mode -0.926 ns at SS at the AXI slave's registers (T18); SS -0.231 ns on the old outline (T9) | T22, T18 |
-| Clocks, routed top (sign-off) | port-register skew at most 47.15 ps, clock-pin slew at most 60 ps at TT | clk skew 76.8 ps at SS (196 of 4,375 port registers), 60.4 ps at TT, 71.8 ps at FF; axi_clk 111.3 ps at SS; scan_clk 1.143 ns in shift mode; clock-pin slew 234.1 ps at TT at the overflow store's response registers (12 of 12,373 pins) (T22); clk skew 76.1 ps at SS (319 of 4,375 port registers), 86.2 ps at TT, 96.4 ps at FF; axi_clk 102.3 ps at SS against 94.3 ps; scan_clk 1.136 ns in shift mode against 500 ps; clock-pin slew 167.1 ps at TT at a lockup latch (10 of 12,369 pins) (T18); 177.7 ps and 332.7 ps on the old outline (T9) | T22, T18 |
-| Signal slew and load, top | at most 320 ps and the cells' own load limits | 870 pins over in slew at SS, 389 at TT, the worst 1.848 ns at the test enable of a copied overflow capture gate; 11 pins over their load, the worst 27.5 fF against 23.04 fF (T22); 893 pins over in slew at SS, 413 at TT, the worst 1.321 ns at the test enable of a copied clock gate; 13 pins over their load, the worst 102.9 fF against 92.16 fF (T18); 1,572 slew pins on the old outline (T9) | T22, T18 |
-| Static IR drop, top | at most 2.2% | 1.28% on VDD, 1.52% on VSS with each slice drawn at 39.50 mW (T22); 1.28% and 1.51% on the routed top of the new outline with the strengthened grid, each slice drawn at 39.50 mW (T18; 1.17% and 1.41% with the slices at 0 W); 2.773% and 2.783% on the old outline (T9) | T22, T18 |
-| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks passed, slack, clocks and electrical open on their pending rows (S34, whose figures the record check now holds); S33 gave SIGNOFF FAIL on its routing marker and on the record of S29's slack; SIGNOFF OPEN in S29; top on the mended RTL SIGNOFF FAIL, 22 passed, DRC failed on its pending row with 0 errors and the record on T18's figures, routing, LVS, slack, clocks, electrical and levels open (T22); SIGNOFF FAIL, 17 passed, routing, DRC, LVS, slack, clocks, electrical and levels open, the record check with no figures of the top (T18) | S34, T22, T18 |
+| Core clock, routed top (sign-off) | 943 ps, slack 0 or more | SS -0.383 ns (791 of 26,683 endpoints), TT -0.135 ns, FF met; output setup -0.186 ns at irq[5] at SS, with the FLUSH hold and no ECO repair (T24); SS -0.357 ns, TT -0.114 ns, FF -0.001 ns on the RTL before the hold (T22); SS -0.635 ns (487 of 26,650 endpoints), TT -0.340 ns, FF -0.190 ns on the frozen RTL (T18); SS -0.889 ns on the old outline (T9) | T24, T22, T18 |
+| Hold, routed top (sign-off) | slack 0 or more | SS -0.082 ns, TT -0.053 ns, FF -0.069 ns (1,149 endpoints at FF); output hold -0.011 ns at dq_data[192] at FF (127 outputs); shift mode -0.915 ns at SS (T24); SS -0.077 ns, TT -0.066 ns, FF -0.067 ns; shift mode -0.934 ns at SS (T22); SS -0.129 ns, TT -0.110 ns, FF -0.103 ns (1,524 endpoints at FF) (T18); SS -0.231 ns on the old outline (T9) | T24, T22, T18 |
+| Clocks, routed top (sign-off) | port-register skew at most 47.15 ps, clock-pin slew at most 60 ps at TT | clk skew 108.7 ps at SS (1,056 of 4,375 port registers), 106.5 ps at TT, 112.1 ps at FF; axi_clk 125.2 ps at SS; scan_clk 1.133 ns in shift mode; clock-pin slew 231.5 ps at TT at the overflow store's response registers (31 of 12,384 pins) (T24); clk skew 76.8 ps at SS (196 of 4,375), 60.4 ps at TT, 71.8 ps at FF; axi_clk 111.3 ps; clock-pin slew 234.1 ps at TT (12 pins) (T22); clk skew 76.1 ps at SS (319 of 4,375) (T18); 177.7 ps and 332.7 ps on the old outline (T9) | T24, T22, T18 |
+| Signal slew and load, top | at most 320 ps and the cells' own load limits | 824 pins over in slew at SS, 398 at TT, the worst 1.692 ns on a repeater's input; 10 pins over their load, the worst 105.7 fF against 92.16 fF (T24); 870 pins over in slew at SS and 11 over their load (T22); 893 and 13 (T18); 1,572 slew pins on the old outline (T9) | T24, T22, T18 |
+| Static IR drop, top | at most 2.2% | 1.28% on VDD, 1.53% on VSS with each slice drawn at 39.50 mW (T24); 1.28% and 1.52% (T22); 1.28% and 1.51% on the routed top of the new outline with the strengthened grid (T18; 1.17% and 1.41% with the slices at 0 W); 2.773% and 2.783% on the old outline (T9) | T24, T22, T18 |
+| Full sign-off, both modes | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks passed, slack, clocks and electrical open on their pending rows (S34, whose figures the record check now holds); S33 gave SIGNOFF FAIL on its routing marker and on the record of S29's slack; SIGNOFF OPEN in S29; top with the FLUSH hold SIGNOFF FAIL, 21 passed, DRC failed on two M6 bends at a routing short, routing, LVS, slack, clocks, electrical and levels open, figures recorded (T24); top on the RTL before the hold SIGNOFF FAIL, 22 passed (T22); SIGNOFF FAIL, 17 passed (T18) | S34, T24, T22, T18 |
 
 ## State
 
@@ -166,13 +160,11 @@ directly.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the slice's sign-off misses
 on the routed slice of the new outline (setup, hold, port-register skew, signal slew and
-unbuffered inputs); the top's sign-off misses on its routed database of the mended RTL (run
-T22, on S34's slice): the 127 routing markers at the slices' edges, whose detailed route
-stopped after six passes, with the four LVS shorts that they make, setup
-and hold on routes that no ECO has repaired, clock skew and slew, signal slew and load, the
-slice level that no passing run of its own has judged, and the record check, whose figures of
-the top were recorded from T18 on the frozen RTL; the layout and sign-off of the top with the
-FLUSH hold (run T23, to its global route); flat timing on the final netlists; the cell counts; revision B, which has not run on a routed top of the new outline. The full
+unbuffered inputs); the top's sign-off misses on its routed database with the FLUSH hold (run
+T24, on S34's slice built again): the 30 routing markers at the slices' edges, with the two
+LVS shorts to VDD and VSS that they make and the two M6 bends that DRC finds at one of them,
+setup and hold on routes that no ECO has repaired, clock skew and slew, signal slew and load,
+and the slice level that no passing run of its own has judged; flat timing on the final netlists; the cell counts; revision B, which has not run on a routed top of the new outline. The full
 sign-off of the top and its LVS check, which on T9's layout with 5,327 shorts grew past 42 GB
 and were killed for memory, ended on T18's layout at `-j 4` with the largest process at
 21.5 GB, so their `tool:` rows are removed. One row starts with `tool:`, since the sign-off
@@ -180,7 +172,8 @@ command cannot serve the design there: revision B's port budgets, where the tool
 ingress and dequeue ports to revision A's locked 380 ps and not to the 500 and 470 ps of its
 targets file, so `make check-eco-budgets` reads revision B's constraints as written on its
 layout in its place. It was tried again on version 1.6d with revision B's ECO database on T18,
-and again by early runs on the mended RTL's synthesized top with S34's views: constraints at
+and again by early runs on the synthesized tops before and with the FLUSH hold, on S34's views
+and on T24's: constraints at
 450 and 420 ps, under the targets, still pass the tool's budget items.
 
 The design review's findings, the changes since the review and the reviews of those changes
@@ -227,20 +220,17 @@ are in [doc/design_review.rst](doc/design_review.rst).
   seed; a pass in the hold's first cycle with two pops owed is reached only at random, and a
   count left running by a dropped write meeting a new hold is not reached at all. After the
   dropped write the reference model restores ECC_ERR and the limit as they were at the write.
-- The top of the mended RTL was routed in detail with the router's end iteration at 5 (T22):
-  six passes in 7,812 s at 14 threads left 127 markers, where T17's full route on the frozen RTL
-  left 25 after 9,256 s. The first two passes took 103 of the 130 minutes (47.8 and 55.4; T17's
-  first took 26 minutes at 10 threads), and passes 3 to 5 took 9 minutes together; the router's
-  own count was not run on it. Why the first passes take twice T17's time on T20's and T21b's
-  placements alike is not traced. T20's hold
+- The top's detailed route takes the router's own 63 passes, 8,628 s at 14 threads, to 30
+  markers (T24); the first two took 38 minutes, and passes 6 to 62 each took 8 s to 5.6
+  minutes for the last 150 markers down to 30. T20's hold
   miss on its global routes (-118.5 ps at SS on S33's final views) comes from a clock net that
   the tree builder drew straight across slice 1 and that the router takes round it (245.6 ps
   of wire at SS), where the tree's placement estimate took the straight line. Lines of buffers
   along the path round the macros, tried in T21
   ([runs/T21-clock-detours.patch](runs/T21-clock-detours.patch), on commit 1a4f68f), took the
   tree's mean to 910.9 ps and its hold cells to 17,053 and were left out of the flow. On S34's
-  final views (T21b) the tree stands 75 ps earlier than T20's, and sign-off on T22 reads hold at
-  -0.077 ns at SS and setup at -0.357 ns, T18's worst path 278 ps less short.
+  final views (T21b, and T23 with the FLUSH hold) the tree stands 75 ps earlier than T20's, and
+  sign-off on T24 reads hold at -0.082 ns at SS and setup at -0.383 ns.
 - The ECO stage can keep the routes of the nets that its steps leave alone and route only the
   others (`eco_keep_routes 1`), with the extraction in a session of its own, since an
   extraction rewrites the routed wires in memory (run S29). At the top that route never ended:
@@ -253,26 +243,27 @@ are in [doc/design_review.rst](doc/design_review.rst).
   um from the clock port (runs T14, T16).
 - The top's worst path after the tree ends at the enable of a crossbar clock gate that hangs
   239 ps ahead of the registers on the tree (run T14).
-- The top's detailed route ends with shorts at the slices' edges beside the channels: 127
-  markers after six passes on the mended RTL (T22), at the east edge of slices 0 and 1 and both
-  edges of slice 2, and 25 after T17's full route: top nets' via stacks from M2 to M5 that reach
-  a slice's M6 lane pin meet its obstruction, and M6 wires meet the top's M6 supply stripe beside
-  the slice. On T22 twelve short a net to VDD or VSS, and sign-off's LVS check finds VDD joined
-  to VSS through `net22614` and `net22650`.
-- The top's final stage runs no ECO steps (T18, T22), so its routes are neither repaired nor
-  rerouted: on the mended RTL setup misses by 0.357 ns at SS on 824 endpoints, the worst a
-  crossbar register into slice 1's `in_data[174]`, and hold by 0.077 ns at SS and 0.067 ns at
-  FF on 1,392 endpoints, with 20 `cr_queue` outputs 7.4 ps short of hold at FF (T22); on the
-  frozen RTL setup missed by 0.635 ns and hold by 0.129 ns (T18).
+- The top's detailed route ends with shorts at the slices' edges beside the channels: 30
+  markers, all on M6, at the east edge of slices 0 and 1 and both edges of slice 2 (T24), as
+  T17's 25 and T22's 127 after six passes: top nets' wires that reach a slice's M6 lane pin meet
+  its obstruction and the top's M6 supply stripe beside the slice. On T24 ten short a net to VDD
+  or VSS, and sign-off's LVS check finds VDD joined to three nets and VSS to three others, with
+  no path between the two supplies.
+- The top's final stage runs no ECO steps (T18, T22, T24), so its routes are neither repaired
+  nor rerouted: setup misses by 0.383 ns at SS on 791 endpoints, the worst a crossbar register
+  into slice 1's `in_data[203]`, and hold by 0.082 ns at SS (461 endpoints, an ingress link's
+  queue data into a crossbar port's transport stage) and 0.069 ns at FF (1,149 endpoints), with
+  127 outputs up to 11.4 ps short of hold at FF, the worst `dq_data[192]` (T24); on the frozen RTL setup missed
+  by 0.635 ns and hold by 0.129 ns (T18).
   On T17's extracted routes the slice's steps took setup to -200.7 ps and hold to +2.6 ps with
   3,543 new cells (run T19), unrouted.
 - The tops of T14 to T17 were placed and routed on the slice's tree-stage timing views, which
   read about 40 ps of clock latency apart from a routed slice's; T18 signs off T17's routes on
-  S28's final views. T21b is the first top placed on a finished slice's views (S34's), and T22
-  routes and signs it off.
+  S28's final views. T21b and T23 are placed on a finished slice's views (S34's, built again for T23), T22 routes
+  and signs off T21b, and T24 routes and signs off T23's placement built again.
 - In shift mode the AXI slave's registers sit behind the AXI tree's delay line, 1.67 ns of
-  clock at SS: their inputs miss hold by up to 0.934 ns and a lockup latch stands 1.143 ns off
-  the mean scan-clock arrival (T22; 0.926 and 1.136 ns in T18).
+  clock at SS: their inputs miss hold by up to 0.915 ns and a lockup latch stands 1.133 ns off
+  the mean scan-clock arrival (T24; 0.934 and 1.143 ns in T22).
 - Slew, capacitance and hold repair on the global routes are left out at the top (T14): the
   slew repair printed nothing in 20 minutes and the hold repair stopped with EST-0104. On T16's
   global routes the worst setup path is the reset of slice 1, whose wire reaches the slice pin
