@@ -90,7 +90,7 @@ mostly under 3. Every marker is on M6, at a slice's edge beside the channels:
                                                      beside the same edges, 5 to each
    ========================================== ====== ============================================
 
-Nineteen nets carry them, ``net19322`` four. The markers lie at the east edge of slices 0 and 1
+Eighteen top nets carry them, ``net19322`` four. The markers lie at the east edge of slices 0 and 1
 (9, x = 226.2 to 228.0 um), at slice 2's west edge (19, x = 239.96 to 241.3 um) and at slice 2's
 east edge (2, x = 459.96 um); none at slice 3 or at the overflow macros. These are T17's and
 T22's places: a top net's wire on M6 that reaches a slice's lane pin meets the slice abstract's
